@@ -1,0 +1,365 @@
+bicske-sync specification
+=========================
+
+bicske-sync is the synchronization front end of the ATSC mobile (8-VSB) demodulator. It takes the resampled
+complex baseband stream at two samples per symbol, removes the carrier offset with an NCO and a complex derotator,
+finds the field sync and the M/H training spans with a bank of correlator lanes, stores each known span in one of two
+capture windows, re-estimates timing and carrier error from the stored span, and closes a timing loop (through a rate
+word to the upstream resampler) and a carrier loop (through the NCO). The derotated stream, with segment, field,
+training and lock flags, goes east to the equalizer.
+
+The block is one flat level, ``bicske_sync``, in IHP SG13G2 with nine single-port SRAM macros. It was first built on
+sky130; the sky130 netlist is still synthesized from the same RTL as a second-source check. The ports and registers
+are specified in the interface specification; this document covers the architecture, the numbers behind it and the
+physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - mode func
+     - mode shift
+     - use
+   * - ``clk``
+     - ``clk`` port, chip PLL
+     - 8.447 ns (118.38 MHz, 11 times the symbol rate)
+     - 40 ns
+     - all processing
+   * - ``ring_clk``
+     - ``ring_clk`` port
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - 40 ns
+     - register ring interface
+
+- Mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. Mode ``shift`` has both at 1. Capture is timed in ``func``.
+- ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each asserts asynchronously and is released
+  through a two-flop synchronizer in its own domain. With ``test_mode`` = 1 the synchronizers are bypassed, so the
+  reset pins reach every flop directly.
+- A core reset alone returns the datapath, loops, lock state and register file to their defaults. Samples are dropped
+  and ``e_out_tvalid`` stays low while it lasts. The ring keeps passing frames, and a frame addressed to the block is
+  answered not ready. In the first cycle after the release the nominal rate word is sent with a ``w_rate_valid`` pulse,
+  so the resampler also returns to its default rate.
+- A ring reset alone clears the ring interface and holds the ring outputs low. The core keeps running. A frame that is
+  in progress when the reset is released is dropped whole.
+- The register handshake between the domains is reset as one unit. Each domain's reset raises a clear request that is
+  passed to the other domain and acknowledged (a four-phase handshake through two-flop synchronizers). Both halves of
+  the handshake are held clear while a clear request or its acknowledge is set. The held command and the held read
+  data are not reset, so a core write that is already under way when the ring reset arrives completes with the right
+  address and data. No access is created, replayed or split by a reset of one side.
+
+Units and pipeline
+------------------
+
+The input stage, NCO, derotator, field timer and capture accept a sample in any cycle. The sample interval in normal
+operation is 5 or 6 cycles (5.5 on average). A sample that follows the previous one by fewer than 5 cycles is still
+derotated, counted, captured and sent east, but the correlator skips it and the sticky ``overrun`` status bit is set.
+
+Stream path
+~~~~~~~~~~~
+
+The stream path has exactly seven register stages from the west input register to the east output register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1
+     - input register for sample and ``slot_active``; the sample's field position and flags are taken here
+   * - S2
+     - four 12 x 12 partial products and carry-save reduction
+   * - S3
+     - final adders and complex sums (25 bits)
+   * - S4
+     - round and saturate to 16 bits, merge the flags; feeds the correlator broadcast and the capture write
+   * - S5, S6
+     - transport registers, placed a third and two thirds of the way across the core
+   * - S7
+     - east output register
+
+A sample on the west port in cycle *t* is on the east port in cycle *t* + 7. The latency is fixed because the
+equalizer aligns the training flags to it and the carrier loop's stability assumes it, so the derotator's multiplies
+must fit S2 and S3 at 8.447 ns.
+
+The derotator multiplies by the conjugate of the NCO phasor::
+
+    yi = I*C + Q*S        yq = Q*C - I*S        (25-bit exact)
+    out = sat16((y + 64) >>> 7)
+
+with C and S the 12-bit cosine and sine. The correlator takes ``out >>> 4`` (12 bits) and the capture stores
+``{out_q, out_i}``.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The NCO phase P is 24 bits (2^24 is one turn). At each sample, P advances by the carrier loop's frequency F and, once
+per loop update, by the proportional phase step D. The cosine and sine are looked up from the top ten phase bits and
+registered before the next sample can reach S1, so no lookup lies on the stream path. Samples at least two cycles apart
+each see their own phase. The table holds a quarter wave of 256 entries::
+
+    T[k] = round(2047 * sin(pi/2 * (k + 0.5) / 256)),   k = 0 .. 255
+
+and the quadrant (P[23:22]) selects the signs and the mirrored index.
+
+Correlator bank
+~~~~~~~~~~~~~~~
+
+LANES = 24 lanes each time-share five lag hypotheses, one per cycle in slots 0 to 4 after each correlated sample, so
+the window is 5 x LANES = 120 samples. The requirements accept 16 to 32 lanes; this design supports 16 to 25 and
+checks the range at elaboration, since above 128 hypotheses two hypotheses close a sub-block in the same sample
+period.
+
+- References are binary. The field-sync reference is PN511 (binary in 8-VSB); the M/H training reference is the sign
+  of each training symbol, which costs about 1.2 dB of correlation gain (16/21 for uniform 8-level symbols).
+- Sub-blocks are 64 symbols (128 samples) long. Each slot has a complex accumulator of 2 x 20 bits, which holds
+  128 x 2048 exactly, including -2048 against a negative reference. Each accumulator sits behind its own clock gate.
+- The 12-bit derotated sample is broadcast through a two-level register tree. The reference and its chunk marks
+  travel lane to lane in a tapped shift register, one tap per correlated sample, so hypothesis *h* sees the
+  reference delayed by *h* samples and only the sample fans out.
+- Because each hypothesis is delayed by one more tap, sub-blocks are staggered by one sample, and at most one
+  hypothesis closes a sub-block in any sample period.
+- A lane hands a closed sum to the pipelined dump chain at slot 0 of the following correlated sample. The chain moves
+  one lane per cycle toward the profile unit. A close in lane *l* followed by a close in lane *l* + 1 reaches the
+  profile unit one sample interval minus one cycle later, so sums arrive at least four cycles apart at intervals of
+  5 and 6.
+
+Profile, peak search and sync state machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude of each closed sub-block, max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|)/2, is added into the 256 x 32 profile
+memory at the hypothesis' address by read-modify-write, with saturation. The span's first sub-block writes instead of
+adding. The memory holds one span's profile (at most 125 words). A read-modify-write takes four cycles (read, macro
+access, read register, write), which the four-cycle spacing of the dump chain allows. The peak is tracked as each
+hypothesis adds its last sub-block, and the span's result (peak and hypothesis) is latched when the last hypothesis
+closes, so the peak search never reads the memory.
+
+The sync state machine has three states:
+
+- **Search.** The reference is PN511 chunk 0, repeated every 128 samples on a grid given by the field timer. Each
+  period tests 120 of the 128 offsets; the grid moves by 64 samples every field, so two fields cover every offset.
+  A period whose peak reaches ``SEARCH_THR`` gives a candidate field-sync start, the field timer is loaded to match it,
+  and the state moves to verify.
+- **Verify.** The window is centred on the expected field sync (hypothesis 60 is on time) and all eight chunks are
+  correlated. A peak at or above ``VERIFY_THR`` moves to lock and corrects the field timer by the peak's offset from
+  the centre; otherwise the state returns to search.
+- **Lock.** The field sync and each enabled training span are correlated with the window centred. A peak below
+  ``LOSS_THR`` counts a miss; ``LOSS_COUNT`` misses in a row return to search and set the sticky ``loss`` bit.
+  A good peak off centre corrects the field timer.
+
+Every decision takes effect at a fixed sample: 127 correlated samples after the span's reference ends. The chain and
+read-modify-write latency (under 40 cycles) ends well within that margin, so the decisions do not depend on cycle
+timing.
+
+Field timer
+~~~~~~~~~~~
+
+The field timer counts samples in segments of 1,664 samples (832 symbols) and fields of ``FIELD_SEGS`` segments. The
+field length is a register field (1 to 313) whose reset value is 313, the ATSC field. Tests program 1 or 2 segments,
+which keeps every run under 50,000 cycles. The field sync starts at sample 8 of segment 0 (after the four-symbol
+segment sync) and is 512 symbols long (PN511 and its first symbol again). Two training spans have their own position,
+length (1 to 15 chunks of 128 samples) and seed registers.
+
+Capture buffers
+~~~~~~~~~~~~~~~
+
+Window A is cap_a0 to cap_a3 and window B is cap_b0 to cap_b3. Sample *k* of a window is stored in macro k[10:9] at
+address k[8:0] as ``{Q[15:0], I[15:0]}`` from S4. In lock, each known span is captured with 16 samples of margin on
+each side into a free window (A first). One capture runs at a time. A span that starts while a capture runs or both
+windows are busy is skipped and counted in ``SPAN_SKIP``. A window is released when its re-estimate ends.
+
+Re-estimator
+~~~~~~~~~~~~
+
+The re-estimator reads the closed window at one word per cycle and forms early, on-time and late correlations
+(offsets -1, 0 and +1 sample) against the regenerated reference, and on-time sums over the two halves of the span.
+Sums are 28 bits per component, exact for 1,920 samples of 16 bits.
+
+- Timing error is \|E\| - \|L\|, scaled by 2^12 over the power of two at or below \|P\| (a leading-one detector and a
+  shifter, in place of a divider), and saturated to 16 bits.
+- Carrier phase error is the angle of P. Frequency error is the angle of P2 times the conjugate of P1, divided by the
+  half-span length rounded down to a power of two. Both angles come from one iterative CORDIC (14 vectoring
+  iterations, 16-bit angle) used twice.
+- A 2,048-word window takes about 2,100 cycles. The loop update is applied with the 512th sample after the window's
+  last captured sample, which is 2,560 to 3,072 cycles after the close at intervals of 5 to 6, within the 4,096-cycle
+  bound, and makes the update's effect on the stream a fixed sample.
+
+Loop filters
+~~~~~~~~~~~~
+
+Both loops are proportional-integral and update once per re-estimate. Only the integral term is held between
+updates, because the gap between spans varies.
+
+- Carrier loop: F += freq_err >>> ``CAR_KI``; the proportional term is one step of the NCO phase,
+  (phase_err << 8) >>> ``CAR_KP``.
+- Timing loop: the integral rate R changes by the timing error divided by the gap since the last update, rounded down
+  to a power of two, so that the correction does not grow with long idle gaps:
+  R += (et << 10) >>> (msb(gap) + ``TIM_KI``). The proportional term is a rate offset
+  (et << 10) >>> (``TIM_PLEN`` + ``TIM_KP``) for 2^\ ``TIM_PLEN`` samples, after which the rate word returns to
+  ``RATE_NOMINAL`` + R. ``w_rate_valid`` pulses with each new word.
+- A window whose capture overlaps a loop application (a phase step, a frequency change or the timing offset) was
+  captured under changing settings. It is re-estimated and reported, but it does not update the loops, and
+  ``REEST_DISCARD`` counts it.
+
+Register ring and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_if`` runs on ``ring_clk``, passes every frame with one flop of delay, and decodes frames addressed to the
+block. Requests cross to ``clk`` with a toggle handshake: the request toggle passes a three-flop synchronizer and the
+acknowledge toggle a two-flop synchronizer, and the command and read data are held stable until acknowledged. The
+frame leaves eight turnaround bits between the address and the data field, which is more than the round trip of the
+handshake (about three ring cycles), so read data are returned in the same frame.
+
+BIST port
+~~~~~~~~~
+
+The north BIST inputs pass two register stages, ``n_bist_sel`` picks the macro, and the selected macro's read
+register drives ``n_bist_dout`` through one output register. The first stage shows a change of ``n_bist_en`` one
+cycle before it reaches A_BIST_EN, so A_MEN and A_BIST_MEN are held low in the cycle before and the cycle after
+A_BIST_EN changes, as the macro datasheet requires. The BIST path is clocked whatever ``slot_active`` is. Entering
+BIST drops any open span and any re-estimate without a loop update and holds the loops and the lock state; both
+windows are free on exit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - IHP macro
+     - sky130 macro
+     - use
+   * - cap_a0..3, cap_b0..3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34 um)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - capture windows
+   * - prof
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78 um)
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - profile
+
+The memories, clock gates and synchronizers sit behind wrappers (``sram_512x32``, ``sram_256x32``, ``clock_gate``,
+``sync_cell``, ``reset_sync``) with one file per kit in ``rtl/ihp`` and ``rtl/sky130``, with the same module names
+and ports. Every other RTL file is shared by both kits.
+
+- The IHP macro's clock-to-output at the slow corner is 6.4 ns (512 x 32) and 5.2 ns (256 x 32), which leaves under
+  1.5 ns of the cycle. Every macro output is therefore registered in flops placed against its pin edge, with no logic
+  before them. Read data of a read in cycle *t* are in the read register from cycle *t* + 2.
+- The macro inputs need about 0.9 ns of hold at the slow corner, so the macro clock pins are clocked about 0.75 ns
+  ahead of the registers that feed and capture them.
+- A_DLY is tied to 1. A_BIST_CLK is the same gated clock as A_CLK. Each macro's clock gate is open only for an access
+  or in BIST.
+- The sky130 macros write in bytes. Their wrapper writes a mask that is not whole bytes as a read through port 1 and
+  a merged write through port 0 one cycle later, and forwards the merged word to a following access at the same
+  address, so the BIST bit-mask test is the same on both kits.
+
+Idle power
+----------
+
+With ``slot_active`` low only the NCO phase, the loop state, the field timer, the ring interface and the register
+file are clocked, each through its own enable (sample valid, loop update, register write). The derotator datapath,
+correlator bank, profile unit, capture controller and re-estimator are stopped by clock gates near the root of the
+tree, and every macro has its clock gated and MEN low unless BIST is active.
+
+Gating follows a run state rather than ``slot_active`` itself. When ``slot_active`` falls, samples stop going east
+(those already in the pipeline leave normally, so the stream drains within seven cycles), an open span and an open
+capture are dropped, and a closed window's re-estimate runs to its end (at most about 2,100 cycles) before its gate
+closes. Valid bits and control state are never gated. Capture and correlation restart at the next span start.
+Standard-cell idle power must stay within 15% of the sustained workload's, measured from the ``idle`` and
+``workload`` bench runs on the routed netlist.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flops and ``sg13g2_slgcp_1`` clock gates with SCE on ``scan_en``. There are
+eight chains: seven on ``clk`` and one on ``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's
+first stage. The scan ports stand in the RTL (outputs tied low) and are rewired when the flops are swapped after the
+floorplan and the chains are stitched by location after the first global placement.
+
+Floorplan
+---------
+
+The core is 2,200 x 1,380 um (1.6:1) at the requirements' 53% utilization, from an estimated 0.92 mm2 of placed
+standard cells and 0.69 mm2 of macros (8 x 416.64 x 191.34 um plus 416.64 x 118.78 um = 0.687 mm2). The outline is
+fixed from the first routed pass at RTL freeze.
+
+::
+
+   north: ring and BIST pins through channel C1
+   +---------------------------------------------------------------------+
+   | [cap_a0][cap_a1]  C1  [cap_a2][cap_a3]   [prof]      north row, R0   |
+   |          ring_if, bist_port under C1     profile_unit, peak, fsm     |
+   | west: S1, NCO, derotator     correlator lanes, serpentine        S6  |
+   |  capture_ctrl, reestimator   broadcast root at the lane centroid  S7 | east
+   |  loops, S2 to S4 ... S5 ...                                          |
+   | [cap_b0][cap_b1]  C2  [cap_b2][cap_b3]                south row, MX   |
+   +---------------------------------------------------------------------+
+   south: clk, resets, slot_active, scan pins through channel C2
+
+- Window A forms the north row and window B the south row, flush with the core edges, with their pin edges facing the
+  core. Pairs of macros abut with the minimum spacing. The north row is 4 x 416.64 um plus C1 (90 um), about
+  1,760 um, so about 440 um remain beside cap_a3 and the profile memory sits at the east end of the north row.
+- The 119 north pins (ring and BIST) drop to the core through C1 on Metal2 and Metal4, because the macros block
+  Metal1 to Metal4. At two-track spacing on both layers they need at least 57 um; C1 is 90 um so that they take
+  under half of its vertical tracks. C2 (about 40 um) carries the 21 south pins.
+- Metal5 runs horizontally, so nothing crosses a macro row north to south except through C1 and C2. Because both
+  rows lie at the core edges, the lane broadcast and the reference chain stay in one undivided region.
+- The lanes are placed as a serpentine that ends at the profile unit, so the reference and dump chains run neighbour
+  to neighbour. The stream runs west to east along the middle of the core, with S5 and S6 a third and two thirds of
+  the way across.
+- Signals use Metal1 to Metal5. The power grid uses Metal5 horizontal straps, which also cross the macros' Metal4
+  supply pins, and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip.
+- The block is one flat level, so the whole 3% static IR-drop limit is its own.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - correlator bank, 24 lanes with broadcast, reference and dump chains
+     - 18,000
+     - 6,700
+   * - NCO, derotator and stream stages
+     - 4,500
+     - 450
+   * - capture controller and macro read registers
+     - 1,500
+     - 400
+   * - re-estimator
+     - 3,000
+     - 300
+   * - profile unit, peak search, sync state machine, field timer
+     - 2,000
+     - 350
+   * - loop filters
+     - 1,500
+     - 200
+   * - ring interface, register file, crossings
+     - 2,000
+     - 500
+   * - BIST port
+     - 800
+     - 120
+   * - total
+     - about 33,000
+     - about 9,000
+
+The requirements count cells as placed. Placement adds buffer trees for the reset and scan enable (about 2,400 cells
+at the fanout limit of 8) and repair buffers, so the placed count is predicted from the first synthesis, and LANES is
+set within 16 to 25 to bring it nearest 32,000. The run records give the synthesized and placed counts.
+
+Verification
+------------
+
+A bit-accurate Python model (``model/``) writes the stimulus and the expected outputs of each bench run into
+``tests/cases``. The self-checking top-level testbench (``tb/``) plays them and checks every east transfer, every
+rate word and the status registers against the model, and checks the interface rules of the interface specification
+in runs of its own. Every run stays under 50,000 cycles.
