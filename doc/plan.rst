@@ -43,13 +43,16 @@ Clocks, resets and modes
   and ``e_out_tvalid`` stays low while it lasts. The ring keeps passing frames, and a frame addressed to the block is
   answered not ready. In the first cycle after the release the nominal rate word is sent with a ``w_rate_valid`` pulse,
   so the resampler also returns to its default rate.
-- A ring reset alone clears the ring interface and holds the ring outputs low. The core keeps running. A frame that is
-  in progress when the reset is released is dropped whole.
+- A ring reset alone clears the ring interface and holds the ring outputs low. The core keeps running. After the
+  release nothing is forwarded or decoded until ``n_ring_frame_in`` has been seen low, so a frame that is in progress
+  at the release, or starts within three ring cycles of it, is dropped whole.
 - The register handshake between the domains is reset as one unit. Each domain's reset raises a clear request that is
   passed to the other domain and acknowledged (a four-phase handshake through two-flop synchronizers). Both halves of
   the handshake are held clear while a clear request or its acknowledge is set. The held command and the held read
   data are not reset, so a core write that is already under way when the ring reset arrives completes with the right
-  address and data. No access is created, replayed or split by a reset of one side.
+  address and data. The core's acknowledge toggle is not reset by the core reset either, because a change made by the
+  reset could be taken for an acknowledge; it is zeroed only while the ring side is known to be held. No access is
+  created, replayed or split by a reset of one side.
 
 Units and pipeline
 ------------------
@@ -99,7 +102,8 @@ Carrier NCO
 The NCO phase P is 24 bits (2^24 is one turn). At each sample, P advances by the carrier loop's frequency F and, once
 per loop update, by the proportional phase step D. The cosine and sine are looked up from the top ten phase bits and
 registered before the next sample can reach S1, so no lookup lies on the stream path. Samples at least two cycles apart
-each see their own phase. The table holds a quarter wave of 256 entries::
+each see their own phase. A sample only one cycle behind the previous one (an overrun) is rotated with the previous
+sample's phase, and the accumulation goes on undisturbed. The table holds a quarter wave of 256 entries::
 
     T[k] = round(2047 * sin(pi/2 * (k + 0.5) / 256)),   k = 0 .. 255
 
@@ -163,13 +167,23 @@ which keeps every run under 50,000 cycles. The field sync starts at sample 8 of 
 segment sync) and is 512 symbols long (PN511 and its first symbol again). Two training spans have their own position,
 length (1 to 15 chunks of 128 samples) and seed registers.
 
+- The field parity, which moves the search grid, toggles whenever the counters move to the field start, by advance
+  or by a load, and is even after reset.
+- A write to ``FIELD_SEGS`` takes effect at once. If the current segment is then beyond the field, the timer returns
+  to segment 0 at the end of the current segment. The clamp to 1 to 313 is applied to bits [8:0] of the written
+  value.
+- The training flag marks a span inside its own segment only. A span that would run past the segment end is cut
+  there, since a span is required to lie inside one segment with 64 samples of margin.
+
 Capture buffers
 ~~~~~~~~~~~~~~~
 
 Window A is cap_a0 to cap_a3 and window B is cap_b0 to cap_b3. Sample *k* of a window is stored in macro k[10:9] at
 address k[8:0] as ``{Q[15:0], I[15:0]}`` from S4. In lock, each known span is captured with 16 samples of margin on
 each side into a free window (A first). One capture runs at a time. A span that starts while a capture runs or both
-windows are busy is skipped and counted in ``SPAN_SKIP``. A window is released when its re-estimate ends.
+windows are busy is skipped and counted in ``SPAN_SKIP``. A window is released one cycle after its loop update is
+applied or discarded, not when its re-estimate ends, so a window's results and its contents stay together until they
+are used.
 
 Re-estimator
 ~~~~~~~~~~~~
@@ -194,12 +208,15 @@ Both loops are proportional-integral and update once per re-estimate. Only the i
 updates, because the gap between spans varies.
 
 - Carrier loop: F += freq_err >>> ``CAR_KI``; the proportional term is one step of the NCO phase,
-  (phase_err << 8) >>> ``CAR_KP``.
+  (phase_err << 8) >>> ``CAR_KP``. Both reach the NCO at the update sample's own advance, so the loop outputs are not
+  registered. A ring write of ``CAR_FREQ`` sets F and wins over an update and over the BIST hold.
 - Timing loop: the integral rate R changes by the timing error divided by the gap since the last update, rounded down
   to a power of two, so that the correction does not grow with long idle gaps:
   R += (et << 10) >>> (msb(gap) + ``TIM_KI``). The proportional term is a rate offset
   (et << 10) >>> (``TIM_PLEN`` + ``TIM_KP``) for 2^\ ``TIM_PLEN`` samples, after which the rate word returns to
-  ``RATE_NOMINAL`` + R. ``w_rate_valid`` pulses with each new word.
+  ``RATE_NOMINAL`` + R. ``w_rate_valid`` pulses with each new word. The gap counts the samples strictly between
+  two timing updates and saturates. With ``TIM_PLEN`` = 0 the offset never reaches the rate word. The BIST hold
+  freezes the integral, the gap count and the offset count, while ``RATE_NOMINAL`` writes still give a pulse.
 - A window whose capture overlaps a loop application (a phase step, a frequency change or the timing offset) was
   captured under changing settings. It is re-estimated and reported, but it does not update the loops, and
   ``REEST_DISCARD`` counts it.
@@ -213,15 +230,25 @@ acknowledge toggle a two-flop synchronizer, and the command and read data are he
 frame leaves eight turnaround bits between the address and the data field, which is more than the round trip of the
 handshake (about three ring cycles), so read data are returned in the same frame.
 
+- A read is sent to the core as soon as the id, write flag and address are in (frame bit 16). If its acknowledge has
+  not arrived by frame bit 23 the frame is answered not ready. In simulation the acknowledge arrives by frame
+  bit 20.
+- A write is sent once its last data bit (frame bit 55) is in, and is answered done.
+- While a request is outstanding, or the crossing is held after a reset, the next frame for the block is answered
+  not ready.
+
 BIST port
 ~~~~~~~~~
 
 The north BIST inputs pass two register stages, ``n_bist_sel`` picks the macro, and the selected macro's read
 register drives ``n_bist_dout`` through one output register. The first stage shows a change of ``n_bist_en`` one
 cycle before it reaches A_BIST_EN, so A_MEN and A_BIST_MEN are held low in the cycle before and the cycle after
-A_BIST_EN changes, as the macro datasheet requires. The BIST path is clocked whatever ``slot_active`` is. Entering
-BIST drops any open span and any re-estimate without a loop update and holds the loops and the lock state; both
-windows are free on exit.
+A_BIST_EN changes, as the macro datasheet requires. The guard applies to the functional enables too, so the first
+BIST access can be presented one cycle after ``n_bist_en`` rises and the last two cycles before it falls. Read data
+reach ``n_bist_dout`` five cycles after the request. The BIST path is clocked whatever ``slot_active`` is, and its
+input stages hold still outside BIST to save clock power. Entering BIST drops any open span and any re-estimate
+without a loop update, holds the loops and the lock state, and keeps the run state low; both windows are free on
+exit.
 
 Memories
 --------
@@ -253,9 +280,9 @@ and ports. Every other RTL file is shared by both kits.
   ahead of the registers that feed and capture them.
 - A_DLY is tied to 1. A_BIST_CLK is the same gated clock as A_CLK. Each macro's clock gate is open only for an access
   or in BIST.
-- The sky130 macros write in bytes. Their wrapper writes a mask that is not whole bytes as a read through port 1 and
-  a merged write through port 0 one cycle later, and forwards the merged word to a following access at the same
-  address, so the BIST bit-mask test is the same on both kits.
+- The sky130 macros write in bytes. Their wrapper makes every write a read of the old word through port 1 and a
+  write of the merged word through port 0 one cycle later, reads through port 1, and forwards the merged word to a
+  following access at the same address, so the BIST bit-mask test is the same on both kits.
 
 Idle power
 ----------
@@ -267,8 +294,11 @@ tree, and every macro has its clock gated and MEN low unless BIST is active.
 
 Gating follows a run state rather than ``slot_active`` itself. When ``slot_active`` falls, samples stop going east
 (those already in the pipeline leave normally, so the stream drains within seven cycles), an open span and an open
-capture are dropped, and a closed window's re-estimate runs to its end (at most about 2,100 cycles) before its gate
-closes. Valid bits and control state are never gated. Capture and correlation restart at the next span start.
+capture are dropped, and a closed window's re-estimate runs to its end. The capture and re-estimator gates close
+after the window's loop update, at its 512th sample (about 2,800 cycles after the close at 5.5 cycles a sample).
+Valid bits and control state are never gated. Samples outside the slot still advance the NCO and the field timer and
+are checked for overrun, so phase and flags do not depend on the slot. Capture and correlation restart at the next
+span start.
 Standard-cell idle power must stay within 15% of the sustained workload's, measured from the ``idle`` and
 ``workload`` bench runs on the routed netlist.
 
