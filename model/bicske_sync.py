@@ -5,16 +5,21 @@ from loops import CarrierLoop, TimingLoop, msb
 from reest import reestimate
 from stream import (OVERRUN_INTERVAL, SEGMENT_SAMPLES, CarrierNco, FieldTimer, clamp_segments,
                     corr_sample, derotate, lut, pack_output, split_sample)
-from sync import (LOCK, SEARCH, VERIFY, SyncFsm, capture_start, capture_words, centre, choose_window,
-                  disturbed, ref_start, spans, update_sample)
+from sync import (LOCK, SEARCH, SyncFsm, capture_start, capture_words, choose_window, disturbed, ref_start,
+                  spans, update_sample)
 
 LANES = 24
 STATE_NAMES = ("SEARCH", "VERIFY", "LOCK")
 
-# Re-estimate time in cycles for a window of W words. The interface specification
-# bounds it only by 4,096 cycles, so the model takes a generous upper estimate and
-# refuses any case in which a loop update could come before the re-estimate ends.
-REESTIMATE_CYCLES = lambda words: (5 * words) // 4 + 200
+
+def reestimate_cycles(words):
+    """Generous upper estimate of the re-estimate time of a window.
+
+    The interface specification bounds it only by 4,096 cycles, so the model
+    refuses any case in which a loop update could come before it ends.
+    """
+    return (5 * words) // 4 + 200
+
 
 # Events closer than this many samples to an edge they race with are refused.
 EDGE = 2
@@ -43,7 +48,6 @@ REGISTER_NAMES = {
     A_RATE_INT: "RATE_INT", A_SPAN_SKIP: "SPAN_SKIP", A_REEST_COUNT: "REEST_COUNT",
     A_REEST_DISCARD: "REEST_DISCARD",
 }
-REGISTER_ADDRESSES = {name: address for address, name in REGISTER_NAMES.items()}
 
 RW_RESET = {
     A_FIELD_SEGS: 313,
@@ -345,15 +349,19 @@ class BicskeSync:
         segs = self.regs[A_FIELD_SEGS]
         return any((seg, smp) == tuple(ref_start(span, segs, self.lanes)) for span in self.locked_spans())
 
+    def since_last_close(self):
+        """Correlated samples from the close of each open span's last sum to the current sample."""
+        fsm = self.fsm
+        last = 5 * self.lanes - 2
+        distances = [count - (128 + last) for count in fsm.periods] if fsm.state == SEARCH else []
+        if fsm.span is not None:
+            distances.append(fsm.span[1] - (span_length(fsm.span[0].chunks) + last))
+        return distances
+
     def guard_drop(self, what):
         """A drop between the close of a span's last sum and its decision races with the latch."""
-        fsm = self.fsm
-        counts = list(fsm.periods) if fsm.state == SEARCH else []
-        if fsm.span is not None:
-            counts.append(fsm.span[1] - span_length(fsm.span[0].chunks) + 128)
-        for count in counts:
-            if 128 + 116 <= count <= 128 + 128:
-                raise TimingAmbiguity("%s at sample %d next to a span result" % (what, self.n))
+        if any(-EDGE <= distance <= 9 + EDGE for distance in self.since_last_close()):
+            raise TimingAmbiguity("%s at sample %d next to a span result" % (what, self.n))
 
     def guard_retime(self, seg, smp, load):
         length = self.regs[A_FIELD_SEGS] * SEGMENT_SAMPLES
@@ -400,7 +408,7 @@ class BicskeSync:
             ticks += range(max(first, window.first), min(last, window.last) + 1)
         window.disturbed = disturbed(window.first, window.last, ticks)
         start = max([window.close_cycle] + [other.finish for other in self.pending])
-        window.finish = start + REESTIMATE_CYCLES(len(window.words))
+        window.finish = start + reestimate_cycles(len(window.words))
         window.update_sample = update_sample(window.last)
         span = window.span
         window.estimate = reestimate(window.words, span.kind, span.seed, span.chunks)
@@ -447,11 +455,6 @@ class BicskeSync:
 
     def finish(self):
         """Registers at the end of the run, once no result is left racing with the last sample."""
-        fsm = self.fsm
-        counts = list(fsm.periods) if fsm.state == SEARCH else []
-        if fsm.span is not None:
-            counts.append(fsm.span[1] - span_length(fsm.span[0].chunks) + 128)
-        for count in counts:
-            if 128 + 116 <= count <= 128 + 122:
-                raise TimingAmbiguity("run ends next to the latch of a span result")
+        if any(-EDGE <= distance <= 1 + EDGE for distance in self.since_last_close()):
+            raise TimingAmbiguity("run ends next to the latch of a span result")
         return {address: self.read(address) for address in REGISTER_NAMES}

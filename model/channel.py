@@ -109,7 +109,7 @@ def samples(channel, count):
     return out
 
 
-def pack(sample_i, sample_q):
+def port_word(sample_i, sample_q):
     return ((sample_q & 0xFFF) << 12) | (sample_i & 0xFFF)
 
 

@@ -5,12 +5,11 @@ import sys
 import time
 from dataclasses import dataclass, field
 
-from bicske_sync import (A_CAR_FREQ, A_CAR_GAIN, A_FIELD_SEGS, A_LOSS_COUNT, A_LOSS_THR, A_PEAK, A_PEAK_IDX,
-                         A_PHASE_ERR, A_FREQ_ERR, A_RATE_INT, A_REEST_COUNT, A_REEST_DISCARD, A_SEARCH_THR,
-                         A_SPAN_SKIP, A_STATUS, A_TIM_GAIN, A_TIMING_ERR, A_TRAIN0_POS, A_TRAIN0_SEED,
-                         A_TRAIN1_POS, A_TRAIN1_SEED, A_VERIFY_THR, LOCK, SEARCH, STATE_NAMES, REGISTER_NAMES,
-                         BicskeSync, TimingAmbiguity)
-from channel import Channel, Training, gaps, pack, samples, slots
+from bicske_sync import (A_CAR_FREQ, A_CAR_GAIN, A_FIELD_SEGS, A_FREQ_ERR, A_PEAK, A_PEAK_IDX, A_PHASE_ERR,
+                         A_RATE_INT, A_REEST_COUNT, A_REEST_DISCARD, A_SEARCH_THR, A_SPAN_SKIP, A_STATUS,
+                         A_TIM_GAIN, A_TIMING_ERR, A_TRAIN0_POS, A_TRAIN0_SEED, A_TRAIN1_POS, A_TRAIN1_SEED,
+                         A_VERIFY_THR, LOCK, REGISTER_NAMES, SEARCH, BicskeSync, TimingAmbiguity)
+from channel import Channel, Training, gaps, port_word, samples, slots
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -134,7 +133,9 @@ def check_workload(model, regs):
     assert "LOCK" in states(model), "workload never locks"
     assert model.state == LOCK, "workload does not end locked"
     assert len(model.updates) >= 2, "workload has %d loop updates" % len(model.updates)
-    assert model.carrier.freq > 0, "carrier integral moved away from a positive offset"
+    offset = nco_units(2.0e-4)
+    assert 0 < model.carrier.freq < 2 * offset, "carrier integral %d against an offset of %d" % (
+        model.carrier.freq, offset)
 
 
 def check_acquire(model, regs):
@@ -147,7 +148,10 @@ def check_doppler(model, regs):
     assert model.state == LOCK, "doppler does not end locked"
     assert len(model.updates) >= 2, "doppler has %d loop updates" % len(model.updates)
     spacing = [b[0] - a[0] for a, b in zip(model.updates, model.updates[1:])]
-    assert len(set(spacing)) > 1 or len(model.updates) == 2, "updates are evenly spaced"
+    assert len(set(spacing)) > 1, "updates are evenly spaced"
+    offset = nco_units(6.0e-4)
+    assert abs(model.carrier.freq - offset) < offset // 4, "carrier integral %d against an offset of %d" % (
+        model.carrier.freq, offset)
 
 
 def check_limits(model, regs):
@@ -190,7 +194,7 @@ def run_case(case, trace=False):
     model.saturated = []
     words = []
     for n in range(case.count):
-        tdata = pack(*stimulus[n])
+        tdata = port_word(*stimulus[n])
         words.append((port_gaps[n], slot[n], tdata))
         if n < played:
             model.step(port_gaps[n], slot[n], tdata)

@@ -1,5 +1,3 @@
-"""Bit-accurate model of the re-estimator: window sums, magnitudes, timing error, CORDIC, frequency error."""
-
 from collections import namedtuple
 
 PN_KIND = 0
@@ -14,9 +12,6 @@ L_OFFSET = 17
 CORDIC_ITERATIONS = 14
 CORDIC_WIDTH = 20
 ARCTAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
-
-# Sample ticks from a window's last captured sample to its loop update
-UPDATE_DELAY = 512
 
 Sums = namedtuple("Sums", "e p l p1 p2")
 Estimate = namedtuple("Estimate", "et_n phase_err freq_err")
@@ -187,8 +182,3 @@ def reestimate(words, kind, seed, chunks):
     return Estimate(et_n=timing_error(sums),
                     phase_err=wrap(cordic(sums.p), 16),
                     freq_err=frequency_error(sums, chunks))
-
-
-def read_cycles(chunks):
-    """Words read from the window for one re-estimate (w[15] .. w[L+16])."""
-    return CHUNK * span_chunks(chunks) + 2

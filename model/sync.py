@@ -1,5 +1,3 @@
-"""Sample-level model of the sync state machine, the span schedule and the capture controller."""
-
 from collections import namedtuple
 
 SEARCH = 0
