@@ -1,3 +1,5 @@
+import os
+import re
 from collections import namedtuple
 
 from corr import OFF, PN_KIND, Correlator, Profile, reference, span_length
@@ -8,7 +10,23 @@ from stream import (OVERRUN_INTERVAL, SEGMENT_SAMPLES, CarrierNco, FieldTimer, c
 from sync import (LOCK, SEARCH, SyncFsm, capture_start, capture_words, choose_window, disturbed, ref_start,
                   spans, update_sample)
 
-LANES = 24
+RTL_TOP = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "bicske_sync.sv")
+
+
+def rtl_lanes(path=RTL_TOP):
+    """LANES as the default of the top module's parameter, so the model always follows the RTL."""
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"\bparameter\s+(?:int\s+(?:unsigned\s+)?)?LANES\s*=\s*(\d+)\s*[,)]", text)
+    if len(found) != 1:
+        raise RuntimeError("cannot read the LANES default from %s (%d matches)" % (path, len(found)))
+    lanes = int(found[0])
+    if not 16 <= lanes <= 25:
+        raise RuntimeError("LANES = %d in %s is outside 16 to 25" % (lanes, path))
+    return lanes
+
+
+LANES = rtl_lanes()
 STATE_NAMES = ("SEARCH", "VERIFY", "LOCK")
 
 

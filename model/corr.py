@@ -122,7 +122,7 @@ class Correlator:
     sample given with it is taken, so that sample's own reference is kept.
     """
 
-    def __init__(self, lanes=24):
+    def __init__(self, lanes):
         self.lanes = lanes
         self.count = hypotheses(lanes)
         self.line = [OFF] * self.count
@@ -166,7 +166,7 @@ class Correlator:
         return handed, closed
 
 
-def correlate(ci, cq, refs, lanes=24, flush=None):
+def correlate(ci, cq, refs, lanes, flush=None):
     """Run the bank over a sample stream. Returns the dumps in chain order,
     each with the sample that handed it; a sum still held at the end of the
     stream comes last with n_hand None."""
@@ -181,7 +181,7 @@ def correlate(ci, cq, refs, lanes=24, flush=None):
     return dumps
 
 
-def chunk_sums(ci, cq, kind, seed, chunks, lanes=24, start=0):
+def chunk_sums(ci, cq, kind, seed, chunks, lanes, start=0):
     """Direct form: sums[h][c] = sum of x(start + h + k) * r_k over chunk c."""
     length = span_length(chunks)
     bits = sequence_bits(kind, seed, length // 2)
@@ -211,7 +211,7 @@ def magnitude(i, q):
 class Profile:
     """Profile memory with the running peak and the latched span result."""
 
-    def __init__(self, lanes=24):
+    def __init__(self, lanes):
         self.last_hyp = hypotheses(lanes) - 1
         self.memory = [None] * 256
         self.peak = 0
@@ -245,7 +245,7 @@ class Profile:
         return Sum(dump.hyp, value, int(dump.span_last), int(first_h0)), latched
 
 
-def profile(dumps, lanes=24):
+def profile(dumps, lanes):
     """Sums and span results for a list of dumps in chain order."""
     unit = Profile(lanes)
     sums = []

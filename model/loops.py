@@ -77,6 +77,17 @@ class TimingLoop:
         self.nominal = value & 0xFFFFFF
         self._publish()
 
+    def idle(self, ticks):
+        """The same as ticks calls of tick() without an update, in one step."""
+        if ticks <= 0:
+            return
+        self.gap = min(self.gap + ticks, GAP_MAX)
+        if self.offset_active:
+            self.remaining -= min(ticks, self.remaining)
+            if self.remaining == 0:
+                self.offset_active = False
+                self._publish()
+
     def tick(self, upd=False, et_n=0, hold=False):
         """One sample tick. Returns True for a loop application: an update tick or a tick inside the offset period."""
         if hold:

@@ -5,7 +5,7 @@ import sys
 import time
 from dataclasses import dataclass, field
 
-from bicske_sync import (A_CAR_FREQ, A_CAR_GAIN, A_FIELD_SEGS, A_FREQ_ERR, A_PEAK, A_PEAK_IDX, A_PHASE_ERR,
+from bicske_sync import (LANES, A_CAR_FREQ, A_CAR_GAIN, A_FIELD_SEGS, A_FREQ_ERR, A_PEAK, A_PEAK_IDX, A_PHASE_ERR,
                          A_RATE_INT, A_REEST_COUNT, A_REEST_DISCARD, A_SEARCH_THR, A_SPAN_SKIP, A_STATUS,
                          A_TIM_GAIN, A_TIMING_ERR, A_TRAIN0_POS, A_TRAIN0_SEED, A_TRAIN1_POS, A_TRAIN1_SEED,
                          A_VERIFY_THR, LOCK, REGISTER_NAMES, SEARCH, BicskeSync, TimingAmbiguity)
@@ -62,10 +62,17 @@ def workload():
     return Case("workload", channel, 7000, writes, check=check_workload)
 
 
+def acquire_offset():
+    """Grid offset of the field sync in the first field: the middle of the offsets no hypothesis covers."""
+    hypotheses = 5 * LANES
+    return hypotheses + (128 - hypotheses) // 2
+
+
 def acquire():
-    # The field sync reaches the receiver at position 124, offset 124 of its
-    # 128-sample grid period, so no hypothesis of an even field covers it.
-    channel = Channel(segments=1, start=(8 - 124) % 1664, freq=-1.0e-4, phase=2.0, noise=80.0, seed=23)
+    # The field sync reaches the receiver at field position acquire_offset(), which
+    # the even-field grid misses. The odd-field grid sees it 64 samples earlier.
+    offset = acquire_offset()
+    channel = Channel(segments=1, start=(8 - offset) % 1664, freq=-1.0e-4, phase=2.0, noise=80.0, seed=23)
     writes = [(A_FIELD_SEGS, 1)] + COMMON
     return Case("acquire", channel, 4900, writes, check=check_acquire)
 
@@ -139,8 +146,10 @@ def check_workload(model, regs):
 
 
 def check_acquire(model, regs):
-    first_search = [n for n, old, new, why in model.state_changes if new == "VERIFY"]
-    assert first_search and first_search[0] > 1664, "acquire found the field sync in the first field"
+    offset = acquire_offset()
+    assert 5 * LANES <= offset < 128 and offset - 64 < 5 * LANES, "acquire offset %d is not untested" % offset
+    found = [n for n, old, new, why in model.state_changes if new == "VERIFY"]
+    assert found and 1664 < found[0] < 2 * 1664, "acquire does not find the field sync in the second field"
     assert "LOCK" in states(model), "acquire never locks"
 
 

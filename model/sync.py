@@ -153,7 +153,7 @@ class SyncFsm:
     Counts hold k at the sample n0 + k of a span or period that started at correlated sample n0.
     """
 
-    def __init__(self, lanes=24):
+    def __init__(self, lanes):
         self.lanes = lanes
         self.state = SEARCH
         self.miss = 0
