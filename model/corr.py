@@ -81,26 +81,42 @@ def search_reference():
     return reference(PN_KIND, 0, 1)
 
 
+class RefGen:
+    """The reference generator, stepped once per correlated sample.
+
+    A start (kind, seed, chunks) or a search start begins a span with this
+    sample as k = 0 and replaces a running span. A stop turns the reference
+    off from this sample on, unless a start comes with it.
+    """
+
+    def __init__(self):
+        self.span = []
+        self.k = 0
+
+    def step(self, start=None, search=False, stop=False):
+        if start is not None:
+            self.span = reference(*start)
+            self.k = 0
+        elif search:
+            self.span = search_reference()
+            self.k = 0
+        elif stop:
+            self.span = []
+        if self.k >= len(self.span):
+            return OFF
+        ref = self.span[self.k]
+        self.k += 1
+        return ref
+
+
 def reference_stream(count, starts, stops=()):
     """Reference per correlated sample for a run of count samples.
 
-    starts maps a correlated sample index to (kind, seed, chunks), and a start
-    replaces a running span. A stop at index n turns the reference off from n
-    on, but a start at the same index still begins its span there.
+    starts maps a correlated sample index to (kind, seed, chunks) and stops
+    is a set of indexes, as RefGen takes them.
     """
-    refs = [OFF] * count
-    events = sorted([(n, 0, None) for n in stops] + [(n, 1, starts[n]) for n in starts])
-    for n0, _, span_args in events:
-        for k in range(n0, count):
-            refs[k] = OFF
-        if span_args is None:
-            continue
-        span = reference(*span_args)
-        for k, ref in enumerate(span):
-            if n0 + k >= count:
-                break
-            refs[n0 + k] = ref
-    return refs
+    gen = RefGen()
+    return [gen.step(start=starts.get(n), stop=n in stops) for n in range(count)]
 
 
 # LANE SUMS
