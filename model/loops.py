@@ -1,5 +1,6 @@
 RATE_NOMINAL_RESET = 0x400000
 GAP_MAX = (1 << 24) - 1
+FRACTION_BITS = 16                      # bits of R below the step of the rate word
 
 
 # HELPERS
@@ -48,21 +49,32 @@ class CarrierLoop:
 class TimingLoop:
     """Rate integral R with a gap-scaled gain, and a proportional rate offset for 2^plen ticks.
 
-    Every w_rate_valid pulse is appended to pulses as the word it carries.
+    R is held in rate_fine with fraction_bits below the step of the rate word. The word and
+    RATE_INT carry R rounded half up to that step (rate_int). Every w_rate_valid pulse is
+    appended to pulses as the word it carries.
     """
 
-    def __init__(self, nominal=RATE_NOMINAL_RESET, kp=1, ki=2, plen=8):
+    def __init__(self, nominal=RATE_NOMINAL_RESET, kp=1, ki=2, plen=8, fraction_bits=FRACTION_BITS):
         self.nominal = nominal & 0xFFFFFF
         self.kp = kp
         self.ki = ki
         self.plen = plen
-        self.rate_int = 0
+        self.fraction_bits = fraction_bits
+        self.half_step = (1 << fraction_bits) >> 1
+        # The bounds are the held values that still round into the signed 24-bit range.
+        self.fine_min = -(1 << (23 + fraction_bits))
+        self.fine_max = (1 << (23 + fraction_bits)) - self.half_step - 1
+        self.rate_fine = 0
         self.gap = 0
         self.offset = 0
         self.offset_active = False
         self.remaining = 0
         self.rate_word = self.nominal
         self.pulses = [self._word()]
+
+    @property
+    def rate_int(self):
+        return (self.rate_fine + self.half_step) >> self.fraction_bits
 
     def _word(self):
         value = self.nominal + self.rate_int + (self.offset if self.offset_active else 0)
@@ -94,9 +106,9 @@ class TimingLoop:
             return self.offset_active
 
         if upd:
-            wide = et_n << 10
-            self.rate_int = sat(self.rate_int + (wide >> (msb(self.gap) + self.ki)), 24)
-            self.offset = sat(wide >> (self.plen + self.kp), 24)
+            fine = self.rate_fine + ((et_n << (10 + self.fraction_bits)) >> (msb(self.gap) + self.ki))
+            self.rate_fine = max(self.fine_min, min(self.fine_max, fine))
+            self.offset = sat((et_n << 10) >> (self.plen + self.kp), 24)
             self.gap = 0
             self.remaining = (1 << self.plen) - 1
             self.offset_active = self.remaining > 0
