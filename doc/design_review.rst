@@ -22,7 +22,8 @@ specification and the RTL as written; each one held for the plan and is fixed as
        same sample period. At 26 lanes that is 130 closes per 128 periods against one read-modify-write per period,
        and the backlog grows without end.
      - serious
-     - LANES is limited to 16 to 25 and checked at elaboration.
+     - LANES is limited to 16 to 25 and checked at elaboration. LANES was set to 16 after the first synthesis; the
+       size still misses at that bound, so the planned size is corrected in the specification (section Size estimate).
      - Elaboration with LANES = 26 stops (``make lanes-check``); bench assertion of at most one close per sample.
    * - R2
      - With single-domain resets on the toggle handshake, a ring reset after an odd number of accesses clears the
@@ -83,7 +84,8 @@ specification and the RTL as written; each one held for the plan and is fixed as
        the placed count.
      - minor
      - The placed count is predicted from the first synthesis and confirmed at the first placement.
-     - Run records of the synthesized and placed counts.
+     - Run records of the synthesized and placed counts: at LANES = 24 the first synthesis gave 54,938 cells and
+       placement 62,242 (13% more, far above the 2,400 estimated).
    * - R12
      - A latency counted from the input register reads 6 for the required 7.
      - minor
@@ -100,14 +102,17 @@ specification and the RTL as written; each one held for the plan and is fixed as
      - serious
      - A window whose capture overlaps a loop application (phase step, frequency change or timing offset) is still
        re-estimated and reported, but does not update the loops. REEST_DISCARD counts such windows.
-     - ``workload`` (1-segment fields: the training window is overlapped by the field-sync update) against the model.
+     - ``workload`` (1-segment fields: the training span's update lands in the next field-sync capture, so two
+       field-sync windows are discarded) against the model.
    * - S2
      - The timing error at an update is the rate error times the gap since the last update, so a fixed integral gain
        over-corrects across idle gaps and diverges.
      - serious
      - The integral correction is divided by the gap, rounded down to a power of two (shift by the position of the
-       gap's highest set bit).
-     - Rate words against the model in every run; the model's loop check over long gaps.
+       gap's highest set bit). The integral is held with 16 fraction bits and rounded half up into the word, because
+       at the word's own 0.238 ppm step small corrections were rounded away.
+     - Rate words against the model in every run; ``model/check_loops.py --bit-accurate`` over gaps of one to eight
+       fields.
    * - S3
      - A ring reset during a core write clears the held address and data by a different path than the core's
        strobe, so the core can write a wrong value into a wrong register.

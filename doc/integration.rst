@@ -40,10 +40,14 @@ The hand-off views are to be built by ``make`` from the routed database. None of
 Outline
 -------
 
-The outline is a rectangle, 1.6 wide to 1 high, sized for 53% utilization, and is fixed at RTL freeze. The trial
-floorplan was 2,377.92 x 1,489.32 um, which will change once the placed cell count is known. Window A of the capture
-memories forms the north row and window B the south row, both flush with the core edges, so Metal1 to Metal4 are
-blocked along most of the north and south edges.
+The outline is a rectangle, 1.6 wide to 1 high, sized for 53% utilization by the rule in the specification (section
+Floorplan), and is fixed at RTL freeze. The current core is 2,372.16 x 1,481.76 um, from the placement run of the
+LANES = 24 netlist. It will be redone with the product's LANES = 16 netlist, which by the same rule gives about
+2,220 x 1,390 um. The block holds about 42,300 standard cells as synthesized, well above the requirements' estimate
+of 32,000 (specification, section Size).
+
+Window A of the capture memories forms the north row and window B the south row, both flush with the core edges, so
+Metal1 to Metal4 are blocked along most of the north and south edges.
 
 Pins
 ----
@@ -132,6 +136,14 @@ and each is synchronized inside the block.
 - After a ring reset the block forwards nothing until ``n_ring_frame_in`` has been low, so the ring master should
   leave at least three ring cycles between the release and the next frame.
 
+Resampler
+---------
+
+The rate word steers the resampler around ``RATE_NOMINAL``, and the timing loop is stable only in the sense that the
+interface specification gives (section Loops and rate word). The resampler must take each word with its
+``w_rate_valid`` pulse and keep delivering samples while ``slot_active`` is low, because a pending loop update waits
+for samples.
+
 Register ring
 -------------
 
@@ -163,9 +175,9 @@ netlist.
 Not yet delivered
 -----------------
 
-- The routed layout and every hand-off view except the constraints. The flow reaches placement, so far only in a
-  trial run.
-- The frozen outline, which waits for the placed cell count and the choice of LANES.
+- The routed layout and every hand-off view except the constraints. The flow reaches detailed placement, so far
+  with the LANES = 24 netlist.
+- The frozen outline, which waits for the placement of the LANES = 16 netlist.
 - The early clocking of the macro clock pins for input hold, which is a clock-tree step.
 - Sign-off: the block is not signed off, and the IR-drop, timing and idle-power figures are not yet measured.
 - The sky130 netlist at gate level in the top testbench.

@@ -8,7 +8,7 @@ nine SRAMs. This document gives what is seen at the ports and in the registers, 
 without its internals. The architecture and the physical plan are in the specification.
 
 Cycle numbers below count rising edges of the clock named. "Cycle *t*" is the cycle that ends with the edge at which
-an input presented in it is sampled. All figures hold for LANES = 24, the product's value.
+an input presented in it is sampled. All figures hold for LANES = 16, the product's value.
 
 Ports
 -----
@@ -364,8 +364,8 @@ training 0      ``TRAIN0_POS`` segment, offset   ``TRAIN0_POS``    training sequ
 training 1      ``TRAIN1_POS`` segment, offset   ``TRAIN1_POS``    training sequence, ``TRAIN1_SEED``
 ==============  ===============================  ================  ===================================
 
-- Correlation of a span starts at position *E* - 60, so hypothesis 60 of the 120 is on time. For the field sync this
-  is sample 1,612 of the last segment of the previous field.
+- Correlation of a span starts at position *E* - 40, so hypothesis 40 of the 80 is on time. For the field sync this
+  is sample 1,632 of the last segment of the previous field.
 - Capture of a span starts at position *E* - 16 and takes *L* + 32 samples (16 of margin on each side). For the field
   sync this is sample 1,656 of the last segment.
 - A training span must lie inside one segment with 64 samples of margin on each side: offset of at least 64, and
@@ -388,20 +388,21 @@ Correlation and sync state
 Only correlated samples (accepted, not an overrun, run high) advance the correlator. An event that falls on a sample
 that is not correlated is taken at the next correlated sample.
 
-- Hypothesis *h* (0 to 119) sees the reference delayed by *h* correlated samples. Its complex sum restarts at each
+- Hypothesis *h* (0 to 79) sees the reference delayed by *h* correlated samples. Its complex sum restarts at each
   128-sample chunk and closes at the chunk's last sample. References are binary, so a sum is the sample (``out >>> 4``)
   added or subtracted. The sums are exact in 20 bits.
 - The magnitude of a closed sum is max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) >> 1). The profile of hypothesis *h* is the
   magnitude of its first chunk in the span, plus that of each further chunk, saturated at 2\ :sup:`32` - 1.
 - As each hypothesis adds its last chunk, its profile is compared with the running peak, and a strictly larger one
   replaces it (so the lowest hypothesis wins a tie). The running peak is cleared when hypothesis 0 closes its first
-  chunk. The span's result (peak and hypothesis) is latched when hypothesis 119 closes its last chunk, and it is
+  chunk. The span's result (peak and hypothesis) is latched when hypothesis 79 closes its last chunk, and it is
   loaded into ``PEAK`` and ``PEAK_IDX``.
 
 The sync state (``STATUS.state``) is search (0), verify (1) or lock (2), and search after a core reset.
 
 - **Search.** The reference is the first 64 PN511 symbols, started as a one-chunk span at every correlated sample
-  whose sample offset is 0 modulo 128 in even fields and 64 modulo 128 in odd fields (the field parity). Periods
+  whose sample offset is 0 modulo 128 in even fields and 64 modulo 128 in odd fields (the field parity). A period
+  tests the field-sync starts 0 to 79 samples after its own start, so two fields cover all 128 offsets. Periods
   overlap. At correlated sample *n0* + 255 of a period that started at *n0*, if its peak is at least ``SEARCH_THR``,
   the timer is loaded so that the next sample gets segment 0, offset 264 - idx (which puts the candidate start at
   offset 8), the periods in flight are dropped, and the state becomes verify.
@@ -412,7 +413,7 @@ The sync state (``STATUS.state``) is search (0), verify (1) or lock (2), and sea
   and set ``STATUS.loss_event``.
 - A span's decision is at correlated sample *n0* + *L* + 127, with *n0* the span's first correlated sample, so it does
   not depend on cycle timing. In verify (when it passes) and in lock (when it is not a miss), a peak at hypothesis
-  idx other than 60 retimes the field: the next sample gets the current position + 1 - (idx - 60), modulo the field
+  idx other than 40 retimes the field: the next sample gets the current position + 1 - (idx - 40), modulo the field
   length.
 - A span whose correlation would start while the previous span is still being correlated is not correlated, and it
   is not counted anywhere.
@@ -449,19 +450,23 @@ turn)::
         else:       x, y, ang = x - (y >>> i), y + (x >>> i), ang - AT[i]
     AT = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
 
-Both updates of an iteration use the values from before it, and ang wraps in 16 bits.
+Both updates of an iteration use the values from before it, and ang wraps in 16 bits. Note that a vector whose
+larger component is below 2\ :sup:`18` is not scaled up, so its angle grows coarse as it shrinks: CORDIC(1, 0) is
+63,739 (about -10 degrees). The sums of a real span are far above that.
 
 The window's results are applied at the sample tick (S1) of the 512th sample after its last captured sample,
-counting every accepted sample. If the re-estimate has not finished by then (it takes about 2,100 cycles for a full
-window), they are applied at the first sample after it finishes. At that sample ``TIMING_ERR``, ``PHASE_ERR`` and
+counting every accepted sample. If the re-estimate has not finished by then (it takes 2,021 cycles for a 15-chunk
+span), they are applied at the first sample after it finishes. At that sample ``TIMING_ERR``, ``PHASE_ERR`` and
 ``FREQ_ERR`` take the window's results, and the window is released one cycle later.
 
 A window is disturbed if its captured samples other than the first (words 1 to *L* + 31) include the sample of an
 applied loop update, or a sample of a timing offset period (the 2\ :sup:`TIM_PLEN` samples that start with a timing
-update, section Loops and rate word). In cycles, a loop application at a sample's S1 cycle counts if it falls
-between the S4 cycles of the window's first and last words, inclusive, so with intervals under three cycles the edge
-can move by one sample. A disturbed window reports its errors but does not update the loops, and ``REEST_DISCARD``
-counts it instead of ``REEST_COUNT``. A discarded update disturbs nothing.
+update, section Loops and rate word). In cycles, a loop application at a sample's S1 cycle counts if it falls between
+the S4 cycles of the window's first and last words, inclusive, so with intervals under three cycles the edge can move
+by one sample. A disturbed window reports its errors but does not update the loops, and ``REEST_DISCARD`` counts it
+instead of ``REEST_COUNT``. A discarded update disturbs nothing. Note that with 1-segment fields and an enabled
+training span after the field sync, the training span's update falls inside the next field-sync capture, so every
+field-sync window is discarded.
 
 Loops and rate word
 -------------------
@@ -478,14 +483,19 @@ test is active.
 
   ::
 
-      R = sat24(R + ((et_n << 10) >>> (g + TIM_KI)))
-      O = sat24((et_n << 10) >>> (TIM_PLEN + TIM_KP))
+      Rf = clamp(Rf + ((et_n << 26) >>> (g + TIM_KI)), -2^39, 2^39 - 2^15 - 1)
+      R  = (Rf + 2^15) >>> 16
+      O  = sat24((et_n << 10) >>> (TIM_PLEN + TIM_KP))
 
+  Rf is the integral rate held with 16 bits below the step of the rate word (40 bits, 0 after a core reset), and R is
+  Rf rounded half up to that step. The bounds are exactly the values of Rf whose R fits in 24 signed bits.
   The offset O is active for 2\ :sup:`TIM_PLEN` samples starting with the update sample, and a new update starts
   the period again. With ``TIM_PLEN`` = 0 the offset never reaches the rate word. Memory test freezes the offset
   count, and the rate word keeps its offset until the count resumes.
 
-The rate word is ``RATE_NOMINAL`` + R + (O while the offset is active), clamped to 0 to 2\ :sup:`24` - 1.
+The rate word is ``RATE_NOMINAL`` + R + (O while the offset is active), clamped to 0 to 2\ :sup:`24` - 1. One step
+of the word is 2\ :sup:`-22` of the nominal rate (0.238 ppm at 0x400000). The timing loop has negative feedback only
+if a word above ``RATE_NOMINAL`` makes the resampler's samples later.
 ``w_rate_word`` changes only together with a ``w_rate_valid`` pulse, and pulses come:
 
 .. list-table::
@@ -680,7 +690,7 @@ Addresses are 7 bits. Bits not listed read 0 and are ignored on writes.
      - RATE_INT
      - RO
      - 0
-     - [23:0] current integral rate R (signed)
+     - [23:0] current integral rate R, rounded from Rf (signed, section Loops and rate word)
    * - 0x17
      - SPAN_SKIP
      - RO
@@ -705,7 +715,8 @@ Addresses are 7 bits. Bits not listed read 0 and are ignored on writes.
 A register read returns its value in the core cycle the read is performed. A write is stored in one cycle, and the
 units use the new value from the next cycle on: thresholds at the next decision, gains at the next update, span
 positions at the next span start. ``STATUS`` bit 4 is high while the macros are switched to their BIST port
-(cycles *t0* + 2 to *t1* + 1 of section Memory BIST), and bit 5 is the run state of section Time slots.
+(cycles *t0* + 2 to *t1* + 1 of section Memory BIST). Bit 5 is the run state of section Time slots, so it reads 0
+while memory test is active or being entered, whatever ``slot_active`` is.
 
 Memory BIST
 -----------

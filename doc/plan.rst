@@ -112,42 +112,46 @@ and the quadrant (P[23:22]) selects the signs and the mirrored index.
 Correlator bank
 ~~~~~~~~~~~~~~~
 
-LANES = 24 lanes each time-share five lag hypotheses, one per cycle in slots 0 to 4 after each correlated sample, so
-the window is 5 x LANES = 120 samples. The requirements accept 16 to 32 lanes; this design supports 16 to 25 and
-checks the range at elaboration, since above 128 hypotheses two hypotheses close a sub-block in the same sample
-period.
+LANES = 16 lanes each time-share five lag hypotheses, one per cycle in slots 0 to 4 after each correlated sample, so
+the window is 5 x LANES = 80 samples and hypothesis 40 is on time. The requirements accept 16 to 32 lanes. This
+design supports 16 to 25 and checks the range at elaboration, since above 128 hypotheses two hypotheses close a
+sub-block in the same sample period. LANES was planned at 24 and set to the lower bound of 16 after the first
+synthesis (section Size).
 
 - References are binary. The field-sync reference is PN511 (binary in 8-VSB); the M/H training reference is the sign
   of each training symbol, which costs about 1.2 dB of correlation gain (16/21 for uniform 8-level symbols).
 - Sub-blocks are 64 symbols (128 samples) long. Each slot has a complex accumulator of 2 x 20 bits, which holds
-  128 x 2048 exactly, including -2048 against a negative reference. Each accumulator sits behind its own clock gate.
-- The 12-bit derotated sample is broadcast through a two-level register tree. The reference and its chunk marks
-  travel lane to lane in a tapped shift register, one tap per correlated sample, so hypothesis *h* sees the
-  reference delayed by *h* samples and only the sample fans out.
+  128 x 2048 exactly, including -2048 against a negative reference. Each accumulator sits behind its own clock gate,
+  and so do the lane's reference taps, its closed-sum register and its dump chain stage (eight gates a lane).
+- The 12-bit derotated sample is broadcast through a two-level register tree, with one root register and one
+  register for each group of four lanes. The reference and its chunk marks travel lane to lane in a tapped shift
+  register, one tap per correlated sample, so hypothesis *h* sees the reference delayed by *h* samples and only the
+  sample fans out.
 - Because each hypothesis is delayed by one more tap, sub-blocks are staggered by one sample, and at most one
   hypothesis closes a sub-block in any sample period.
-- A lane hands a closed sum to the pipelined dump chain at slot 0 of the following correlated sample. The chain moves
-  one lane per cycle toward the profile unit. A close in lane *l* followed by a close in lane *l* + 1 reaches the
-  profile unit one sample interval minus one cycle later, so sums arrive at least four cycles apart at intervals of
-  5 and 6.
+- A lane copies a closed sum into its own register and hands it to the pipelined dump chain at slot 0 of the
+  following correlated sample. The chain moves one lane per cycle toward the profile unit. A close in lane *l*
+  followed by a close in lane *l* + 1 reaches the profile unit one sample interval minus one cycle later, so sums
+  arrive at least four cycles apart at intervals of 5 and 6.
 
 Profile, peak search and sync state machine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The magnitude of each closed sub-block, max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|)/2, is added into the 256 x 32 profile
 memory at the hypothesis' address by read-modify-write, with saturation. The span's first sub-block writes instead of
-adding. The memory holds one span's profile (at most 125 words). A read-modify-write takes four cycles (read, macro
-access, read register, write), which the four-cycle spacing of the dump chain allows. The peak is tracked as each
-hypothesis adds its last sub-block, and the span's result (peak and hypothesis) is latched when the last hypothesis
-closes, so the peak search never reads the memory.
+adding. The memory holds one span's profile (80 words, at most 125 at LANES = 25). A read-modify-write takes four
+cycles (read, macro access, read register, write), which the four-cycle spacing of the dump chain allows. The peak is
+tracked as each hypothesis adds its last sub-block, and the span's result (peak and hypothesis) is latched when the
+last hypothesis closes, so the peak search never reads the memory.
 
 The sync state machine has three states:
 
 - **Search.** The reference is PN511 chunk 0, repeated every 128 samples on a grid given by the field timer. Each
-  period tests 120 of the 128 offsets; the grid moves by 64 samples every field, so two fields cover every offset.
+  period tests the 80 offsets 0 to 79 after its grid point. The grid moves by 64 samples every field, so two fields
+  cover all 128 offsets.
   A period whose peak reaches ``SEARCH_THR`` gives a candidate field-sync start, the field timer is loaded to match it,
   and the state moves to verify.
-- **Verify.** The window is centred on the expected field sync (hypothesis 60 is on time) and all eight chunks are
+- **Verify.** The window is centred on the expected field sync (hypothesis 40 is on time) and all eight chunks are
   correlated. A peak at or above ``VERIFY_THR`` moves to lock and corrects the field timer by the peak's offset from
   the centre; otherwise the state returns to search.
 - **Lock.** The field sync and each enabled training span are correlated with the window centred. A peak below
@@ -197,9 +201,15 @@ Sums are 28 bits per component, exact for 1,920 samples of 16 bits.
 - Carrier phase error is the angle of P. Frequency error is the angle of P2 times the conjugate of P1, divided by the
   half-span length rounded down to a power of two. Both angles come from one iterative CORDIC (14 vectoring
   iterations, 16-bit angle) used twice.
-- A 2,048-word window takes about 2,100 cycles. The loop update is applied with the 512th sample after the window's
-  last captured sample, which is 2,560 to 3,072 cycles after the close at intervals of 5 to 6, within the 4,096-cycle
-  bound, and makes the update's effect on the stream a fixed sample.
+- Only words 15 to *L* + 16 of the window are read. A re-estimate takes 229 to 357 cycles for a span of one or two
+  chunks, 1,125 cycles for the field sync and 2,021 cycles for a 15-chunk span. The loop update is applied with the
+  512th sample after the window's last captured sample, which is 2,560 to 3,072 cycles after the close at intervals
+  of 5 to 6, within the 4,096-cycle bound, and makes the update's effect on the stream a fixed sample.
+
+The CORDIC shifts a vector down to 19 significant bits but never scales a small one up. A vector whose larger
+component is below 2^18 is rotated as it is, and its angle grows coarse as it shrinks (the vector (1, 0) gives about
+-10 degrees). The sums of a real span are far larger (about 3 x 10^6 for a two-chunk training span at the model's
+levels), so we accept this as a limitation.
 
 Loop filters
 ~~~~~~~~~~~~
@@ -212,7 +222,10 @@ updates, because the gap between spans varies.
   registered. A ring write of ``CAR_FREQ`` sets F and wins over an update and over the BIST hold.
 - Timing loop: the integral rate R changes by the timing error divided by the gap since the last update, rounded down
   to a power of two, so that the correction does not grow with long idle gaps:
-  R += (et << 10) >>> (msb(gap) + ``TIM_KI``). The proportional term is a rate offset
+  R += (et << 10) >>> (msb(gap) + ``TIM_KI``). R is held with 16 bits below the step of the rate word, and the word
+  (and ``RATE_INT``) takes R rounded half up to that step. One step is 2^-22 of the nominal rate (0.238 ppm), so
+  without the fraction bits a small rate error is either rounded away or taken as a whole step, and the loop settled
+  one step low in the model's check over long gaps. The proportional term is a rate offset
   (et << 10) >>> (``TIM_PLEN`` + ``TIM_KP``) for 2^\ ``TIM_PLEN`` samples, after which the rate word returns to
   ``RATE_NOMINAL`` + R. ``w_rate_valid`` pulses with each new word. The gap counts the samples strictly between
   two timing updates and saturates. With ``TIM_PLEN`` = 0 the offset never reaches the rate word. The BIST hold
@@ -220,6 +233,12 @@ updates, because the gap between spans varies.
 - A window whose capture overlaps a loop application (a phase step, a frequency change or the timing offset) was
   captured under changing settings. It is re-estimated and reported, but it does not update the loops, and
   ``REEST_DISCARD`` counts it.
+
+A known weakness follows from this rule. With 1-segment fields and a training span after the field sync, the training
+span's update lands inside the next field-sync capture, so every field-sync window is discarded and only the training
+spans update the loops (the ``workload`` run shows it). In the product's 313-segment field the spans are far apart.
+There the training span positions should keep every capture clear of the sample 512 after the end of another span's
+capture, which is where that span's update lands.
 
 Register ring and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,8 +266,8 @@ A_BIST_EN changes, as the macro datasheet requires. The guard applies to the fun
 BIST access can be presented one cycle after ``n_bist_en`` rises and the last two cycles before it falls. Read data
 reach ``n_bist_dout`` five cycles after the request. The BIST path is clocked whatever ``slot_active`` is, and its
 input stages hold still outside BIST to save clock power. Entering BIST drops any open span and any re-estimate
-without a loop update, holds the loops and the lock state, and keeps the run state low; both windows are free on
-exit.
+without a loop update, holds the loops and the lock state, and keeps the run state low from the first BIST input
+stage on, so ``STATUS.run`` reads 0 while BIST is active or being entered. Both windows are free on exit.
 
 Memories
 --------
@@ -313,9 +332,15 @@ floorplan and the chains are stitched by location after the first global placeme
 Floorplan
 ---------
 
-The core is 2,200 x 1,380 um (1.6:1) at the requirements' 53% utilization, from an estimated 0.92 mm2 of placed
-standard cells and 0.69 mm2 of macros (8 x 416.64 x 191.34 um plus 416.64 x 118.78 um = 0.687 mm2). The outline is
-fixed from the first routed pass at RTL freeze.
+The outline follows a rule. The core holds the placed area at the requirements' 53% utilization and is 1.6 times as
+wide as it is high, with the width rounded up to the site and the height to the row. The placed area is the
+synthesized standard-cell area, plus the growth from swapping each flop for its scan twin, plus 8% of the cell area
+for repair buffers, plus the macros (8 x 416.64 x 191.34 um plus 416.64 x 118.78 um = 0.687 mm2).
+
+The current outline comes from the placement run of the LANES = 24 netlist. Its 0.945 mm2 of cells, 0.156 mm2 of
+scan growth and the macros give a core of 2,372.16 x 1,481.76 um, and the placed design (cells and macros) fills
+52.5% of it. The outline will be redone with the LANES = 16 netlist. By the same rule its 0.758 mm2 of cells give
+about 2,220 x 1,390 um. The outline is fixed at RTL freeze.
 
 ::
 
@@ -332,7 +357,9 @@ fixed from the first routed pass at RTL freeze.
 
 - Window A forms the north row and window B the south row, flush with the core edges, with their pin edges facing the
   core. Pairs of macros abut with the minimum spacing. The north row is 4 x 416.64 um plus C1 (90 um), about
-  1,760 um, so about 440 um remain beside cap_a3 and the profile memory sits at the east end of the north row.
+  1,760 um. The profile memory sits at the east end of the north row if at least 20 um remain between it and cap_a3,
+  or else directly below that end. The current outline leaves 194.88 um there, and the LANES = 16 estimate about
+  45 um.
 - The 119 north pins (ring and BIST) drop to the core through C1 on Metal2 and Metal4, because the macros block
   Metal1 to Metal4. At two-track spacing on both layers they need at least 57 um; C1 is 90 um so that they take
   under half of its vertical tracks. C2 (about 40 um) carries the 21 south pins.
@@ -345,46 +372,119 @@ fixed from the first routed pass at RTL freeze.
   supply pins, and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip.
 - The block is one flat level, so the whole 3% static IR-drop limit is its own.
 
-Size estimate
--------------
+Size
+----
+
+The planned figures were estimated for LANES = 24. The measured figures come from a synthesis of the RTL at
+LANES = 16 with the unit boundaries kept, so that every cell is counted to its unit. It gives 42,480 cells against
+42,293 for the flat synthesis of the same RTL (run bf25a15f), whose netlist the layout takes, and both hold 9,002
+flops.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - flops
-   * - correlator bank, 24 lanes with broadcast, reference and dump chains
+     - planned cells
+     - planned flops
+     - measured cells
+     - measured flops
+   * - correlator bank with broadcast, reference and dump chains
      - 18,000
      - 6,700
+     - 14,752
+     - 5,479
    * - NCO, derotator and stream stages
      - 4,500
      - 450
-   * - capture controller and macro read registers
+     - 6,443
+     - 470
+   * - capture controller and macro wrappers
      - 1,500
      - 400
+     - 1,206
+     - 486
    * - re-estimator
      - 3,000
      - 300
+     - 10,669
+     - 1,090
    * - profile unit, peak search, sync state machine, field timer
      - 2,000
      - 350
+     - 2,917
+     - 549
    * - loop filters
      - 1,500
      - 200
+     - 1,875
+     - 160
    * - ring interface, register file, crossings
      - 2,000
      - 500
+     - 2,216
+     - 535
    * - BIST port
      - 800
      - 120
+     - 1,051
+     - 232
+   * - top level: run state, unit clock gates, fanout buffers
+     -
+     -
+     - 1,351
+     - 1
    * - total
      - about 33,000
      - about 9,000
+     - 42,480
+     - 9,002
 
-The requirements count cells as placed. Placement adds buffer trees for the reset and scan enable (about 2,400 cells
-at the fanout limit of 8) and repair buffers, so the placed count is predicted from the first synthesis, and LANES is
-set within 16 to 25 to bring it nearest 32,000. The run records give the synthesized and placed counts.
+The synthesized totals so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - cells
+     - without buffers and inverters
+     - flops
+   * - first synthesis of the full RTL (run 51869fba)
+     - 24
+     - 54,938
+     - 45,317
+     - 10,732
+   * - first synthesis at LANES = 16
+     - 16
+     - 44,100
+     - 36,341
+     - 8,378
+   * - RTL with the correlator's closed-sum registers and the 40-bit timing integral (run bf25a15f)
+     - 16
+     - 42,293
+     - 35,234
+     - 9,002
+
+The block misses the requirements' size estimate of about 32,000 cells, and no LANES within 16 to 25 reaches it.
+A lane costs about 895 cells and 332 flops (the correlator path synthesized at 16, 24 and 25 lanes), and the units
+outside the correlator bank already take about 27,700 cells. The requirements also count cells as placed. At the
+first placement (LANES = 24) the 54,938 synthesized cells became 62,242 placed cells, 13% more, mostly buffers and
+inverters for the reset, the scan enable and timing repair. By the same growth LANES = 16 will place at about
+48,000 cells.
+
+The estimate missed for these reasons:
+
+- The re-estimator forms three complex 28-bit correlations and two half sums, normalizes them with leading-one
+  detectors and shifters, and holds the CORDIC. It is being reduced, so its row will change. Synthesized alone it
+  is about 9,100 cells.
+- A lane costs about 895 cells against the 750 planned, mostly for its 200 accumulator bits and 45 closed-sum bits.
+- The NCO's sine table and quadrant logic are built of gates (1,306 cells), and the derotator's carry-save stage
+  holds 192 registers.
+- Buffers and inverters are 7,059 of the 42,293 synthesized cells.
+
+As the plan provided for this case, we correct the planned size to the measured one and neither pad nor cut the
+design. LANES stays at 16, the bound nearest the estimate. The planned size is now about 42,300 synthesized cells
+and about 48,000 placed cells, which the next placement is to confirm.
 
 Verification
 ------------
@@ -392,4 +492,6 @@ Verification
 A bit-accurate Python model (``model/``) writes the stimulus and the expected outputs of each bench run into
 ``tests/cases``. The self-checking top-level testbench (``tb/``) plays them and checks every east transfer, every
 rate word and the status registers against the model, and checks the interface rules of the interface specification
-in runs of its own. Every run stays under 50,000 cycles.
+in runs of its own. The eleven runs are listed in the Top-level testbench document (section Runs), and every run
+stays under 50,000 cycles. The model also checks the timing loop law over gaps of one to eight 313-segment fields
+(``model/check_loops.py``), which is where the gap scaling and the fraction bits of R were settled.

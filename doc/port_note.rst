@@ -41,8 +41,9 @@ The remap changes the following, each for the reason given:
   and for one cycle after a read, and gates the read register with a second one, so that an idle macro takes no
   clock. A_BIST_CLK is the same gated clock as A_CLK, and A_DLY is tied to 1.
 - **Input hold.** The IHP macro inputs need about 0.9 ns of hold at the slow corner (0.35 ns fast). The macro clock
-  pins are to be clocked about 0.75 ns ahead of the registers around them. This is a clock-tree setting and is not
-  yet in the flow.
+  pins are to be clocked about 0.75 ns ahead of the registers around them. The clock-tree step cuts each macro's
+  clock from the tree and gives it a branch of its own for this. Hold at the macro pins has not yet been measured
+  on a finished clock tree.
 - **Write mask.** The IHP macros take a bit mask, the sky130 macros a byte mask. The sky130 wrapper makes every write
   a read of the old word through port 1 and a write of the merged word through port 0 one cycle later, reads through
   port 1, and forwards a merged word to a following access at the same address. The BIST bit-mask test then runs the
@@ -161,46 +162,46 @@ synthesis reads the same files with its own port driver.
 Synthesized area
 ----------------
 
-The figures come from the first synthesis of each kit with the product's LANES = 24. The runs are named by the hash
-of their input stamp (``inputs.sha`` in each synthesis folder). Both runs used the same RTL except
-``rtl/sync_fsm.sv``, which had changed between them, so the kit comparison is to be repeated on one RTL version. The
-runs have no record in ``runs/`` yet.
+The figures come from one synthesis of each kit with the product's LANES = 16, both from the same RTL and
+constraints. The runs are named by the hash of their input stamp (``inputs.sha`` in each synthesis folder) and have
+no record in ``runs/`` yet.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - sky130 (run 27f40e54)
-     - IHP SG13G2 (run 51869fba)
+     - sky130 (run bc71a368)
+     - IHP SG13G2 (run bf25a15f)
    * - standard cells
-     - 50,976
-     - 54,938
+     - 41,483
+     - 42,293
    * - of which buffers and inverters
-     - 3,753
-     - 9,621
+     - 3,463
+     - 7,059
    * - flops
-     - 11,761
-     - 10,732
+     - 10,044
+     - 9,002
    * - clock gates
-     - 145
-     - 148
+     - 153
+     - 156
    * - standard-cell area
-     - 549,112 um2
-     - 944,944 um2
+     - 454,109 um2
+     - 757,543 um2
    * - macro area
      - 2,467,020 um2
      - 687,248 um2
    * - total area
-     - 3,016,132 um2
-     - 1,632,192 um2
+     - 2,921,129 um2
+     - 1,444,791 um2
 
 - The IHP macros take 28% of the sky130 macro area, and they are what shrinks the block.
-- The standard-cell area grows by 1.72 times, partly because the IHP rows are 3.78 um high against 2.72 um, and
-  partly because the IHP netlist holds more than twice as many buffers and inverters.
+- The standard-cell area grows by 1.67 times, partly because the IHP rows are 3.78 um high against 2.72 um, and
+  partly because the IHP netlist holds about twice as many buffers and inverters.
 - The nine sky130 memory wrappers hold 1,042 flops more than the IHP ones (149 or 147 against 33 each), for their
-  access stage of merged word, address, data and mask. That accounts for the difference of 1,029 flops, within the
-  change to ``rtl/sync_fsm.sv`` between the runs.
+  access stage of merged word, address, data and mask. That is exactly the difference in flops.
+- The kit comparison (``make synth-compare``) fails on these two runs. Outside the memory wrappers both netlists
+  hold the same 8,705 flops, but the IHP netlist has 138 clock gates against 135, because three groups of eight
+  ring interface registers (the held command and the frame header) are clock-gated only on IHP. The requirement
+  that both netlists hold the same clock gates is therefore not yet met.
 - The sky130 macros have typical Liberty views only, so the sky130 timing is an estimate.
-- Both counts are well above the plan's estimate of about 33,000 cells. The placed count and the choice of LANES are
-  to be settled in the run records.
