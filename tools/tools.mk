@@ -1,0 +1,12 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 4
+
+# COMMAND LINES
+SYNTH_CMD = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+PNR_CMD = $(PNR) -threads $(THREADS) -no_splash -exit
+EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
