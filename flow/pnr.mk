@@ -1,0 +1,81 @@
+ifndef PNR
+include tools/tools.mk
+endif
+
+# SETTINGS
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/bicske_sync.v
+PNR_SDC ?= constraints/func.sdc
+PNR_LIMITS ?= signoff/bicske_sync.limits.toml
+PNR_KIT ?= build/synth/kit/kit.mk
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The layout is built on the technology and cell LEFs that sign-off reads
+# the DEF with. The kit's own technology LEF names its TopVia1 rule
+# differently, and a DEF written with it cannot be read there.
+PNR_TECH_LEF ?= $(PNR_PLATFORM)/lef/sg13g2_tech.lef
+PNR_CELL_LEF ?= $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef
+
+PNR_THREADS := 4
+PLACED_DEF := $(PNR_DIR)/5_place.def
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+-include $(PNR_KIT)
+
+PNR_ENV = NUM_CORES=$(PNR_THREADS) \
+  RESULTS_DIR=$(PNR_DIR) \
+  REPORTS_DIR=$(PNR_DIR)/reports \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
+  SDC_FILE=$(PNR_SDC) \
+  TECH_LEF=$(PNR_TECH_LEF) \
+  SC_LEF=$(PNR_CELL_LEF) \
+  ADDITIONAL_LEFS="$(KIT_MACRO_LEF)" \
+  LIB_FILES="$(KIT_LIB_SLOW) $(KIT_MACRO_LIB_SLOW)" \
+  DONT_USE_CELLS="$(KIT_DONT_USE)" \
+  PLATFORM_DIR=$(PNR_PLATFORM)
+
+PNR_RUN = env $(PNR_ENV) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_SETTINGS = flow/settings.tcl
+
+.PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-check
+
+pnr-floorplan: $(PNR_DIR)/3_pdn.odb
+pnr-global: $(PNR_DIR)/4_global.odb
+pnr-place: $(PNR_DIR)/5_place.odb
+pnr-picture: $(PNR_DIR)/bicske_sync.png
+pnr-check: $(PNR_DIR)/reports/check_floorplan.txt
+
+# FLOORPLAN, SCAN FLOPS, POWER GRID
+# Each stage starts from the database of the stage before, so a change
+# reruns the flow from the first stage that it touches.
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_KIT) flow/floorplan.tcl flow/pins.tcl $(PNR_SETTINGS)
+	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl $(PNR_SETTINGS)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/2_scan.log flow/scan_swap.tcl
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb flow/pdn.tcl $(PNR_SETTINGS)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/3_pdn.log flow/pdn.tcl
+
+# PLACEMENT
+$(PNR_DIR)/4_global.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC) $(PNR_SETTINGS)
+	PLACE_STAGE=global $(PNR_RUN) -log $(PNR_DIR)/logs/4_global.log flow/place.tcl
+
+$(PNR_DIR)/5_place.odb $(PNR_DIR)/5_place.def &: $(PNR_DIR)/4_global.odb flow/place.tcl $(PNR_SDC) $(PNR_SETTINGS)
+	PLACE_STAGE=detail $(PNR_RUN) -log $(PNR_DIR)/logs/5_place.log flow/place.tcl
+
+# PICTURE AND CHECK
+$(PNR_DIR)/bicske_sync.png: $(PNR_DIR)/5_place.def flow/picture.tcl
+	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
+	  -log $(PNR_DIR)/logs/picture.log flow/picture.tcl
+	test -s $@
+
+$(PNR_DIR)/reports/check_floorplan.txt: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt $(PNR_SETTINGS) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/5_place.def --settings $(PNR_SETTINGS) \
+	  --lef $(PNR_CELL_LEF) $(KIT_MACRO_LEF) --limits $(PNR_LIMITS) \
+	  --chains $(PNR_DIR)/scan_chains.txt --require-scan > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
