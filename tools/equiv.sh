@@ -18,12 +18,30 @@ read -r -a macro_libraries <<< "$(value KIT_MACRO_LIB_SLOW)"
 libraries+=("${macro_libraries[@]}")
 rm -rf "$out"
 mkdir -p "$out/in"
-gatesyn ref --top bicske_sync $(printf -- '--lib %s ' "${libraries[@]}") \
+# A scan-stitched netlist is compared in functional mode: scan_en held low and the scan outputs, which the RTL
+# ties low, taken off both sides.
+scan_ports=()
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  scan_ports=(--remove-port scan_out)
+fi
+gatesyn ref --top bicske_sync $(printf -- '--lib %s ' "${libraries[@]}") "${scan_ports[@]}" \
   -o "$out/in/ref.v" --findings "$out/findings.txt" "$@" > "$out/ref.log" 2>&1
 
 # The checker refuses inputs in its own folder and paths through links, so the inputs go one folder below the
 # real path of the run folder.
-cp "$netlist" "$out/in/net.v"
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  python3 - "$netlist" "$out/in/net.v" <<'PYEOF'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r",\s*scan_out\b(?=[,)])", "", text, count=1)
+text, count = re.subn(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", text, count=1)
+if count != 1:
+    sys.exit("scan_out output declaration not found in the netlist")
+open(sys.argv[2], "w").write(text)
+PYEOF
+else
+  cp "$netlist" "$out/in/net.v"
+fi
 cp -r "$hints" "$out/in/hints"
 out=$(realpath "$out")
 
@@ -44,6 +62,7 @@ liberty_files: [${library_list%, }]
 mode: replace
 reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
+$( [ "${EQUIV_SCAN:-0}" = 1 ] && echo "constants: {scan_en: 0}" )
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'ring_clk']

@@ -10,3 +10,4 @@ SYNTH_CMD = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
 PNR_CMD = $(PNR) -threads $(THREADS) -no_splash -exit
 EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+LOG_CHECK = tools/log_check.sh
