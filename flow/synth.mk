@@ -95,3 +95,4 @@ synth-report: synth synth-timing synth-sky130
 	@for folder in $(SYNTH_DIR) $(SYNTH_SKY130_DIR) $(SYNTH_DIR)/timing; do echo "== $$folder"; cat $$folder/summary.txt; done
 
 FORCE:
+

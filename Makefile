@@ -1,0 +1,87 @@
+# bicske_sync build: model cases, bench, synthesis, layout and sign-off
+SHELL := /bin/bash
+ROOT  := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+
+include tools/tools.mk
+
+include flow/synth.mk
+include flow/pnr.mk
+-include flow/route.mk
+-include flow/checks.mk
+
+# TOOLS
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# MODEL AND CASES
+.PHONY: cases
+cases:
+	python3 model/make_cases.py
+
+# BENCH
+.PHONY: bench test
+bench:
+	signoff run signoff/bicske_sync.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The README's test command: the bench on the RTL through sign-off, with mutants.
+test:
+	signoff run signoff/bicske_sync.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/test
+
+# SIGN-OFF
+.PHONY: early signoff
+early: $(PLACED_DEF)
+	signoff run signoff/bicske_sync.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run signoff/bicske_sync.toml -j $(THREADS)
+
+# EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
+# The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.
+equiv-placed: $(PNR_DIR)/equiv.done
+
+$(PNR_DIR)/equiv.sha: $(PNR_DIR)/5_place.odb FORCE
+	$(call content_stamp,$(PNR_DIR)/5_place.v $(RTL_IHP) tools/equiv.sh,$(EQUIV_CMD))
+
+$(PNR_DIR)/equiv.done: $(PNR_DIR)/equiv.sha
+	@rm -f $@
+	EQUIV_SCAN=1 $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(PNR_DIR)/5_place.v $(SYNTH_DIR)/hints $(PNR_DIR)/equiv $(RTL_IHP)
+	@touch $@
+
+# CONTINUOUS INTEGRATION FLOW
+# Synthesis to a placed design, held to the floorplan and scan targets, the constraints checked early in every
+# mode, and the placed netlist proved equal to the RTL.
+.PHONY: ci-flow cases-check log-check
+ci-flow: synth pnr-place log-check pnr-check pnr-picture early equiv-placed
+
+log-check: $(PNR_DIR)/5_place.odb
+	$(LOG_CHECK) $(PNR_DIR)/logs/*.log
+
+# The committed cases must be what their generator writes.
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	mkdir -p $(BUILD)/cases-check
+	cp -r model tests $(BUILD)/cases-check/
+	cp -r rtl $(BUILD)/cases-check/
+	cd $(BUILD)/cases-check && python3 model/make_cases.py > make_cases.log
+	diff -r tests/cases $(BUILD)/cases-check/tests/cases
+	python3 model/check_loops.py --bit-accurate
+
+# ELABORATION GUARD
+# LANES outside 16 to 25 must stop elaboration. Kit cells and macros have no model here, so errors on them are
+# set aside and only the guard's own module is looked for.
+LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module bicske_sync
+
+.PHONY: lanes-check
+lanes-check:
+	@mkdir -p $(BUILD)/lanes
+	@for lanes in 16 25 26; do $(LINT) -GLANES=$$lanes $(RTL_IHP) > $(BUILD)/lanes/$$lanes.log 2>&1 || true; done
+	@for lanes in 16 25; do \
+	  if grep -v -E "sg13g2_|RM_IHPSG13|Exiting due to" $(BUILD)/lanes/$$lanes.log | grep -q "%Error"; then \
+	    echo "LANES=$$lanes does not elaborate"; exit 1; fi; \
+	  if grep -q lanes_out_of_range $(BUILD)/lanes/$$lanes.log; then echo "LANES=$$lanes stopped by the guard"; exit 1; fi; \
+	done
+	@grep -q lanes_out_of_range_16_to_25 $(BUILD)/lanes/26.log || { echo "LANES=26 was not stopped"; exit 1; }
+	@echo "lanes-check: 16 and 25 elaborate, 26 stops"
