@@ -174,6 +174,13 @@ foreach chain $chains {
     $out_port disconnect
     prune_dead_net $old_net
   }
+
+  # A tie that other loads share keeps its net, which still carries the port's name;
+  # a netlist written from the DEF would then join it to the port.
+  set stale [$block findNet [$out_port getName]]
+  if {$stale ne "NULL"} {
+    $stale rename "scan_tie_$index"
+  }
   $out_port connect $net
   puts "scan stitch: chain $index on $clock, [llength $order] flops"
   incr index
