@@ -74,7 +74,8 @@
       "+test=ring_regs",
       "+test=ring_reset",
       "+test=bist",
-      "+test=bist_span"
+      "+test=bist_span",
+      "+test=search"
     ]
   },
   "spec": "doc/plan.rst",
