@@ -26,9 +26,9 @@ cases:
 bench:
 	signoff run signoff/bicske_sync.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# The README's test command: the bench on the RTL through sign-off, with mutants.
+# The README's test command: the bench on the RTL through sign-off, with coverage (from RTL freeze on) and mutants.
 test:
-	signoff run signoff/bicske_sync.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/test
+	signoff run signoff/bicske_sync.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/test
 
 # SIGN-OFF
 .PHONY: early signoff

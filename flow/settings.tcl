@@ -5,7 +5,9 @@ set design_top bicske_sync
 set fp_utilization 0.53               ;# cells and macros over the core
 set fp_utilization_tolerance 0.02     ;# allowed drift at the placed stage
 set fp_aspect 1.6                     ;# core width over height
-set fp_core_size {}                   ;# {width height} once the outline is frozen
+# Outline frozen at RTL freeze from the first routed pass (run r5): 887,670 um2 of standard cells without fill
+# plus 687,248 um2 of macros at 53% is 2,971,543 um2, 1.6:1 wide, rounded up to the site and row grid.
+set fp_core_size {2180.64 1364.58}    ;# {width height}
 set fp_core_margin {3.78 3.78 3.84 3.84} ;# bottom top left right
 set fp_site CoreSite
 set fp_site_width 0.48
@@ -196,6 +198,8 @@ set cts_unit_gates {u_cg_stream.* u_cg_corr.* u_cg_cap.* u_cg_reest.*}
 set cts_gate_cluster_gap 12.0         ;# um above the south row, at the clock port
 set cts_gate_pitch 6.0                ;# um between gates in the cluster
 set cts_macro_clock_pin A_CLK
+set cts_port_buffer sg13g2_buf_4
+set cts_read_buffers sg13g2_buf_*     ;# taken out between a macro pin and its read register
 set cts_macro_hold_pins {A_CLK A_BIST_CLK}
 
 # SRAM clock pins lead the registers that feed and capture them at the slow
@@ -244,7 +248,7 @@ proc macro_hold_margin {on} {
 proc repair_with_margins {} {
   global cts_hold_margin cts_setup_margin
   macro_hold_margin 1
-  repair_design
+  repair_design -slew_margin $::route_slew_margin -cap_margin $::route_cap_margin
   repair_timing -setup -setup_margin $cts_setup_margin
   repair_timing -hold -hold_margin $cts_hold_margin
   macro_hold_margin 0
@@ -257,6 +261,19 @@ set route_bottom_layer Metal2
 set route_top_layer Metal5
 set route_antenna_margin 10           ;# percent below the ratios
 set route_rc_rules rcx_patterns.rules  ;# in the platform folder
+# Sign-off extracts the slow corner with about 11 % more RC than the flow's
+# rules, so slew and load are repaired with that much in hand.
+set route_slew_margin 12              ;# percent
+set route_cap_margin 12               ;# percent
+set route_setup_gate 0.02             ;# largest setup miss at global route, share of the period
 
 # ECO
+set eco_nudge_sites 2                 ;# move of a cell beside a routing marker
+
+# Markers of the last routing check that the router's checker does not see,
+# each a net and its place in um. The ECO moves the net's cell nearest the
+# marker and routes the net again.
+set eco_markers {
+  {net5619 373.987 1022.598}
+}
 set eco_always 0                      ;# 1 repairs and routes again even when all is met

@@ -1,10 +1,14 @@
 include = "signoff/bicske_sync.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/bicske_sync.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$netlist/bicske_sync.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -25,3 +29,46 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # POWER
 [power]
 workload = "test=workload"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_rst.stage"]
+reason = "core reset pin, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_if.ring_reset.stage"]
+reason = "ring reset pin, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.request_toggle"]
+stages = 3
+reason = "ring request toggle; one stage more than the clear flags, so a handshake clear reaches the core first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.ack_toggle", "u_ring_if.core_clear", "u_ring_if.core_clear_sync.stage[1]", "u_ring_if.ring_clear", "u_ring_if.ring_clear_sync.stage[1]"]
+reason = "acknowledge toggle and the four-phase clear flags of the handshake reset, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.command_addr", "u_ring_if.command_data", "u_ring_if.command_write"]
+reason = "ring command held stable from the request toggle until it is acknowledged; the core reads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.read_hold"]
+reason = "read data held from the acknowledge toggle; the ring side loads it on the synchronized acknowledge"

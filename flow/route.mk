@@ -1,0 +1,82 @@
+ifndef PNR
+include tools/tools.mk
+endif
+
+# SETTINGS
+# Detailed routing runs on 8 threads, every other stage on 4.
+ROUTE_THREADS := 4
+DROUTE_THREADS := 8
+ROUTE_SETTINGS := flow/settings.tcl
+VIEWS_DIR := $(PNR_DIR)/views
+KLAYOUT ?= klayout
+
+ROUTE_ENV = $(PNR_ENV) \
+  CTS_ARGS="$(PNR_CTS_ARGS)" \
+  LIB_FILES_FAST="$(KIT_LIB_FAST) $(KIT_MACRO_LIB_FAST)" \
+  LIB_FILES_TYPICAL="$(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL)" \
+  FILL_CELLS="$(KIT_FILL_CELLS)" \
+  ANTENNA_CELL=$(KIT_ANTENNA_CELL) \
+  VIEWS_DIR=$(VIEWS_DIR)
+
+ROUTE_RUN = env $(ROUTE_ENV) NUM_CORES=$(ROUTE_THREADS) $(PNR) -exit -no_splash -threads $(ROUTE_THREADS)
+DROUTE_RUN = env $(ROUTE_ENV) NUM_CORES=$(DROUTE_THREADS) $(PNR) -exit -no_splash -threads $(DROUTE_THREADS)
+
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+FINAL_NETLIST := $(PNR_DIR)/final.v
+LAYOUT_PICTURE := $(PNR_DIR)/bicske_sync_layout.png
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bicske_sync_$(corner).lib)
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-gds pnr-views handoff
+
+pnr-cts: $(PNR_DIR)/6_cts.odb
+pnr-grt: $(PNR_DIR)/7_grt.odb
+pnr-route: $(PNR_DIR)/8_route.odb
+pnr-eco: $(PNR_DIR)/8_eco.odb
+pnr-final: $(FINAL_DEF)
+pnr-gds: $(FINAL_GDS)
+pnr-views: $(VIEW_LIBS)
+handoff: $(FINAL_GDS) $(VIEW_LIBS)
+
+# CLOCK TREE
+$(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_place.odb flow/cts.tcl $(PNR_SDC) $(ROUTE_SETTINGS)
+	$(ROUTE_RUN) -log $(PNR_DIR)/logs/6_cts.log flow/cts.tcl
+
+# ROUTING
+$(PNR_DIR)/7_grt.odb $(PNR_DIR)/7_grt.def &: $(PNR_DIR)/6_cts.odb flow/route.tcl $(ROUTE_SETTINGS)
+	ROUTE_STAGE=global $(ROUTE_RUN) -log $(PNR_DIR)/logs/7_grt.log flow/route.tcl
+
+$(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.def &: $(PNR_DIR)/7_grt.odb flow/route.tcl $(ROUTE_SETTINGS)
+	ROUTE_STAGE=detail $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_route.log flow/route.tcl
+
+# ECO ON THE ROUTED DATABASE
+# ECO_PARASITICS may name a folder of sign-off SPEF files to judge by,
+# ECO_NETS_FILE the routing check's violations.txt, whose nets are routed
+# again, and ECO_ALWAYS=1 runs the repair even when nothing fails.
+ECO_INPUTS := $(wildcard $(ECO_NETS_FILE))
+$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/8_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
+	ECO_PARASITICS=$(ECO_PARASITICS) ECO_NETS_FILE=$(ECO_NETS_FILE) ECO_ALWAYS=$(ECO_ALWAYS) \
+	  $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_eco.log flow/eco.tcl
+
+# FILL AND FINAL FILES
+$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
+	$(ROUTE_RUN) -log $(PNR_DIR)/logs/9_final.log flow/finish.tcl
+
+# GDS AND PICTURE
+# The kit's own layouts of the cells and macros replace their LEF views.
+$(FINAL_GDS) $(LAYOUT_PICTURE) &: $(FINAL_DEF) flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(FINAL_DEF) -rd out=$(FINAL_GDS) -rd top=bicske_sync \
+	  -rd lyt=$(PNR_PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(PNR_TECH_LEF) $(PNR_CELL_LEF) $(KIT_MACRO_LEF)" \
+	  -rd gds="$(KIT_CELL_GDS) $(KIT_MACRO_GDS)" \
+	  -rd picture=$(LAYOUT_PICTURE) > $(PNR_DIR)/logs/gds.log 2>&1 || { tail $(PNR_DIR)/logs/gds.log; exit 1; }
+	cat $(PNR_DIR)/logs/gds.log
+
+# HAND-OFF VIEWS
+# One session a corner. The slow one also writes the LEF, netlist, SPEF and
+# constraints.
+$(VIEWS_DIR)/bicske_sync_%.lib: $(PNR_DIR)/9_final.odb flow/views.tcl $(PNR_SDC) $(ROUTE_SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* $(ROUTE_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl
