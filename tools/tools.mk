@@ -11,3 +11,4 @@ PNR_CMD = $(PNR) -threads $(THREADS) -no_splash -exit
 EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
 LOG_CHECK = tools/log_check.sh
+SIM_FOUR_STATE = $(SIM) sim -f {files} --top {top} --seed {seed} --threads $(THREADS)
