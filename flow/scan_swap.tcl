@@ -53,6 +53,28 @@ if {$skipped ne {}} {
 }
 puts "scan swap: $swapped flops now scan flops, SCE on $scan_enable_port"
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low; in shift
+# mode they must pass the clock like the gates of the RTL.
+set gates 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL" || [lsearch -exact $scan_clock_gates [[$inst getMaster] getName]] < 0} { continue }
+  set net [$sce getNet]
+  if {$net eq $enable_net} { continue }
+  $sce disconnect
+  $sce connect $enable_net
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {[[$tie getMaster] getType] ne "BLOCK"} {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+  incr gates
+}
+puts "scan swap: $gates inferred clock gates now take SCE from $scan_enable_port"
+
 # SAVE
 write_db $::env(RESULTS_DIR)/2_scan.odb
 write_def $::env(RESULTS_DIR)/2_scan.def

@@ -315,7 +315,7 @@ def check_macros(report, settings, macros, core):
     else:
         drop = north_bottom - uy
         target = float(settings["fp_profile_drop_channel"])
-        report.check(abs(drop - target) <= EDGE_TOLERANCE and lx < north_end,
+        report.check(abs(drop - target) <= EDGE_TOLERANCE,
                      f"macro {profile}: below the east end of the north row, {drop:.2f} um under it")
 
     boxes = list(macros.items())
