@@ -1,0 +1,108 @@
+ifndef SIM
+include tools/tools.mk
+endif
+
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 4
+CHECKS_KIT := build/synth/kit/kit.mk
+CHECKS_SKY130_KIT := build/synth_sky130/kit/kit.mk
+PYTHON ?= python3
+
+ifndef KIT_NAME
+-include $(CHECKS_KIT)
+endif
+
+# INPUTS
+# The scan check takes the final netlist once routing has written it, the placed one before.
+CHECKS_PNR_DIR ?= build/pnr
+CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) $(CHECKS_PNR_DIR)/5_place.v)
+CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/scan_chains.txt
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_MACRO_LEF)
+CHECKS_SRAM_MODELS = $(dir $(firstword $(KIT_MACRO_VERILOG)))RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_MACRO_VERILOG)
+CHECKS_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
+
+# A check fails, never skips, when the kit set-up it reads is missing.
+define checks_need_kit
+	@test -f $(1) || { echo "$(2) FAIL: missing $(1) (make kit-setup)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+endef
+
+.PHONY: checks check-scan check-scan-broken check-xreset check-xreset-broken check-cells check-idle-power check-port
+
+checks: check-cells check-xreset check-scan check-idle-power check-port
+
+# SCAN SHIFT
+check-scan:
+	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --liberty $(KIT_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
+	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Two scan inputs of chain 1 are swapped in a copy of the netlist, and the check must fail on it.
+check-scan-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --liberty $(KIT_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) --break-chain 1 \
+	  --work $(CHECKS_DIR)/scan_shift_broken --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift_broken.log; \
+	  exit $${PIPESTATUS[0]}
+
+# FOUR-STATE RESET CHECK
+# SIM_FOUR_STATE comes from the tools include, with {files}, {top} and {seed} in place of
+# the file list, the top module and the seed.
+check-xreset:
+	$(call checks_need_kit,$(CHECKS_KIT),XCHECK)
+	@test -n '$(SIM_FOUR_STATE)' || { echo "XCHECK FAIL: SIM_FOUR_STATE is not set by tools/tools.mk"; exit 1; }
+	$(PYTHON) scripts/xcheck_reset.py --rtl $(CHECKS_RTL) --simulator '$(SIM_FOUR_STATE)' \
+	  --cells $(KIT_CELL_VERILOG) $(dir $(KIT_CELL_VERILOG))sg13g2_udp.v $(CHECKS_SRAM_MODELS) \
+	  --work $(CHECKS_DIR)/xcheck 2>&1 | tee $(CHECKS_DIR)/xcheck.log; exit $${PIPESTATUS[0]}
+
+# The reset of e_out_tuser is removed in a copy of the derotator, and the check must fail on it.
+check-xreset-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),XCHECK)
+	@test -n '$(SIM_FOUR_STATE)' || { echo "XCHECK FAIL: SIM_FOUR_STATE is not set by tools/tools.mk"; exit 1; }
+	$(PYTHON) scripts/xcheck_reset.py --rtl $(CHECKS_RTL) --simulator '$(SIM_FOUR_STATE)' \
+	  --cells $(KIT_CELL_VERILOG) $(dir $(KIT_CELL_VERILOG))sg13g2_udp.v $(CHECKS_SRAM_MODELS) \
+	  --break-reset e_out_tuser@derotator.sv \
+	  --work $(CHECKS_DIR)/xcheck_broken 2>&1 | tee $(CHECKS_DIR)/xcheck_broken.log; exit $${PIPESTATUS[0]}
+
+# CELL COUNT AND UTILIZATION
+# The requirements count cells as placed, so the placed DEF is read, before the clock tree
+# and repair add their buffers.
+CELLS_DEF ?= $(CHECKS_PNR_DIR)/5_place.def
+
+check-cells:
+	$(call checks_need_kit,$(CHECKS_KIT),CELL COUNT)
+	$(PYTHON) scripts/cell_count.py --def $(CELLS_DEF) --lef $(CHECKS_LEF) \
+	  --limits signoff/bicske_sync.limits.toml --out $(CHECKS_DIR)/cell_count.txt
+
+# IDLE POWER
+# Activity of the idle and workload bench runs on a netlist, power on its database. The
+# routed netlist, DEF and extracted parasitics are used once they exist, the synthesized
+# netlist without wires before that.
+IDLE_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) build/synth/bicske_sync.v)
+IDLE_DEF ?= $(wildcard $(CHECKS_PNR_DIR)/final.def)
+IDLE_SPEF ?= $(if $(IDLE_DEF),$(wildcard $(CHECKS_PNR_DIR)/9_final.spef))
+
+check-idle-power:
+	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
+	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) $(if $(IDLE_DEF),--def $(IDLE_DEF) --lef $(CHECKS_LEF)) \
+	  $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) --rc $(CHECKS_PLATFORM)/setRC.tcl --liberty $(KIT_LIB_TYPICAL) \
+	  --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
+	  --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS) \
+	  --work $(CHECKS_DIR)/idle_power --out $(CHECKS_DIR)/idle_power.txt 2>&1 | tee $(CHECKS_DIR)/idle_power.log; \
+	  exit $${PIPESTATUS[0]}
+
+# SKY130 PORT CHECKS
+# The sky130 cells are modelled from their Liberty functions. The kit's own Verilog models
+# race in the simulator: two of their flops in series take the same data on one edge.
+CHECKS_SKY130_LIB = $(shell sed -n 's/^KIT_LIB_TYPICAL := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
+CHECKS_SKY130_SRAMS = $(shell sed -n 's/^KIT_MACRO_VERILOG := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
+
+check-port:
+	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
+	$(PYTHON) scripts/port_check.py --netlist build/synth_sky130/bicske_sync.v \
+	  --cell-liberty $(CHECKS_SKY130_LIB) --macro-verilog $(CHECKS_SKY130_SRAMS) \
+	  --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS) \
+	  --work $(CHECKS_DIR)/port_check 2>&1 | tee $(CHECKS_DIR)/port_check.log; exit $${PIPESTATUS[0]}

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import netlist_cells, write_cell_models  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def bench_run_names():
+    """Every run of the bench, as the design description lists them."""
+    plusargs = json.loads((ROOT / 'design.json').read_text())['bench']['plusargs']
+    return [plusarg.split('=', 1)[1] for plusarg in plusargs if plusarg.startswith('+test=')]
+
+
+def build(args, work):
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+
+    # The kit's own sequential primitives race in this simulator (two flops in series
+    # take the same data on one edge), so the cells are modelled from their Liberty
+    # functions unless kit models are asked for.
+    if args.cell_liberty:
+        cells = [str(work / 'cells.v')]
+        write_cell_models(args.cell_liberty, netlist_cells(args.netlist, args.kit_prefix), cells[0])
+    else:
+        cells = args.cell_verilog
+    command = ['verilator', '--binary', '--timing', '-j', str(args.threads), '-O1', '-CFLAGS', '-O1',
+               '-DFUNCTIONAL', '-DUNIT_DELAY=', '--x-assign', 'unique', '--x-initial', 'unique',
+               '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-MULTIDRIVEN', '-Wno-TIMESCALEMOD',
+               '--timescale', '1ns/1ps', '--top-module', 'bicske_sync_tb', '--Mdir', str(work / 'obj'),
+               '-o', 'gate_sim', str(ROOT / args.bench), *cells, *args.macro_verilog, str(args.netlist)]
+    log = work / 'build.log'
+    with open(log, 'w') as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print(log.read_text()[-3000:])
+        return None
+    return work / 'obj' / 'gate_sim'
+
+
+def bench_runs(binary, runs, work, period):
+    results = {}
+    for run in runs:
+        result = subprocess.run([str(binary), f'+test={run}', f'+period_ns={period}', '+verilator+rand+reset+2',
+                                 '+verilator+seed+3'], capture_output=True, text=True, cwd=ROOT)
+        log = work / f'{run}.log'
+        log.write_text(result.stdout + result.stderr)
+        lines = result.stdout.splitlines()
+        passed = result.returncode == 0 and 'BENCH PASS' in lines and 'BENCH FAIL' not in lines
+        errors = [line for line in lines if line.startswith('ERROR')]
+        results[run] = passed
+        print(f'{"PASS" if passed else "FAIL"} gate-level run {run}' + (f': {errors[0]}' if errors else ''))
+    return results
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser(description='The two port checks of the sky130 netlist.')
+    parser.add_argument('--netlist', required=True, type=Path, help='sky130 synthesized netlist')
+    models = parser.add_mutually_exclusive_group(required=True)
+    models.add_argument('--cell-liberty', nargs='+', help='sky130 cell Liberty to write the cell models from')
+    models.add_argument('--cell-verilog', nargs='+', help='sky130 cell models and primitives')
+    parser.add_argument('--kit-prefix', default='sky130_fd_sc_hd__')
+    parser.add_argument('--macro-verilog', nargs='+', required=True)
+    parser.add_argument('--bench', default='tb/bicske_sync_tb.sv')
+    parser.add_argument('--runs', nargs='+', help='bench runs, by default every run of the design description')
+    parser.add_argument('--period', type=float, default=8.447)
+    parser.add_argument('--compare', nargs=2, metavar=('IHP_DIR', 'SKY130_DIR'), required=True,
+                        help='synthesis folders for the flop and clock gate comparison')
+    parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--work', required=True, type=Path)
+    args = parser.parse_args()
+
+    for path in [args.netlist, *(args.cell_liberty or args.cell_verilog), *args.macro_verilog, ROOT / args.bench,
+                 *(Path(folder) / 'bicske_sync.v' for folder in args.compare)]:
+        if not Path(path).is_file():
+            print(f'PORT CHECK FAIL: missing {path}')
+            return 1
+    work = args.work.resolve()
+    args.netlist = args.netlist.resolve()
+    args.runs = args.runs or bench_run_names()
+
+    # Same flops and clock gates outside the memory wrappers
+    compare = subprocess.run([sys.executable, str(ROOT / 'flow' / 'synth_compare.py'), *args.compare],
+                             capture_output=True, text=True, cwd=ROOT)
+    summary = compare.stdout.splitlines()
+    for line in summary[:2] + summary[-1:]:
+        print(line)
+    same_registers = compare.returncode == 0
+
+    # Top testbench on the sky130 netlist
+    binary = build(args, work)
+    if binary is None:
+        print('PORT CHECK FAIL: the sky130 netlist did not build with the bench')
+        return 1
+    results = bench_runs(binary, args.runs, work, args.period)
+    passed_runs = [run for run, passed in results.items() if passed]
+
+    verdict = (f'{len(passed_runs)} of {len(results)} gate-level runs pass ({" ".join(args.runs)}), '
+               f'flops and clock gates {"match" if same_registers else "differ"}')
+    if same_registers and len(passed_runs) == len(results):
+        print(f'PORT CHECK PASS: {verdict}')
+        return 0
+    print(f'PORT CHECK FAIL: {verdict}')
+    return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
