@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Timing is at slow_1p08V_125C with 5% derates and 250 ps setup
+uncertainty; "ideal" means before the clock tree. Cell counts leave out the nine macros. The records beside this
+table give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+   * - r1
+     - first full RTL, LANES = 24
+     - placed
+     - +0.871 ideal
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 54,938 synthesized, 62,242 placed
+     - 944,944 synthesized
+   * - r2
+     - LANES = 16, first re-estimator
+     - synthesized
+     - -1.33 (synthesis estimate)
+     - -147.8
+     - not run
+     - not run
+     - not run
+     - 44,100 synthesized
+     - 753,126
+   * - r3
+     - LANES = 16, serial re-estimator (d33277a)
+     - synthesized
+     - -0.87 (synthesis estimate)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 36,256 synthesized
+     - not recorded
+   * - r4
+     - fd92cd6
+     - placed, stitched, proved equal to the RTL
+     - +0.609 ideal
+     - 0
+     - not run
+     - 0 (placement estimate, 5 spots at capacity)
+     - not run
+     - 36,264 synthesized, 42,316 placed
+     - 678,064 synthesized
+
+Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``.
