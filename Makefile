@@ -35,8 +35,15 @@ test:
 early: $(PLACED_DEF)
 	signoff run signoff/bicske_sync.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# Every result from a clean checkout to GDS and the hand-off views, then the sign-off command and the project's
+# own checks. The command's verdict and each own check are reported; any failure fails the target.
+SIGNOFF_THREADS ?= 12
 signoff:
-	signoff run signoff/bicske_sync.toml -j $(THREADS)
+	$(MAKE) synth synth-sky130 pnr-final pnr-gds handoff
+	status=0; \
+	signoff run signoff/bicske_sync.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for check in lanes-check cases-check checks; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 # The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.
