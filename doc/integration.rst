@@ -9,7 +9,9 @@ the chip floorplan. What the ports do is specified in the interface specificatio
 Views
 -----
 
-The hand-off views are to be built by ``make`` from the routed database. None of them has been delivered yet.
+``make handoff`` builds every view from the routed database of the frozen outline. The GDS is written to
+``build/pnr/final.gds`` and the other views to ``build/pnr/views/``. The block is not signed off (section Open
+items), so these views are for floorplanning and early chip timing.
 
 .. list-table::
    :header-rows: 1
@@ -17,37 +19,55 @@ The hand-off views are to be built by ``make`` from the routed database. None of
 
    * - view
      - contents
-     - status
+     - file
    * - GDS
      - block layout with the SRAM macros merged in
-     - not yet built
+     - ``final.gds``
    * - LEF
      - outline, pins, obstructions on Metal1 to Metal5, TopMetal1 supply straps
-     - not yet built
+     - ``bicske_sync.lef``
    * - Liberty
-     - timing model at the slow (1.08 V, 125 C) and fast corners
-     - not yet built
+     - timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V) corners
+     - ``bicske_sync_slow.lib``, ``bicske_sync_typical.lib``, ``bicske_sync_fast.lib``
    * - netlist
      - Verilog of the routed design, scan chains stitched
-     - not yet built
+     - ``bicske_sync.v``
    * - SPEF
      - extracted parasitics of the routed design
-     - not yet built
+     - ``bicske_sync.spef``
    * - SDC
      - ``func`` and ``shift`` constraints
-     - in ``constraints/``
+     - ``sdc/``
+
+Each Liberty corner is written in a session of its own, from a copy of the constraints without
+``set_driving_cell``, because the driving cell would otherwise be counted into every arc of the model. The chip's
+own constraints set the input drive at the block pins.
 
 Outline
 -------
 
-The outline is a rectangle, 1.6 wide to 1 high, sized for 53% utilization by the rule in the specification (section
-Floorplan), and is fixed at RTL freeze. The current core is 2,372.16 x 1,481.76 um, from the placement run of the
-LANES = 24 netlist. It will be redone with the product's LANES = 16 netlist, which by the same rule gives about
-2,220 x 1,390 um. The block holds about 42,300 standard cells as synthesized, well above the requirements' estimate
-of 32,000 (specification, section Size).
+The outline is frozen with the RTL (specification, sections RTL freeze and Floorplan). It is a rectangle sized for
+53% utilization at 1.6:1 from the first routed pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2,188.32 x 1,372.14 um (3,002,710 um2)
+   * - core
+     - 2,180.64 x 1,364.58 um, 361 rows
+   * - core margins
+     - 3.84 um left and right, 3.78 um top and bottom
+   * - standard cells
+     - 42,318 placed, 44,509 routed (plus fill)
+   * - routed utilization (cells and macros over the core)
+     - 52.9%
 
 Window A of the capture memories forms the north row and window B the south row, both flush with the core edges, so
-Metal1 to Metal4 are blocked along most of the north and south edges.
+Metal1 to Metal4 are blocked along most of the north and south edges. The profile memory is placed below the east
+end of the north row, 40 um under it and flush with the east core edge.
 
 Pins
 ----
@@ -63,21 +83,21 @@ Pins
    * - west
      - ``w_smp_tdata``, ``w_smp_tvalid``, ``w_rate_word``, ``w_rate_valid``
      - 50
-     - band of 240 um across the middle of the edge, Metal3
+     - y = 486.68 to 726.68 um, Metal3
    * - east
      - ``e_out_tdata``, ``e_out_tuser``, ``e_out_tvalid``
      - 37
-     - band of 240 um across the middle of the edge, Metal3
+     - y = 486.68 to 726.68 um, Metal3
    * - north
      - ``n_ring_*``, ``ring_clk``, ``ring_rst_n``, ``n_bist_*``
      - 119
-     - channel C1 between cap_a1 and cap_a2 (about 90 um), Metal2 and Metal4
+     - x = 843.84 to 924.48 um, in channel C1 between cap_a1 and cap_a2, Metal2 and Metal4
    * - south
      - ``clk``, ``rst_n``, ``slot_active``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 21
-     - channel C2 between cap_b1 and cap_b2 (about 40 um), Metal2 and Metal4
+     - x = 843.84 to 874.56 um, in channel C2 between cap_b1 and cap_b2, Metal2 and Metal4
 
-The bits of a bus stay together and in order. North and south pins can only be reached through their channels,
+Coordinates are from the die origin. The bits of a bus stay together and in order. North and south pins can only be reached through their channels,
 because the macro rows block the lower layers elsewhere.
 
 Clocks and constraints
@@ -106,21 +126,24 @@ ports                                          input delay   output delay  clock
 all ports in shift                             16 ns         16 ns         their scan clock
 =============================================  ============  ============  ===================
 
-Every port is registered at its edge inside the block. The resets are asynchronous and bounded by an 8 ns maximum
+On the routed layout the flow's own timing gives +0.875 ns of setup slack and +0.074 ns of hold slack. These are not
+sign-off figures. Every port is registered at its edge inside the block. The resets are asynchronous and bounded by an 8 ns maximum
 delay, as are the ring crossings inside the block. In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
 Power
 -----
 
 The supply pins are the TopMetal1 straps of VDD and VSS. They are vertical and 4 um wide, the two nets alternate,
-and each net repeats every 91.84 um (snapped to the grid), starting 21.32 um from the core edge. The chip connects
+and each net repeats every 91.2 um (snapped to the grid), starting 39.84 um from the core edge, so that the straps
+keep 12 um clear of every macro edge. The chip connects
 its own grid to them from TopMetal2, which is left entirely to the chip over the block. Inside, Metal1 rails are
 dropped to TopMetal1 by via stacks, and Metal5 straps over each macro connect its Metal4 supply stripes to
 TopMetal1.
 
 The block is one flat level and owns the whole static IR-drop limit of 3% per rail, measured from its TopMetal1
 straps. The drop of the chip grid to those straps adds to it, so the chip has to budget its own drop on top. The
-estimate in the power grid script is about 8 mV of the 36 mV allowed; the sign-off figure is not yet available.
+estimate in the power grid script is about 12 mV of the 36 mV allowed, and the sign-off command's IR-drop check
+passed on the first routed layout.
 
 Resets
 ------
@@ -172,12 +195,14 @@ on the south edge. In shift, ``test_mode`` and ``scan_en`` are 1, the reset sync
 gate is open. The chains are stitched by location after the first placement, so ``scan_out`` is tied low in the RTL
 netlist.
 
-Not yet delivered
------------------
+Open items
+----------
 
-- The routed layout and every hand-off view except the constraints. The flow reaches detailed placement, so far
-  with the LANES = 24 netlist.
-- The frozen outline, which waits for the placement of the LANES = 16 netlist.
-- The early clocking of the macro clock pins for input hold, which is a clock-tree step.
-- Sign-off: the block is not signed off, and the IR-drop, timing and idle-power figures are not yet measured.
-- The sky130 netlist at gate level in the top testbench.
+- Idle power. Standard-cell idle power is 26.3% of full load (9.76 mW against 37.12 mW, typical corner) against
+  the requirements' 15%, because about 1,260 flops of the register file, BIST port, sync state machine, timing loop
+  and field timer are clocked in every idle cycle. The fix is an explicit clock gate per register group. It changes
+  the RTL after the freeze, so the netlist and every view will be delivered again.
+- Size. The block places at 42,318 cells against the requirements' estimate of about 32,000, with the correlator at
+  its smallest allowed size (specification, section Size). The outline above already holds it.
+- Sign-off. The block is not signed off. The first whole sign-off run failed on one Metal2 spacing marker, which
+  the ECO stage now clears, and on its missing run record. The run on the frozen outline is recorded in ``runs/``.

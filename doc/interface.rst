@@ -455,7 +455,7 @@ larger component is below 2\ :sup:`18` is not scaled up, so its angle grows coar
 63,739 (about -10 degrees). The sums of a real span are far above that.
 
 The window's results are applied at the sample tick (S1) of the 512th sample after its last captured sample,
-counting every accepted sample. If the re-estimate has not finished by then (it takes 2,021 cycles for a 15-chunk
+counting every accepted sample. If the re-estimate has not finished by then (it takes 2,104 cycles for a 15-chunk
 span), they are applied at the first sample after it finishes. At that sample ``TIMING_ERR``, ``PHASE_ERR`` and
 ``FREQ_ERR`` take the window's results, and the window is released one cycle later.
 

@@ -194,15 +194,18 @@ Re-estimator
 
 The re-estimator reads the closed window at one word per cycle and forms early, on-time and late correlations
 (offsets -1, 0 and +1 sample) against the regenerated reference, and on-time sums over the two halves of the span.
-Sums are 28 bits per component, exact for 1,920 samples of 16 bits.
+Sums are 27 bits per component, exact for 1,920 samples of 16 bits.
+The post-processing (magnitudes, normalization, the complex product and both CORDIC runs) shares one 33-bit adder
+and one shifter and does one operation per cycle, because the update sample leaves several hundred cycles after the
+read pass.
 
 - Timing error is \|E\| - \|L\|, scaled by 2^12 over the power of two at or below \|P\| (a leading-one detector and a
   shifter, in place of a divider), and saturated to 16 bits.
 - Carrier phase error is the angle of P. Frequency error is the angle of P2 times the conjugate of P1, divided by the
   half-span length rounded down to a power of two. Both angles come from one iterative CORDIC (14 vectoring
   iterations, 16-bit angle) used twice.
-- Only words 15 to *L* + 16 of the window are read. A re-estimate takes 229 to 357 cycles for a span of one or two
-  chunks, 1,125 cycles for the field sync and 2,021 cycles for a 15-chunk span. The loop update is applied with the
+- Only words 15 to *L* + 16 of the window are read. A re-estimate takes 301 cycles for a span of one chunk, 428 for
+  two chunks, 1,197 for the field sync and 2,104 for a 15-chunk span. The loop update is applied with the
   512th sample after the window's last captured sample, which is 2,560 to 3,072 cycles after the close at intervals
   of 5 to 6, within the 4,096-cycle bound, and makes the update's effect on the stream a fixed sample.
 
@@ -295,8 +298,11 @@ and ports. Every other RTL file is shared by both kits.
 - The IHP macro's clock-to-output at the slow corner is 6.4 ns (512 x 32) and 5.2 ns (256 x 32), which leaves under
   1.5 ns of the cycle. Every macro output is therefore registered in flops placed against its pin edge, with no logic
   before them. Read data of a read in cycle *t* are in the read register from cycle *t* + 2.
-- The macro inputs need about 0.9 ns of hold at the slow corner, so the macro clock pins are clocked about 0.75 ns
-  ahead of the registers that feed and capture them.
+- The macro inputs need about 0.9 ns of hold at the slow corner, so the macro clock pins were planned to lead the
+  registers that feed and capture them by about 0.75 ns. The clock tree of the first routed pass gives a lead of 0.29
+  to 0.79 ns at the slow corner, against a mean register arrival of 1.836 ns (0.875 ns fast). The macros farthest
+  from the root (cap_a0, cap_a3 and the profile memory) get the least lead, so hold repair keeps a margin of 0.1 ns
+  at the macro pins, and hold into every macro is met with it.
 - A_DLY is tied to 1. A_BIST_CLK is the same gated clock as A_CLK. Each macro's clock gate is open only for an access
   or in BIST.
 - The sky130 macros write in bytes. Their wrapper makes every write a read of the old word through port 1 and a
@@ -309,7 +315,8 @@ Idle power
 With ``slot_active`` low only the NCO phase, the loop state, the field timer, the ring interface and the register
 file are clocked, each through its own enable (sample valid, loop update, register write). The derotator datapath,
 correlator bank, profile unit, capture controller and re-estimator are stopped by clock gates near the root of the
-tree, and every macro has its clock gated and MEN low unless BIST is active.
+tree, and every macro has its clock gated and MEN low unless BIST is active. In the routed clock tree the four unit
+gates (``u_cg_stream``, ``u_cg_corr``, ``u_cg_cap`` and ``u_cg_reest``) sit at depth 2 from the root.
 
 Gating follows a run state rather than ``slot_active`` itself. When ``slot_active`` falls, samples stop going east
 (those already in the pipeline leave normally, so the stream drains within seven cycles), an open span and an open
@@ -321,6 +328,32 @@ span start.
 Standard-cell idle power must stay within 15% of the sustained workload's, measured from the ``idle`` and
 ``workload`` bench runs on the routed netlist.
 
+The block misses this limit. On the routed netlist of the frozen outline (run r6), at the typical corner and with
+standard cells only (``make check-idle-power``), idle takes 9.76 mW against 37.12 mW in the workload run, which
+is 26.3% of full load. Synthesis inferred clock gates for only 24 register bits, so
+about 1,260 flops are clocked in every idle cycle although their enables are low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops clocked in idle
+   * - register file
+     - 412
+   * - BIST port
+     - 232
+   * - sync state machine
+     - 204
+   * - timing loop
+     - 136
+   * - field timer
+     - 87
+   * - others (NCO, ring interface, derotator, reference generator, carrier loop, reset and run state)
+     - 190
+
+The planned fix is an explicit clock gate for each register group in the RTL, opened by the group's own enable.
+It is an RTL change after the freeze, and this measurement is its reason.
+
 Test
 ----
 
@@ -329,25 +362,48 @@ eight chains: seven on ``clk`` and one on ``ring_clk``. No chain crosses a domai
 first stage. The scan ports stand in the RTL (outputs tied low) and are rewired when the flops are swapped after the
 floorplan and the chains are stitched by location after the first global placement.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5646ced. Later commits change the flow, the testbench and the documents only. An RTL
+change after the freeze needs a reason from a run report, a design review or a failing test, and the outline below
+stays fixed unless that change says otherwise.
+
 Floorplan
 ---------
 
-The outline follows a rule. The core holds the placed area at the requirements' 53% utilization and is 1.6 times as
-wide as it is high, with the width rounded up to the site and the height to the row. The placed area is the
-synthesized standard-cell area, plus the growth from swapping each flop for its scan twin, plus 8% of the cell area
-for repair buffers, plus the macros (8 x 416.64 x 191.34 um plus 416.64 x 118.78 um = 0.687 mm2).
+The core holds the placed design at the requirements' 53% utilization and is 1.6 times as wide as it is high, with
+the width rounded up to the site (0.48 um) and the height to the row (3.78 um). It was sized from the first routed
+pass (run r5), whose standard-cell area already holds the scan flops, the clock tree and the repair buffers. Fill
+is left out.
 
-The current outline comes from the placement run of the LANES = 24 netlist. Its 0.945 mm2 of cells, 0.156 mm2 of
-scan growth and the macros give a core of 2,372.16 x 1,481.76 um, and the placed design (cells and macros) fills
-52.5% of it. The outline will be redone with the LANES = 16 netlist. By the same rule its 0.758 mm2 of cells give
-about 2,220 x 1,390 um. The outline is fixed at RTL freeze.
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - routed standard cells without fill
+     - 887,670 um2
+   * - macros (8 x 416.64 x 191.34 um plus 416.64 x 118.78 um)
+     - 687,248 um2
+   * - core area at 53%
+     - 2,971,543 um2
+   * - core height, sqrt(area / 1.6) = 1,362.80 um rounded up to 361 rows
+     - 1,364.58 um
+   * - core width, 1.6 x 1,362.80 um rounded up to 4,543 sites
+     - 2,180.64 um (1.598:1)
+   * - die, with margins of 3.84 um left and right and 3.78 um top and bottom
+     - 2,188.32 x 1,372.14 um (3,002,710 um2)
+
+On the frozen outline the placed design fills 51.7% of the core and the routed design 52.9% (run r6).
 
 ::
 
    north: ring and BIST pins through channel C1
    +---------------------------------------------------------------------+
-   | [cap_a0][cap_a1]  C1  [cap_a2][cap_a3]   [prof]      north row, R0   |
-   |          ring_if, bist_port under C1     profile_unit, peak, fsm     |
+   | [cap_a0][cap_a1]  C1  [cap_a2][cap_a3]                north row, R0   |
+   |          ring_if, bist_port under C1                        [prof]   |
+   |                              profile_unit, peak, fsm                 |
    | west: S1, NCO, derotator     correlator lanes, serpentine        S6  |
    |  capture_ctrl, reestimator   broadcast root at the lane centroid  S7 | east
    |  loops, S2 to S4 ... S5 ...                                          |
@@ -356,10 +412,10 @@ about 2,220 x 1,390 um. The outline is fixed at RTL freeze.
    south: clk, resets, slot_active, scan pins through channel C2
 
 - Window A forms the north row and window B the south row, flush with the core edges, with their pin edges facing the
-  core. Pairs of macros abut with the minimum spacing. The north row is 4 x 416.64 um plus C1 (90 um), about
-  1,760 um. The profile memory sits at the east end of the north row if at least 20 um remain between it and cap_a3,
-  or else directly below that end. The current outline leaves 194.88 um there, and the LANES = 16 estimate about
-  45 um.
+  core. Pairs of macros abut with the minimum spacing (1.92 um). The north row is 4 x 416.64 um plus C1 (90 um),
+  1,760.40 um. The profile memory sits at the east end of the north row if at least 20 um remain between it and
+  cap_a3, or else directly below that end, 40 um under the row and flush with the east core edge. The frozen
+  outline leaves 3.36 um, so the profile memory is placed below.
 - The 119 north pins (ring and BIST) drop to the core through C1 on Metal2 and Metal4, because the macros block
   Metal1 to Metal4. At two-track spacing on both layers they need at least 57 um; C1 is 90 um so that they take
   under half of its vertical tracks. C2 (about 40 um) carries the 21 south pins.
@@ -375,10 +431,11 @@ about 2,220 x 1,390 um. The outline is fixed at RTL freeze.
 Size
 ----
 
-The planned figures were estimated for LANES = 24. The measured figures come from a synthesis of the RTL at
-LANES = 16 with the unit boundaries kept, so that every cell is counted to its unit. It gives 42,480 cells against
-42,293 for the flat synthesis of the same RTL (run bf25a15f), whose netlist the layout takes, and both hold 9,002
-flops.
+The planned figures were estimated for LANES = 24. The measured totals come from the flat synthesis of the frozen
+RTL and from the layout of the frozen outline. The flat netlist names only its flops by unit, so the cells of each
+unit come from an earlier synthesis of the LANES = 16 RTL with the unit boundaries kept (run bf25a15f, 42,480
+cells). That RTL differs from the frozen one mainly in the re-estimator, which then took 10,669 cells and now takes
+3,655 when synthesized alone (run r3).
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +443,8 @@ flops.
    * - unit
      - planned cells
      - planned flops
-     - measured cells
-     - measured flops
+     - cells (bf25a15f)
+     - flops (frozen RTL)
    * - correlator bank with broadcast, reference and dump chains
      - 18,000
      - 6,700
@@ -407,7 +464,7 @@ flops.
      - 3,000
      - 300
      - 10,669
-     - 1,090
+     - 498
    * - profile unit, peak search, sync state machine, field timer
      - 2,000
      - 350
@@ -437,9 +494,7 @@ flops.
      - about 33,000
      - about 9,000
      - 42,480
-     - 9,002
-
-The synthesized totals so far:
+     - 8,410
 
 .. list-table::
    :header-rows: 1
@@ -459,32 +514,47 @@ The synthesized totals so far:
      - 44,100
      - 36,341
      - 8,378
-   * - RTL with the correlator's closed-sum registers and the 40-bit timing integral (run bf25a15f)
+   * - closed-sum registers and 40-bit timing integral (run bf25a15f)
      - 16
      - 42,293
      - 35,234
      - 9,002
+   * - frozen RTL, commit 5646ced, synthesized
+     - 16
+     - 36,264
+     - 30,373
+     - 8,410
+   * - frozen RTL, placed (run r6)
+     - 16
+     - 42,318
+     - 30,672
+     - 8,410
+   * - frozen RTL, routed (run r6, without 118,233 fill cells)
+     - 16
+     - 44,509
+     -
+     -
 
-The block misses the requirements' size estimate of about 32,000 cells, and no LANES within 16 to 25 reaches it.
-A lane costs about 895 cells and 332 flops (the correlator path synthesized at 16, 24 and 25 lanes), and the units
-outside the correlator bank already take about 27,700 cells. The requirements also count cells as placed. At the
-first placement (LANES = 24) the 54,938 synthesized cells became 62,242 placed cells, 13% more, mostly buffers and
-inverters for the reset, the scan enable and timing repair. By the same growth LANES = 16 will place at about
-48,000 cells.
+The frozen RTL synthesizes to 678,064 um2 of standard cells and 156 clock gates. Placement adds 6,054 cells (17%),
+nearly all of them buffers and inverters for the reset, the scan enable and timing repair, which grow from 5,891 to
+11,646. The clock tree, hold repair and the ECO stage add another 2,191 cells.
 
-The estimate missed for these reasons:
+The block misses the requirements' size estimate of about 32,000 cells. It places at 42,318 cells with LANES at
+its lower bound of 16, so no allowed LANES reaches the estimate. A lane costs about 895 cells and 332 flops (the
+correlator path synthesized at 16, 24 and 25 lanes), and the units outside the correlator bank take about 21,500
+synthesized cells. The estimate missed for these reasons:
 
-- The re-estimator forms three complex 28-bit correlations and two half sums, normalizes them with leading-one
-  detectors and shifters, and holds the CORDIC. It is being reduced, so its row will change. Synthesized alone it
-  is about 9,100 cells.
 - A lane costs about 895 cells against the 750 planned, mostly for its 200 accumulator bits and 45 closed-sum bits.
+- The re-estimator forms three complex 27-bit correlations and two half sums, and holds the normalization and the
+  CORDIC. Even with serial post-processing it takes 3,655 cells against the 3,000 planned.
 - The NCO's sine table and quadrant logic are built of gates (1,306 cells), and the derotator's carry-save stage
   holds 192 registers.
-- Buffers and inverters are 7,059 of the 42,293 synthesized cells.
+- Buffers and inverters are 11,646 of the 42,318 placed cells, against the 2,400 that the plan allowed for the reset
+  and scan-enable trees.
 
 As the plan provided for this case, we correct the planned size to the measured one and neither pad nor cut the
-design. LANES stays at 16, the bound nearest the estimate. The planned size is now about 42,300 synthesized cells
-and about 48,000 placed cells, which the next placement is to confirm.
+design. LANES stays at 16, the bound nearest the estimate. The planned size is now 36,264 synthesized and 42,318
+placed cells.
 
 Verification
 ------------
@@ -492,6 +562,6 @@ Verification
 A bit-accurate Python model (``model/``) writes the stimulus and the expected outputs of each bench run into
 ``tests/cases``. The self-checking top-level testbench (``tb/``) plays them and checks every east transfer, every
 rate word and the status registers against the model, and checks the interface rules of the interface specification
-in runs of its own. The eleven runs are listed in the Top-level testbench document (section Runs), and every run
+in runs of its own. The twelve runs are listed in the Top-level testbench document (section Runs), and every run
 stays under 50,000 cycles. The model also checks the timing loop law over gaps of one to eight 313-segment fields
 (``model/check_loops.py``), which is where the gap scaling and the fraction bits of R were settled.

@@ -41,9 +41,10 @@ The remap changes the following, each for the reason given:
   and for one cycle after a read, and gates the read register with a second one, so that an idle macro takes no
   clock. A_BIST_CLK is the same gated clock as A_CLK, and A_DLY is tied to 1.
 - **Input hold.** The IHP macro inputs need about 0.9 ns of hold at the slow corner (0.35 ns fast). The macro clock
-  pins are to be clocked about 0.75 ns ahead of the registers around them. The clock-tree step cuts each macro's
-  clock from the tree and gives it a branch of its own for this. Hold at the macro pins has not yet been measured
-  on a finished clock tree.
+  pins were planned to lead the registers around them by about 0.75 ns. The clock-tree step cuts each macro's
+  clock from the tree and gives it a branch of its own for this. On the routed layout the lead is 0.29 to 0.79 ns
+  at the slow corner, least at the macros farthest from the root, and hold at every macro pin is met with the
+  0.1 ns margin that the repair keeps there.
 - **Write mask.** The IHP macros take a bit mask, the sky130 macros a byte mask. The sky130 wrapper makes every write
   a read of the old word through port 1 and a write of the merged word through port 0 one cycle later, reads through
   port 1, and forwards a merged word to a following access at the same address. The BIST bit-mask test then runs the
@@ -162,46 +163,62 @@ synthesis reads the same files with its own port driver.
 Synthesized area
 ----------------
 
-The figures come from one synthesis of each kit with the product's LANES = 16, both from the same RTL and
-constraints. The runs are named by the hash of their input stamp (``inputs.sha`` in each synthesis folder) and have
-no record in ``runs/`` yet.
+The figures come from one synthesis of each kit at the frozen RTL (commit 5646ced) with the product's LANES = 16,
+both from the same RTL, parameters and constraints. The runs are named by their synthesis folder. The sky130 run
+uses the ss corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - sky130 (run bc71a368)
-     - IHP SG13G2 (run bf25a15f)
+     - sky130 (build/synth_sky130)
+     - IHP SG13G2 (build/synth)
    * - standard cells
-     - 41,483
-     - 42,293
+     - 37,015
+     - 36,264
    * - of which buffers and inverters
-     - 3,463
-     - 7,059
+     - 3,208
+     - 5,891
    * - flops
-     - 10,044
-     - 9,002
+     - 9,452
+     - 8,410
    * - clock gates
-     - 153
+     - 156
      - 156
    * - standard-cell area
-     - 454,109 um2
-     - 757,543 um2
+     - 412,758 um2
+     - 678,064 um2
    * - macro area
      - 2,467,020 um2
      - 687,248 um2
    * - total area
-     - 2,921,129 um2
-     - 1,444,791 um2
+     - 2,879,778 um2
+     - 1,365,312 um2
 
 - The IHP macros take 28% of the sky130 macro area, and they are what shrinks the block.
-- The standard-cell area grows by 1.67 times, partly because the IHP rows are 3.78 um high against 2.72 um, and
-  partly because the IHP netlist holds about twice as many buffers and inverters.
+- The standard-cell area grows by 1.64 times, partly because the IHP rows are 3.78 um high against 2.72 um, and
+  partly because the IHP netlist holds nearly twice as many buffers and inverters.
 - The nine sky130 memory wrappers hold 1,042 flops more than the IHP ones (149 or 147 against 33 each), for their
   access stage of merged word, address, data and mask. That is exactly the difference in flops.
-- The kit comparison (``make synth-compare``) fails on these two runs. Outside the memory wrappers both netlists
-  hold the same 8,705 flops, but the IHP netlist has 138 clock gates against 135, because three groups of eight
-  ring interface registers (the held command and the frame header) are clock-gated only on IHP. The requirement
-  that both netlists hold the same clock gates is therefore not yet met.
 - The sky130 macros have typical Liberty views only, so the sky130 timing is an estimate.
+
+Port checks
+-----------
+
+Both port checks of the requirements pass on the two netlists above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - check
+     - result
+     - figures
+   * - same flops and clock gates outside the memory wrappers (``make synth-compare``)
+     - pass
+     - 8,113 flops and 138 clock gates in both netlists
+   * - sky130 netlist in the top testbench at gate level (``make check-port``)
+     - pass
+     - 12 of 12 runs: workload, idle, acquire, doppler, limits, loss, core_reset, ring_regs, ring_reset, bist,
+       bist_span, search
