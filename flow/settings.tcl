@@ -261,7 +261,7 @@ set route_bottom_layer Metal2
 set route_top_layer Metal5
 set route_antenna_margin 10           ;# percent below the ratios
 set route_rc_rules rcx_patterns.rules  ;# in the platform folder
-# Sign-off extracts the slow corner with about 11 % more RC than the flow's
+# Sign-off extracts the slow corner with 12 % more capacitance than the flow's
 # rules, so slew and load are repaired with that much in hand.
 set route_slew_margin 12              ;# percent
 set route_cap_margin 12               ;# percent
