@@ -58,5 +58,26 @@ table give the paths, the diagnosis and the fix.
      - not run
      - 36,264 synthesized, 42,316 placed
      - 678,064 synthesized
+   * - r5
+     - 02fdcd9 flow on the r4 outline
+     - routed, GDS, whole sign-off
+     - +0.989
+     - 0
+     - +0.108
+     - 0
+     - 1 router marker, 0 DRC
+     - 44,497 routed
+     - 887,670 routed
+   * - r6
+     - 02fdcd9, frozen outline
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +1.054
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 44,439 routed (42,318 placed)
+     - 884,827 routed
 
-Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``.
+Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
+``r6_frozen_outline.rst``. ``signoff.csv`` holds the main figures of r6, written by the sign-off command.
