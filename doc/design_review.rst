@@ -78,7 +78,8 @@ specification and the RTL as written; each one held for the plan and is fixed as
      - With balanced clocks every macro input misses hold (about 0.9 ns needed at the slow corner).
      - minor
      - The macro clock pins are clocked about 0.75 ns early at the slow corner.
-     - Hold at the macro pins in the first clock-tree run (not yet run).
+     - Clock-tree report and sign-off (r6): the macro clocks lead by 0.29 to 0.79 ns at the slow corner, and hold
+       at every macro pin is met.
    * - R11
      - Reset and scan-enable buffering at fanout 8 adds about 2,400 cells, so the synthesized count under-predicts
        the placed count.
@@ -95,7 +96,8 @@ specification and the RTL as written; each one held for the plan and is fixed as
      - About 760 free-running flops against about 4,800 flop clocks per cycle at full load is 16% on clock power alone.
      - minor
      - Every register that runs in idle is clocked through its own enable.
-     - Idle-power script on the routed netlist (not yet run).
+     - Idle-power script on the routed netlist (r6): 26.3% of full load, so the limit is still missed; synthesis
+       inferred clock gates for only 24 bits, and explicit gates per register group are the open fix.
    * - S1
      - A loop update that lands while the next window is being captured rotates part of that window by the phase
        step, and the window then reports a frequency error that the integral keeps.
@@ -132,4 +134,5 @@ specification and the RTL as written; each one held for the plan and is fixed as
      - serious
      - The sky130 wrapper writes a partial-byte mask as a read through port 1 and a merged write through port 0 one
        cycle later, forwarding the merged word to a following access at the same address.
-     - ``bist`` run with single-bit masks, on the sky130 netlist at gate level (not yet run).
+     - ``bist`` run with single-bit masks, on the sky130 netlist at gate level (``make check-port``: all twelve runs
+       pass).

@@ -59,7 +59,7 @@ table give the paths, the diagnosis and the fix.
      - 36,264 synthesized, 42,316 placed
      - 678,064 synthesized
    * - r5
-     - 02fdcd9 flow on the r4 outline
+     - 5646ced RTL, r4 outline, flow before its commit
      - routed, GDS, whole sign-off
      - +0.989
      - 0
