@@ -423,8 +423,12 @@ were generated from r10 and equal the build's views.
 - Each Liberty model is written in a session of its own, from a copy of the constraints without
   ``set_driving_cell``. A driving cell would otherwise be counted into every arc of the model. The chip's own
   constraints set the drive at the block pins.
-- The layout flow has one RC model, so the three SPEF files come from the same extraction. Sign-off extracts each
-  corner with its own rules, and the chip should do the same from the GDS if it needs corner parasitics.
+- The Liberty models are written in mode func only. ``scan_en`` and ``test_mode`` are held at 0 in that mode, so
+  they carry no timing arcs in the models. Shift-mode timing at the chip level must use the shift constraints
+  (``bicske_sync_shift.sdc``) with the routed netlist and its SPEF.
+- The layout flow has one RC model. Each corner's SPEF is that extraction with its capacitance scaled by 1.12 at
+  slow and 0.88 at fast (the unit line of the file), as sign-off times its maximum- and minimum-RC corners, and each
+  Liberty model is written with its own corner's SPEF.
 
 Intake
 ~~~~~~

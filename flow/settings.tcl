@@ -265,6 +265,12 @@ set route_rc_rules rcx_patterns.rules  ;# in the platform folder
 # rules, so slew and load are repaired with that much in hand.
 set route_slew_margin 12              ;# percent
 set route_cap_margin 12               ;# percent
+
+# HAND-OFF VIEWS
+# Sign-off times its slow and fast corners at maximum and minimum RC, one
+# extraction with the capacitance scaled by these factors. The views take the
+# same scaling, so the fast model does not carry nominal wire delay.
+set view_cap_scale {slow 1.12 typical 1.0 fast 0.88}
 set route_setup_gate 0.02             ;# largest setup miss at global route, share of the period
 
 # ECO
@@ -275,7 +281,7 @@ set eco_always 0                      ;# 1 repairs and routes again even when al
 # SIZE
 # Planned size of the specification, placed cells of the group-gated RTL (run r10).
 set size_placed_cells 42412
-# Placement seeds 1 to 3 give 42,226 to 42,318 cells on this netlist. The
-# tolerance covers that spread and stays under half a lane (about 895 cells),
+# Placement seeds spread the count by about 0.2% (run r8). The tolerance
+# covers that spread and stays under half a lane (about 895 cells),
 # so a change of LANES fails the check until the planned size is revised.
 set size_placed_tolerance 0.01

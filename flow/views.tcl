@@ -55,11 +55,28 @@ read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The flow's rules hold one model, so every corner's SPEF comes from the
-# same extraction.
+# The flow's rules hold one model. Each corner scales its capacitance through
+# the SPEF's unit line, as sign-off does.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$route_rc_rules
 set spef $views/${design_top}_$corner.spef
-write_spef $spef
+write_spef $spef.raw
+set scale [dict get $view_cap_scale $corner]
+set input [open $spef.raw]
+set output [open $spef w]
+set scaled 0
+while {[gets $input line] >= 0} {
+  if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+    set line "*C_UNIT $scale PF"
+    set scaled 1
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $spef.raw
+if {!$scaled} {
+  error "views: no '*C_UNIT 1 PF' line in the extracted SPEF"
+}
 read_spef $spef
 
 # TIMING MODEL
