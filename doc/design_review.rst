@@ -23,7 +23,7 @@ specification and the RTL as written; each one held for the plan and is fixed as
        and the backlog grows without end.
      - serious
      - LANES is limited to 16 to 25 and checked at elaboration. LANES was set to 16 after the first synthesis; the
-       size still misses at that bound, so the planned size is corrected in the specification (section Size estimate).
+       size still misses at that bound, so the planned size is corrected in the specification (section Size).
      - Elaboration with LANES = 26 stops (``make lanes-check``); bench assertion of at most one close per sample.
    * - R2
      - With single-domain resets on the toggle handshake, a ring reset after an odd number of accesses clears the

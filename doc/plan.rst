@@ -678,10 +678,14 @@ one, and ``make check-idle-power`` on the routed netlist decides.
      - 20.78
      - 0.79
      - 3.8%
-   * - group gates, routed (runs r10 and r11)
+   * - group gates, routed (run r11)
      - 31.85
      - 1.79
      - 5.6%
+
+The check counts the standard cells alone over the busy part of the workload run, from the first east transfer
+until the stream is quiet (38,694 cycles), whereas the sign-off power of that run (28.98 mW in run r11) counts the
+whole block, macros included, averaged over the whole run from reset.
 
 On the routed netlist the block meets the limit. What is left in idle belongs mostly to the units that must run: the
 derotator's input and valid registers (0.27 mW), the field timer (0.25 mW), the ring interface (0.22 mW), the capture
@@ -705,7 +709,7 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
      - 156
      - 8,113 flops, 138 gates
    * - IHP, group gates
-     - 36,302
+     - 36,329
      - 8,411
      - 173
      - 8,114 flops, 155 gates
@@ -715,7 +719,7 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
      - 156
      - 8,113 flops, 138 gates
    * - sky130, group gates
-     - 37,084
+     - 37,106
      - 9,453
      - 173
      - 8,114 flops, 155 gates
@@ -723,10 +727,11 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
 Test
 ----
 
-Full scan uses ``sg13g2_sdfrbpq_1`` flops and ``sg13g2_slgcp_1`` clock gates with SCE on ``scan_en``. There are
-eight chains: seven on ``clk`` and one on ``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's
-first stage. The scan ports stand in the RTL (outputs tied low) and are rewired when the flops are swapped after the
-floorplan and the chains are stitched by location after the first global placement.
+Full scan uses ``sg13g2_sdfrbpq_1`` flops and ``sg13g2_slgcp_1`` clock gates with SCE on ``scan_en``. Layout repair
+may size a scan flop up to ``sg13g2_sdfrbpq_2`` (211 in the routed netlist of run r11). There are eight chains: seven
+on ``clk`` and one on ``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's first stage. The
+scan ports stand in the RTL (outputs tied low) and are rewired when the flops are swapped after the floorplan and the
+chains are stitched by location after the first global placement.
 
 RTL freeze
 ----------
@@ -764,9 +769,9 @@ is left out.
    * - core width, 1.6 x 1,362.80 um rounded up to 4,543 sites
      - 2,180.64 um (1.598:1)
    * - die, with margins of 3.84 um left and right and 3.78 um top and bottom
-     - 2,188.32 x 1,372.14 um (3,002,710 um2)
+     - 2,188.32 x 1,372.14 um (3,002,681 um2)
 
-On the frozen outline the placed design fills 51.7% of the core and the routed design 52.9% (run r6).
+On the frozen outline the placed design fills 51.8% of the core and the routed design 53.1% (run r11).
 
 ::
 
@@ -901,9 +906,9 @@ cells). That RTL differs from the frozen one mainly in the re-estimator, which t
      - 42,318
      - 30,672
      - 8,410
-   * - frozen RTL, routed (run r6, without 118,233 fill cells)
+   * - frozen RTL, routed (run r6, without 118,487 fill cells)
      - 16
-     - 44,509
+     - 44,439
      -
      -
    * - register-group gates, commit 02fd80a, synthesized
@@ -911,19 +916,24 @@ cells). That RTL differs from the frozen one mainly in the re-estimator, which t
      - 36,329
      - 30,323
      - 8,411
-   * - register-group gates and flow constraints, placed (run r10)
+   * - register-group gates and flow constraints, placed (run r11)
      - 16
      - 42,412
      - 30,620
      - 8,411
+   * - register-group gates and flow constraints, routed (run r11, without 118,093 fill cells)
+     - 16
+     - 44,798
+     -
+     -
 
-The frozen RTL synthesizes to 678,064 um2 of standard cells and 156 clock gates. Placement adds 6,054 cells (17%),
-nearly all of them buffers and inverters for the reset, the scan enable and timing repair, which grow from 5,891 to
-11,646. The clock tree, hold repair and the ECO stage add another 2,191 cells.
+The RTL with its register-group gates synthesizes to 679,346 um2 of standard cells and 173 clock gates (run r11).
+Placement adds 6,083 cells (17%), nearly all of them buffers and inverters for the reset, the scan enable and timing
+repair, which grow from 6,006 to 11,792. The clock tree, hold repair and the ECO stage add another 2,386 cells.
 
-The block misses the requirements' size estimate of about 32,000 cells. It places at 42,318 cells with LANES at
-its lower bound of 16, so no allowed LANES reaches the estimate. A lane costs about 895 cells and 332 flops (the
-correlator path synthesized at 16, 24 and 25 lanes), and the units outside the correlator bank take about 21,500
+The block misses the requirements' size estimate of about 32,000 cells. It places at 42,412 cells (run r11) with
+LANES at its lower bound of 16, so no allowed LANES reaches the estimate. A lane costs about 895 cells and 332 flops
+(the correlator path synthesized at 16, 24 and 25 lanes), and the units outside the correlator bank take about 21,500
 synthesized cells. The estimate missed for these reasons:
 
 - A lane costs about 895 cells against the 750 planned, mostly for its 200 accumulator bits and 45 closed-sum bits.
@@ -931,9 +941,9 @@ synthesized cells. The estimate missed for these reasons:
   CORDIC. Even with serial post-processing it takes 3,655 cells against the 3,000 planned.
 - The NCO's sine table and quadrant logic are built of gates (1,306 cells), and the derotator's carry-save stage
   holds 192 registers.
-- Buffers and inverters are 11,646 of the 42,318 placed cells, against the 2,400 that the plan allowed for the reset
-  and scan-enable trees. The library's fanout limit alone asks for at least 5,074 of them (section Buffers and
-  inverters below).
+- Buffers and inverters are 11,792 of the 42,412 placed cells, against the 2,400 that the plan allowed for the reset
+  and scan-enable trees. The library's fanout limit alone asked for at least 5,074 of them in the placed design of
+  run r6 (section Buffers and inverters below).
 
 As the plan provided for this case, we correct the planned size to the measured one and neither pad nor cut the
 design. LANES stays at 16, the bound nearest the estimate. The planned size is the measured one of the design with
@@ -953,66 +963,66 @@ step built it. Delay cells of hold repair count as buffers, and tie cells are co
    :header-rows: 1
 
    * - cause
-     - synthesized
-     - placed (r6)
-     - routed (r6)
+     - synthesized (r11)
+     - placed (r11)
+     - routed (r11)
    * - left by synthesis between gates
-     - 3,417
-     - 2,923
-     - 2,899
+     - 3,487
+     - 3,029
+     - 3,009
    * - left by synthesis in fanout trees
-     - 2,355
-     - 863
+     - 2,401
      - 873
+     - 893
    * - timing repair in placement
      -
-     - 4,376
-     - 4,243
+     - 4,490
+     - 4,389
    * - fanout, slew and load repair
      -
-     - 451
-     - 651
+     - 390
+     - 602
    * - reset tree
      -
-     - 1,413
-     - 1,471
+     - 1,299
+     - 1,342
    * - scan-enable tree
      -
-     - 1,464
-     - 1,482
+     - 1,548
+     - 1,687
    * - sample broadcast
-     - 119
-     - 147
-     - 148
+     - 118
+     - 154
+     - 154
    * - clock tree
      -
      -
-     - 1,428
+     - 1,590
    * - hold repair
      -
      -
-     - 330
+     - 288
    * - port buffers
      -
      - 9
      - 224
    * - total
-     - 5,891
-     - 11,646
-     - 13,749
+     - 6,006
+     - 11,792
+     - 14,178
    * - tie cells
      - 2
-     - 301
-     - 301
+     - 299
+     - 299
 
-Synthesis leaves 5,891, where the sky130 netlist of the same RTL holds 3,208. The IHP library limits every output
-to a fanout of 8 and the sky130 library sets no limit, so only the IHP netlist holds fanout trees. Its 1,376 buffers
+Synthesis leaves 6,006, where the sky130 netlist of the same RTL holds 3,247. The IHP library limits every output
+to a fanout of 8 and the sky130 library sets no limit, so only the IHP netlist holds fanout trees. Its 1,330 buffers
 all belong to such trees and are removed before the first placement, which builds the trees again on placed cells.
 The IHP library also has no AND-OR cell with a true output. The enable multiplexer in front of a flop is therefore an
-inverting AO22 and an inverter (1,846 inverters, 1,631 of them at a flop's D input), where sky130 uses one a22o cell.
-In both netlists a flop whose complement is read drives an inverter (1,020 on IHP, 1,376 on sky130).
+inverting AO22 and an inverter (1,898 inverters, 1,638 of them at a flop's D input), where sky130 uses one a22o cell.
+In both netlists a flop whose complement is read drives an inverter (1,037 on IHP, 1,376 on sky130).
 
-The fanout limit alone asks for at least 5,074 buffers or inverters in the placed design of run r6, one for every
+The fanout limit alone asked for at least 5,074 buffers or inverters in the placed design of run r6, one for every
 seven loads of a driver beyond its first eight:
 
 - 1,147 in the reset tree and 1,223 in the scan-enable tree, which the plan's 2,400 covered,
@@ -1020,12 +1030,12 @@ seven loads of a driver beyond its first eight:
   derotator's S1 send bit with 368 loads,
 - 51 behind tie cells.
 
-The trees that placement builds are 1.2 times that least count for the reset and the scan enable, and 2.0 times for
-the data nets, which timing repair also shapes. About 2,700 inverters of synthesis and 800 cells of repair sit on nets
-of eight loads or fewer. Buffers and inverters take 85,284 um2, 10% of the placed standard-cell area. In the workload
-run on the placed netlist of run r6 (typical corner, estimated wires, no clock tree) they draw about 1.9 mW of the
-29.3 mW of the standard cells. The reset and scan-enable trees hold 20,512 um2 of that area, but switch only at reset
-and in test.
+In run r6 the trees that placement built were 1.2 times that least count for the reset and the scan enable, and
+2.0 times for the data nets, which timing repair also shapes, and about 2,700 inverters of synthesis and 800 cells of
+repair sat on nets of eight loads or fewer. In run r11 buffers and inverters take 85,761 um2, 10% of the placed
+standard-cell area, and the reset and scan-enable trees hold 20,336 um2 of that, but switch only at reset and in
+test. In the workload run on the placed netlist of run r6 (typical corner, estimated wires, no clock tree) the
+buffers and inverters drew about 1.9 mW of the 29.3 mW of the standard cells.
 
 We looked for buffers that only a setting asks for. Synthesis adds no wire-load or slew margin, and placement
 repairs at the library's limits without margin (the 12% margins start at the clock tree). The timing-driven placer
@@ -1034,7 +1044,8 @@ Dropping them saved 300 to 450 buffers and left the reset tree at most 9 deep, b
 area, 0.5% of workload power and about half of the placed slack (seeds 1 to 3, on the frozen RTL and on commit
 a44784a). Placement without timing drive saved 430 buffers and missed the clock by 1.07 ns. No setting was changed,
 because none recovered area or power. The count follows from the fanout limit, the library's cells and the enables
-of the RTL, and with the register-group gates it stays at 6,006 synthesized and 11,792 placed (seed 1).
+of the RTL, and the register-group gates changed it little (5,891 synthesized and 11,646 placed on the frozen RTL in
+run r6).
 
 Verification
 ------------

@@ -22,7 +22,7 @@ wrappers keep the shared RTL unaware of the change:
   and for one cycle after a read. A second gate clocks the read register only after a read. A_BIST_CLK is the same
   gated clock as A_CLK, and A_DLY is tied to 1.
 - **Input hold.** The IHP macro inputs need about 0.9 ns of hold at the slow corner. The clock tree gives each macro
-  clock pin a branch of its own that leads the registers around it, planned at 0.75 ns. In the layout of run r10
+  clock pin a branch of its own that leads the registers around it, planned at 0.75 ns. In the layout of run r11
   the lead is 0.47 to 0.70 ns at the slow corner and 0.21 to 0.32 ns at the fast corner (``make check-clocks``). Hold
   repair keeps 0.1 ns of margin at the macro pins, and hold into every macro is met.
 - **Write mask.** The IHP macros take a bit mask, the sky130 macros a byte mask. The sky130 wrapper makes every write
@@ -308,7 +308,7 @@ and the address and merged word of the last write, which the forwarding needs.
 Port checks
 -----------
 
-Both port checks of the requirements pass on the two netlists above (record of run r6).
+Both port checks of the requirements pass on the two netlists above (run r11, ``make check-port``).
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +317,10 @@ Both port checks of the requirements pass on the two netlists above (record of r
    * - check
      - result
      - figures
-   * - same flops and clock gates outside the memory wrappers (``make synth-compare``)
+   * - same flops and clock gates outside the memory wrappers (``make check-port``, or ``make synth-compare``
+       alone)
      - pass
-     - 8,113 flops and 138 clock gates in both netlists
+     - 8,114 flops and 155 clock gates in both netlists
    * - sky130 netlist in the top testbench at gate level (``make check-port``)
      - pass
      - 12 of 12 runs: workload, idle, acquire, doppler, limits, loss, core_reset, ring_regs, ring_reset, bist,

@@ -22,7 +22,7 @@ Figures
      - r10
    * - synthesized cells, flops, clock gates
      - 36,264, 8,410, 156
-     - 36,329, 8,411, 179 (155 outside the memory wrappers, equal in sky130)
+     - 36,329, 8,411, 173 (155 outside the memory wrappers, equal in sky130)
    * - placed cells (buffers and inverters)
      - 42,318 (11,646)
      - 42,412 (11,792)

@@ -53,21 +53,21 @@ Figures
    * - item
      - figure
    * - synthesized cells (IHP, sky130)
-     - 36,329, 37,084; 8,114 flops and 155 clock gates outside the memory wrappers in both
+     - 36,329, 37,106; 8,114 flops and 155 clock gates outside the memory wrappers in both
    * - placed and routed cells
      - 42,412 placed (11,792 buffers and inverters), 44,798 routed without fill
    * - standard-cell area, routed
      - 892,177 um2, utilization 53.1% with the macros
-   * - workload power (sign-off, typical)
+   * - workload power (sign-off, typical, whole block over the whole run)
      - 28.98 mW
-   * - idle over full load (standard cells)
+   * - idle over full load (standard cells, from the first east transfer until the stream is quiet)
      - 5.6% (1.79 of 31.85 mW), 43 flops clocked on every idle cycle
    * - static IR drop
      - 0.036% VDD, 0.055% VSS (0.664 mV), from the block's TopMetal1 pins
    * - DRC, LVS, antennas, router
-     - 0 markers (main and extra rules), clean, passed, 0 violations
+     - 0 markers in 862 rules (main and extra, density not checked), clean, passed, 0 violations
    * - coverage, mutants
-     - 99.3% lines, 97.0% branches; 30 of 30 data-path and 17 of 20 control mutants caught
+     - 99.3% lines, 97.0% branches; 30 of 30 mutants over all modules and 17 of 20 more in control logic caught
    * - timed endpoints, exceptions
      - 61,008; 13 exception lines covering 1,376 endpoints by the command's count
 
@@ -85,7 +85,7 @@ Clock tree (``make check-clocks``, routed database, one corner a session, ns):
      - 1.037 / 1.722 / 1.792
      - 0.754
      - 0.200
-     - 0.472 to 0.701
+     - 0.471 to 0.701
    * - clk typical
      - 0.667 / 1.119 / 1.172
      - 0.505
@@ -139,12 +139,26 @@ Exceptions and the endpoints each covers (``make exceptions-report``, slow corne
     MODE shift: 5 exceptions cover 8398 of 35460 endpoints
       set_case_analysis 1 test_mode    8058  reset synchronizers bypassed
       the four ring crossing bounds from the launching registers, 306 and 35 endpoints each
+    MODE flow: 5 exceptions cover 16986 of 35460 endpoints
+      the four ring crossing bounds of func, 306 and 154 endpoints each
+      set_max_delay 40.0 test pins    16646  test_mode, scan_en and resets change at most once a shift cycle
+    ALL MODES: 18 exceptions on 14 lines cover 42370 endpoints summed over the modes
 
-The two case analyses cover the most endpoints, and each only holds a pin to the value that defines its mode; every
+The two case analyses and the 40 ns bound on the test pins cover the most endpoints. Each case analysis only holds a
+pin to the value that defines its mode, and the 40 ns bound belongs to the layout flow's own constraints, which
+leave the test pins free so that layout repair sees the shift paths. Sign-off times those paths in mode shift. Every
 other exception covers the crossing or reset paths that its reason names. The command's own count of excepted
 endpoints (1,376) is its measure, and the report's sums are not comparable with it.
 
-Nothing was left unchecked by the target. The scan shift check flushed all eight chains (1,190 or 1,191 flops on the
-seven ``clk`` chains, 79 on ``ring_clk``). The four-state reset check found no control output unknown after reset.
-The sky130 netlist passed all 12 bench runs at gate level. The intake check took the committed LEF and Liberty in
-and matched them with the routed block at every corner.
+Every own check of the target ran and passed. The scan shift check flushed all eight chains (1,190 or 1,191 flops on
+the seven ``clk`` chains, 79 on ``ring_clk``). The four-state reset check found no control output unknown after
+reset. The sky130 netlist passed all 12 bench runs at gate level. The intake check took the committed LEF and Liberty
+in and matched them with the routed block at every corner.
+
+What was not checked:
+
+- The kit's density rules. DRC ran the kit's main and extra rules (862 rules, 0 markers), but the sign-off
+  configuration does not ask for the density rules, and the report notes ``density was not checked``.
+- The inside of the SRAM macros, which DRC and LVS take as the kit's black boxes.
+- The scan outputs in the equivalence checks, which compare with ``scan_en`` at 0. The scan shift check covers the
+  chains instead.

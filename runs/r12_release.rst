@@ -19,3 +19,8 @@ Every figure lay within the record of r11, so the slack, power, IR drop, coverag
 are those of r11 (record of r11). Coverage at a release counts the design's own bench alone: 99.3% of lines and 97.0%
 of branches. The committed LEF and Liberty views equal the ones just built. Release 1.0 is commit 5b3b244; the
 hand-off views are built from it with ``make handoff`` and taken in with ``make intake-check``.
+
+DRC at a release of over 10,000 cells leaves out the kit's extra rules, so this run checked the GDS with the 590
+main rules (0 markers), against 862 main and extra rules in r11 (0 markers). Neither run checked the kit's density
+rules, which the sign-off configuration does not ask for, and both reports note ``density was not checked``. The
+SRAM macros are the kit's black boxes in DRC and LVS.

@@ -17,8 +17,8 @@ electrical limits, crossings, equivalence and the RTL match, gate-level simulati
 mutants, power, IR drop, antennas and the power grid.
 
 The single marker is a Metal2 spacing report between two pieces of one net that the router's own checker did not
-give. The ECO stage routed its net again, which cleared it. Run r7 traced it later to the tiling of the sign-off
-routing check; the KLayout DRC had no marker at that place.
+give. The ECO stage routed its net again, which cleared it. Run r7 found no rule there that the router had missed;
+the KLayout DRC had no marker at that place.
 
 The routed standard-cell area without fill was 887,670 um2 (44,497 cells), so the placed utilization had grown to
 54.1% against the specification's 53%. The outline was therefore frozen from this pass: 887,670 um2 of cells plus

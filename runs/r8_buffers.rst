@@ -3,7 +3,7 @@ r8: buffers and inverters by cause, and placement settings
 
 The r6 layout held 11,646 buffers and inverters among its 42,318 placed cells, where the plan had allowed about
 2,400 for the reset and scan-enable trees. ``scripts/buffer_count.py`` now sorts them by cause on the synthesized,
-placed and routed netlists (table in the specification, section Size estimate). The causes are the library and the
+placed and routed netlists (table in the specification, section Size). The causes are the library and the
 RTL's wide enables rather than a setting:
 
 - The IHP library limits every output to a fanout of 8. At placement that alone asks for at least 5,074 buffers or
