@@ -8,7 +8,7 @@ endif
 HANDOFF_DIR := handoff
 HANDOFF_FILES := bicske_sync.lef $(notdir $(VIEW_LIBS))
 
-.PHONY: handoff-update intake-check intake-check-broken-pin intake-check-broken-liberty
+.PHONY: handoff-update intake-check intake-check-broken-pin intake-check-broken-liberty intake-check-broken-feeds ir-sources
 
 handoff-update: pnr-views
 	mkdir -p $(HANDOFF_DIR)
@@ -22,6 +22,7 @@ handoff-update: pnr-views
 INTAKE_DIR ?= $(PNR_DIR)/intake
 INTAKE_VIEWS ?= $(HANDOFF_DIR)
 INTAKE_BROKEN_PIN := w_smp_tvalid
+SUPPLY_FEEDS := signoff/bicske_sync.feeds.toml
 
 INTAKE_RUN = $(PYTHON) scripts/intake_check.py --top bicske_sync --lef $(INTAKE_VIEWS)/bicske_sync.lef \
   $(foreach corner,$(VIEW_CORNERS),--model $(corner) $(INTAKE_VIEWS)/bicske_sync_$(corner).lib) \
@@ -35,7 +36,7 @@ INTAKE_RUN = $(PYTHON) scripts/intake_check.py --top bicske_sync --lef $(INTAKE_
   --site $(KIT_SITE) --signal-layers $(firstword $(KIT_ROUTING_LAYERS)) $(KIT_MAX_ROUTING_LAYER) \
   --route-layers $(KIT_MIN_ROUTING_LAYER) $(KIT_MAX_ROUTING_LAYER) \
   --supply-layer $(KIT_SUPPLY_LAYER) --chip-layer $(lastword $(KIT_ROUTING_LAYERS)) \
-  --router '$(PNR_CMD)' --threads $(THREADS)
+  --router '$(PNR_CMD)' --threads $(THREADS) --feed-points $(SUPPLY_FEEDS)
 
 define intake_need_kit
 	@test -f $(PNR_KIT) || { echo "INTAKE CHECK FAIL: missing $(PNR_KIT) (make kit-setup)"; exit 1; }
@@ -45,6 +46,21 @@ endef
 intake-check:
 	$(call intake_need_kit)
 	$(INTAKE_RUN) --work $(INTAKE_DIR)/check 2>&1 | tee $(INTAKE_DIR)/check.log; exit $${PIPESTATUS[0]}
+
+# The sign-off command feeds the static drop at the vias of the intake check's
+# chip grid. This writes them from a fresh chip session into the committed file,
+# which the intake check then compares with the grid on every run.
+ir-sources:
+	$(call intake_need_kit)
+	$(INTAKE_RUN) --write-feed-points $(SUPPLY_FEEDS) --work $(INTAKE_DIR)/feeds 2>&1 \
+	  | tee $(INTAKE_DIR)/feeds.log; exit $${PIPESTATUS[0]}
+
+# One feed point is left out of a copy of the feed file, and the check must fail on it.
+intake-check-broken-feeds:
+	$(call intake_need_kit)
+	sed '0,/^  \[/{/^  \[/d}' $(SUPPLY_FEEDS) > $(INTAKE_DIR)/broken_feeds.toml
+	$(INTAKE_RUN) --feed-points $(INTAKE_DIR)/broken_feeds.toml --work $(INTAKE_DIR)/broken_feeds 2>&1 \
+	  | tee $(INTAKE_DIR)/broken_feeds.log; exit $${PIPESTATUS[0]}
 
 # One pin of a copy of the LEF is moved along its edge, and the check must fail on it.
 intake-check-broken-pin:

@@ -120,7 +120,12 @@ if {$stage eq "chip"} {
         set count 0
         foreach via $vias {
           lassign $via a b c d
-          if {$a >= $x0 && $b >= $y0 && $c <= $x1 && $d <= $y1} { incr count }
+          if {$a >= $x0 && $b >= $y0 && $c <= $x1 && $d <= $y1} {
+            incr count
+            set feed_x [expr {(($a + $c) / 2.0 - $offset) / $micron}]
+            set feed_y [expr {(($b + $d) / 2.0 - $offset) / $micron}]
+            lappend lines [format "feed %s %s %.3f %.3f" $net $layer $feed_x $feed_y]
+          }
         }
         set x [expr {[$shape xMin] / double($micron)}]
         set y [expr {[$shape yMin] / double($micron)}]
