@@ -102,21 +102,31 @@ check-clocks:
 	exit $$status
 
 # IDLE POWER
-# Activity of the idle and workload bench runs on a netlist, power on its database. The
-# routed netlist, DEF and extracted parasitics are used once they exist, the synthesized
-# netlist without wires before that.
-IDLE_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) build/synth/bicske_sync.v)
-IDLE_DEF ?= $(wildcard $(CHECKS_PNR_DIR)/final.def)
-IDLE_SPEF ?= $(if $(IDLE_DEF),$(wildcard $(CHECKS_PNR_DIR)/9_final.spef))
+# Activity of the idle and workload bench runs on the routed netlist, power on the routed
+# DEF with its extracted parasitics. The check fails when any of the three is missing.
+IDLE_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
+IDLE_DEF ?= $(CHECKS_PNR_DIR)/final.def
+IDLE_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
+IDLE_OPTIONS = --liberty $(KIT_LIB_TYPICAL) --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) \
+  --macro-verilog $(CHECKS_SRAM_MODELS) --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS)
 
+.PHONY: idle-power-estimate
 check-idle-power:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
-	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) $(if $(IDLE_DEF),--def $(IDLE_DEF) --lef $(CHECKS_LEF)) \
-	  $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) --rc $(CHECKS_PLATFORM)/setRC.tcl --liberty $(KIT_LIB_TYPICAL) \
-	  --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
-	  --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS) \
+	@for input in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF); do \
+	  test -f $$input || { echo "IDLE POWER FAIL: missing $$input, the check needs the routed layout"; exit 1; }; done
+	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) --def $(IDLE_DEF) --lef $(CHECKS_LEF) \
+	  --spef $(IDLE_SPEF) $(IDLE_OPTIONS) \
 	  --work $(CHECKS_DIR)/idle_power --out $(CHECKS_DIR)/idle_power.txt 2>&1 | tee $(CHECKS_DIR)/idle_power.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Before layout, the same runs on the synthesized netlist without wires or clock tree give an
+# estimate only. It is not an own check and sign-off never runs it.
+idle-power-estimate:
+	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER ESTIMATE)
+	$(PYTHON) scripts/idle_power.py --netlist build/synth/bicske_sync.v --synthesized $(IDLE_OPTIONS) \
+	  --work $(CHECKS_DIR)/idle_power_estimate --out $(CHECKS_DIR)/idle_power_estimate.txt 2>&1 \
+	  | tee $(CHECKS_DIR)/idle_power_estimate.log; exit $${PIPESTATUS[0]}
 
 # SKY130 PORT CHECKS
 # The sky130 cells are modelled from their Liberty functions. The kit's own Verilog models

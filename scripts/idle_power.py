@@ -320,12 +320,7 @@ def replay(binary, run, inputs, start, stop, work):
 def power(saif, work, args, run):
     if args.def_file:
         design = '\n'.join([f'read_lef {lef}' for lef in args.lef] + [f'read_def {args.def_file}'])
-        if args.spef:
-            parasitics = f'read_spef {args.spef}'
-        elif args.rc:
-            parasitics = f'source {args.rc}\nestimate_parasitics -placement'
-        else:
-            parasitics = ''
+        parasitics = f'read_spef {args.spef}'
         tool = 'openroad'
     else:
         design = f'read_verilog {args.netlist}\nlink_design bicske_sync'
@@ -661,10 +656,11 @@ def unit_table(results, args):
 def main():
     parser = argparse.ArgumentParser(description='Idle against full-load standard-cell power from the bench runs.')
     parser.add_argument('--netlist', required=True, type=Path)
-    parser.add_argument('--def', dest='def_file', help='placed or routed DEF that matches the netlist')
+    parser.add_argument('--def', dest='def_file', help='routed DEF that matches the netlist')
     parser.add_argument('--lef', nargs='*', default=[])
     parser.add_argument('--spef', help='extracted parasitics of the DEF')
-    parser.add_argument('--rc', help='layer resistance and capacitance script for an estimate without SPEF')
+    parser.add_argument('--synthesized', action='store_true',
+                        help='estimate on a synthesized netlist without DEF or wires, which is not the check')
     parser.add_argument('--liberty', nargs='+', required=True, help='cell Liberty for the simulation models')
     parser.add_argument('--power-liberty', nargs='+', required=True, help='cell and macro Liberty for power')
     parser.add_argument('--macro-verilog', nargs='*', default=[])
@@ -684,6 +680,17 @@ def main():
     parser.add_argument('--work', required=True, type=Path)
     parser.add_argument('--out', required=True, type=Path)
     args = parser.parse_args()
+
+    # Layout inputs
+    # The check is judged on the routed layout only. A run without DEF or SPEF must say that it is an estimate.
+    layout = {'--def': args.def_file, '--spef': args.spef, '--lef': ' '.join(args.lef)}
+    if args.synthesized and any(layout.values()):
+        print(f'IDLE POWER FAIL: --synthesized takes no {" or ".join(key for key, value in layout.items() if value)}')
+        return 1
+    if not args.synthesized and not all(layout.values()):
+        missing = ' '.join(key for key, value in layout.items() if not value)
+        print(f'IDLE POWER FAIL: no {missing} given; the check needs the routed netlist, DEF and SPEF')
+        return 1
 
     inputs = [args.netlist, *args.liberty, *args.power_liberty, *args.macro_verilog, ROOT / args.sdc,
               ROOT / args.bench, *args.lef] + [path for path in (args.def_file, args.spef) if path]
@@ -726,7 +733,7 @@ def main():
     lines.append(f'FIGURE idle_clocked_flops {sum(count[1] for count in counts.values())}')
     lines.append(f'FIGURE idle_free_running_flops {sum(count[2] for count in counts.values())}')
     lines += table
-    wires = 'extracted' if args.spef else 'estimated from placement' if args.def_file and args.rc else 'none'
+    wires = 'none, synthesized netlist' if args.synthesized else 'extracted'
     lines.append(f'# netlist {source_netlist}' + (f', database {source_def}' if args.def_file else '') +
                  f', wire parasitics {wires}')
     args.out.parent.mkdir(parents=True, exist_ok=True)
@@ -741,12 +748,17 @@ def main():
     if low_annotation:
         print(f'IDLE POWER FAIL: activity annotated on too few pins in {" ".join(low_annotation)}')
         failed = True
+    verdict = f'idle standard-cell power is {ratio:.1%} of full load, limit {args.limit:.0%}'
+    if args.synthesized:
+        print(f'IDLE POWER ESTIMATE {"FAIL" if failed or ratio > args.limit else "within the limit"}: {verdict}, '
+              'on the synthesized netlist without wires or clock tree')
+        return 1 if failed or ratio > args.limit else 0
     if ratio > args.limit:
-        print(f'IDLE POWER FAIL: idle standard-cell power is {ratio:.1%} of full load, limit {args.limit:.0%}')
+        print(f'IDLE POWER FAIL: {verdict}')
         return 1
     if failed:
         return 1
-    print(f'IDLE POWER PASS: idle standard-cell power is {ratio:.1%} of full load, limit {args.limit:.0%}')
+    print(f'IDLE POWER PASS: {verdict}')
     return 0
 
 
