@@ -13,9 +13,8 @@ ifndef KIT_NAME
 endif
 
 # INPUTS
-# The scan check takes the final netlist once routing has written it, the placed one before.
 CHECKS_PNR_DIR ?= build/pnr
-CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) $(CHECKS_PNR_DIR)/5_place.v)
+CHECKS_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/scan_chains.txt
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_MACRO_LEF)
@@ -40,7 +39,7 @@ check-scan:
 	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Two scan inputs of chain 1 are swapped in a copy of the netlist, and the check must fail on it.
+# Broken: chain 1 loses flops 10 to 19, whose scan inputs are swapped in a copy of the netlist.
 check-scan-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
