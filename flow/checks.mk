@@ -72,10 +72,18 @@ check-xreset-broken:
 CELLS_DEF ?= $(CHECKS_PNR_DIR)/5_place.def
 CELLS_SETTINGS ?= flow/settings.tcl
 
+.PHONY: check-cells-broken
 check-cells:
 	$(call checks_need_kit,$(CHECKS_KIT),CELL COUNT)
 	$(PYTHON) scripts/cell_count.py --def $(CELLS_DEF) --lef $(CHECKS_LEF) --settings $(CELLS_SETTINGS) \
 	  --out $(CHECKS_DIR)/cell_count.txt 2>&1 | tee $(CHECKS_DIR)/cell_count.log; exit $${PIPESTATUS[0]}
+
+# Broken: 500 placed cells, just over the 1% tolerance, are taken out of a copy of the DEF.
+check-cells-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),CELL COUNT)
+	$(PYTHON) scripts/cell_count.py --def $(CELLS_DEF) --lef $(CHECKS_LEF) --settings $(CELLS_SETTINGS) \
+	  --break-cells 500 --out $(CHECKS_DIR)/cell_count_broken.txt 2>&1 | tee $(CHECKS_DIR)/cell_count_broken.log; \
+	  exit $${PIPESTATUS[0]}
 
 # CLOCK TREE
 # Insertion delay, skew and the SRAM clock lead on the routed database, one session a corner.

@@ -65,6 +65,27 @@ def read_def(path):
     return units, components, unplaced, rows
 
 
+# BROKEN COPY
+# Standard cells taken out evenly over the placed DEF must move the count out of its tolerance.
+
+def broken_copy(path, count, blocks, out_path):
+    text = Path(path).read_text()
+    section = re.search(r'^COMPONENTS\s+(\d+)\s*;\n(.*?)^END COMPONENTS', text, re.M | re.S)
+    if not section:
+        raise SystemExit(f'CELL COUNT FAIL: no COMPONENTS section in {path}')
+    entries = re.findall(r'^\s*-\s+\S+\s+\S+[^;]*;\n', section.group(2), re.M)
+    cells = [index for index, entry in enumerate(entries)
+             if (master := entry.split()[2]) not in blocks and not PHYSICAL_ONLY.search(master)]
+    if count <= 0 or count > len(cells):
+        raise SystemExit(f'CELL COUNT FAIL: can\'t take {count} of {len(cells)} cells out')
+    step = len(cells) / count
+    dropped = {cells[int(number * step)] for number in range(count)}
+    kept = [entry for index, entry in enumerate(entries) if index not in dropped]
+    body = f'COMPONENTS {len(kept)} ;\n' + ''.join(kept)
+    Path(out_path).write_text(text[:section.start()] + body + text[section.end(2):])
+    return len(cells)
+
+
 # MAIN
 
 def main():
@@ -73,6 +94,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True, help='technology, cell and macro LEF files')
     parser.add_argument('--settings', required=True, help='flow settings with the planned size and utilization')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--break-cells', type=int, metavar='COUNT',
+                        help='count a copy of the DEF with this many standard cells taken out')
     args = parser.parse_args()
 
     for path in [args.def_path, args.settings, *args.lef]:
@@ -82,6 +105,11 @@ def main():
     settings = read_settings(args.settings, ['size_placed_cells', 'size_placed_tolerance',
                                              'fp_utilization', 'fp_utilization_tolerance'])
     sizes, sites, blocks = read_lef_sizes(args.lef)
+    if args.break_cells:
+        broken = Path(args.out).with_suffix('.broken.def')
+        total = broken_copy(args.def_path, args.break_cells, blocks, broken)
+        print(f'broken copy: {args.break_cells} of {total} placed cells of {args.def_path} taken out in {broken}')
+        args.def_path = str(broken)
     units, components, unplaced, rows = read_def(args.def_path)
     if not rows:
         print('CELL COUNT FAIL: no rows in the DEF')
