@@ -90,12 +90,13 @@ check-cells-broken:
 CLOCKS_DATABASE ?= $(CHECKS_PNR_DIR)/9_final.odb
 CLOCKS_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
 CLOCKS_SDC ?= constraints/func.sdc
+CLOCKS_OUT ?= $(CHECKS_DIR)/clocks
 CLOCKS_CORNERS := slow typical fast
 CLOCKS_LIBS_slow = $(KIT_LIB_SLOW) $(KIT_MACRO_LIB_SLOW)
 CLOCKS_LIBS_typical = $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL)
 CLOCKS_LIBS_fast = $(KIT_LIB_FAST) $(KIT_MACRO_LIB_FAST)
 
-.PHONY: check-clocks
+.PHONY: check-clocks check-clocks-broken
 check-clocks:
 	$(call checks_need_kit,$(CHECKS_KIT),CLOCKS)
 	@test -f $(CLOCKS_DATABASE) && test -f $(CLOCKS_SPEF) || \
@@ -103,10 +104,24 @@ check-clocks:
 	status=0; $(foreach corner,$(CLOCKS_CORNERS), \
 	  env NUM_CORES=$(CHECKS_THREADS) CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCKS_LIBS_$(corner))" \
 	  CLOCK_DATABASE=$(CLOCKS_DATABASE) CLOCK_LEFS="$(CHECKS_LEF)" CLOCK_SPEF=$(CLOCKS_SPEF) \
-	  SDC_FILE=$(CLOCKS_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clocks_$(corner).txt \
-	  $(PNR) -exit -no_splash -threads $(CHECKS_THREADS) -log $(CHECKS_DIR)/clocks_$(corner).log \
+	  SDC_FILE=$(CLOCKS_SDC) CLOCK_REPORT=$(CLOCKS_OUT)_$(corner).txt \
+	  $(PNR) -exit -no_splash -threads $(CHECKS_THREADS) -log $(CLOCKS_OUT)_$(corner).log \
 	  scripts/clock_report.tcl || status=1;) \
 	exit $$status
+
+# Broken: in a copy of the constraints the wire into one SRAM clock pin takes 1 ns.
+CLOCKS_BROKEN_DIR := $(CHECKS_DIR)/clocks_broken
+CLOCKS_BROKEN_PIN := g_cap[0].u_mem.macro/A_CLK
+
+check-clocks-broken:
+	rm -rf $(CLOCKS_BROKEN_DIR)
+	mkdir -p $(CLOCKS_BROKEN_DIR)
+	cp constraints/*.sdc $(CLOCKS_BROKEN_DIR)/
+	printf '%s\n' '' 'set pin [get_pins {$(CLOCKS_BROKEN_PIN)}]' \
+	  'set driver [get_pins -of_objects [get_nets -of_objects $$pin] -filter "direction == output"]' \
+	  'set_assigned_delay -net -from $$driver -to $$pin 1.0' >> $(CLOCKS_BROKEN_DIR)/func.sdc
+	$(MAKE) --no-print-directory check-clocks CLOCKS_SDC=$(CLOCKS_BROKEN_DIR)/func.sdc \
+	  CLOCKS_OUT=$(CLOCKS_BROKEN_DIR)/clocks
 
 # IDLE POWER
 # Activity of the idle and workload bench runs on the routed netlist, power on the routed

@@ -167,27 +167,29 @@ foreach clock [all_clocks] {
   set leads {}
   dict for {pin at} $macro_arrivals {
     note [format "%-34s %8.3f %8.3f" $pin $at [expr {$mean - $at}]]
-    lappend leads [expr {$mean - $at}]
+    lappend leads [list [expr {$mean - $at}] $pin]
   }
-  set leads [lsort -real $leads]
-  set least [lindex $leads 0]
-  set most [lindex $leads end]
+  set leads [lsort -real -index 0 $leads]
+  lassign [lindex $leads 0] least least_pin
+  lassign [lindex $leads end] most most_pin
   lappend lines [format "FIGURE %s_sram_lead_min %.4f" $name $least] [format "FIGURE %s_sram_lead_max %.4f" $name $most]
 
   # The lead is planned against the mean register arrival. Every macro must
   # still be clocked ahead of the earliest register of the balanced tree, so
   # the tree's spread below the mean must stay under the least lead.
   judge [expr {$mean - $tree_low < $least}] [format \
-    "%s: skew below the mean %.3f ns is under the least SRAM lead %.3f ns" $name [expr {$mean - $tree_low}] $least]
+    "%s: skew below the mean %.3f ns is under the least SRAM lead %.3f ns (%s)" \
+    $name [expr {$mean - $tree_low}] $least $least_pin]
 
   # The lead is planned at the slow corner, where the tree step aims each
   # branch to within its tolerance.
   if {$corner eq "slow"} {
     set bound [expr {$cts_sram_lead + $cts_branch_tolerance}]
     judge [expr {$least > 0 && $most <= $bound}] [format \
-      "%s: SRAM lead %.3f to %.3f ns, within 0 to %.3f ns (planned %.2f ns)" $name $least $most $bound $cts_sram_lead]
+      "%s: SRAM lead %.3f (%s) to %.3f ns (%s), within 0 to %.3f ns (planned %.2f ns)" \
+      $name $least $least_pin $most $most_pin $bound $cts_sram_lead]
   } else {
-    judge [expr {$least > 0}] [format "%s: SRAM lead %.3f to %.3f ns, above 0" $name $least $most]
+    judge [expr {$least > 0}] [format "%s: SRAM lead %.3f (%s) to %.3f ns, above 0" $name $least $least_pin $most]
   }
 }
 
