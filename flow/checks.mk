@@ -156,12 +156,20 @@ idle-power-estimate:
 CHECKS_SKY130_LIB = $(shell sed -n 's/^KIT_LIB_TYPICAL := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 CHECKS_SKY130_SRAMS = $(shell sed -n 's/^KIT_MACRO_VERILOG := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 
+PORT_OPTIONS = --netlist build/synth_sky130/bicske_sync.v --cell-liberty $(CHECKS_SKY130_LIB) \
+  --macro-verilog $(CHECKS_SKY130_SRAMS) --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS)
+
+.PHONY: check-port-broken
 check-port:
 	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
-	$(PYTHON) scripts/port_check.py --netlist build/synth_sky130/bicske_sync.v \
-	  --cell-liberty $(CHECKS_SKY130_LIB) --macro-verilog $(CHECKS_SKY130_SRAMS) \
-	  --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS) \
+	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) \
 	  --work $(CHECKS_DIR)/port_check 2>&1 | tee $(CHECKS_DIR)/port_check.log; exit $${PIPESTATUS[0]}
+
+# Broken: the flop of u_capture_ctrl.span_skip is removed from a copy of the sky130 netlist.
+check-port-broken:
+	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
+	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) --break-flop u_capture_ctrl.span_skip \
+	  --work $(CHECKS_DIR)/port_check_broken 2>&1 | tee $(CHECKS_DIR)/port_check_broken.log; exit $${PIPESTATUS[0]}
 
 # TIMING EXCEPTIONS REPORT
 # Each exception of every mode, and of the flow's own constraints, with the endpoints that it covers on the routed

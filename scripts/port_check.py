@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -19,10 +20,6 @@ def bench_run_names():
 
 
 def build(args, work):
-    if work.exists():
-        shutil.rmtree(work)
-    work.mkdir(parents=True)
-
     # The kit's own sequential primitives race in this simulator (two flops in series
     # take the same data on one edge), so the cells are modelled from their Liberty
     # functions unless kit models are asked for.
@@ -60,6 +57,25 @@ def bench_runs(binary, runs, work, period):
     return results
 
 
+# BROKEN COPY
+# One flop outside the memory wrappers is removed from a copy of the sky130 synthesis folder, so the two kits no
+# longer hold the same flops.
+
+def broken_copy(folder, register, out_folder):
+    kit = {}
+    for line in (folder / 'kit' / 'kit.mk').read_text().splitlines():
+        key, _, value = line.partition(' := ')
+        kit[key] = value.split()
+    text = (folder / 'bicske_sync.v').read_text()
+    instance = re.compile(r'^\s*(\w+)\s+\\?' + re.escape(register) + r'(\$\S*)?\s*\(.*?\);\n', re.M | re.S)
+    found = [match for match in instance.finditer(text) if match.group(1) in kit.get('KIT_FLOP_CELLS', [])]
+    if len(found) != 1:
+        raise SystemExit(f'PORT CHECK FAIL: {len(found)} flops of register {register} in {folder}, one expected')
+    shutil.copytree(folder / 'kit', out_folder / 'kit')
+    (out_folder / 'bicske_sync.v').write_text(text[:found[0].start()] + text[found[0].end():])
+    return found[0].group(1)
+
+
 # MAIN
 
 def main():
@@ -77,6 +93,8 @@ def main():
                         help='synthesis folders for the flop and clock gate comparison')
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--work', required=True, type=Path)
+    parser.add_argument('--break-flop', metavar='REGISTER',
+                        help='check a copy of the sky130 netlist without the flop of this one-bit register')
     args = parser.parse_args()
 
     for path in [args.netlist, *(args.cell_liberty or args.cell_verilog), *args.macro_verilog, ROOT / args.bench,
@@ -85,16 +103,27 @@ def main():
             print(f'PORT CHECK FAIL: missing {path}')
             return 1
     work = args.work.resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
     args.netlist = args.netlist.resolve()
     args.runs = args.runs or bench_run_names()
+    if args.break_flop:
+        sky130 = Path(args.compare[1])
+        if args.netlist != (sky130 / 'bicske_sync.v').resolve():
+            print(f'PORT CHECK FAIL: --break-flop needs the netlist of {sky130}')
+            return 1
+        broken = args.work / 'broken_synth'
+        master = broken_copy(sky130, args.break_flop, broken)
+        print(f'broken copy: flop {args.break_flop} ({master}) removed in {broken / "bicske_sync.v"}')
+        args.compare[1] = str(broken)
+        args.netlist = (broken / 'bicske_sync.v').resolve()
 
     # Same flops and clock gates outside the memory wrappers
     compare = subprocess.run([sys.executable, str(ROOT / 'flow' / 'synth_compare.py'), *args.compare],
                              capture_output=True, text=True, cwd=ROOT)
-    summary = compare.stdout.splitlines()
-    for line in summary[:2] + summary[-1:]:
-        print(line)
-    same_registers = compare.returncode == 0
+    print((compare.stdout + compare.stderr).rstrip())
+    same_registers = compare.returncode == 0 and bool(compare.stdout)
 
     # Top testbench on the sky130 netlist
     binary = build(args, work)
