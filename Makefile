@@ -79,15 +79,29 @@ ci-flow: synth pnr-place log-check pnr-check pnr-picture early equiv-placed
 log-check: $(PNR_DIR)/5_place.odb
 	$(LOG_CHECK) $(PNR_DIR)/logs/*.log
 
-# The committed cases must be what their generator writes.
+# The committed cases must be what their generator writes. The generator writes into a copy that holds no cases,
+# so a case that it no longer writes shows up in the comparison too.
+CASES_COMMITTED ?= tests/cases
+CASES_WORK ?= $(BUILD)/cases-check
+
+.PHONY: cases-check-broken
 cases-check:
-	rm -rf $(BUILD)/cases-check
-	mkdir -p $(BUILD)/cases-check
-	cp -r model tests $(BUILD)/cases-check/
-	cp -r rtl $(BUILD)/cases-check/
-	cd $(BUILD)/cases-check && python3 model/make_cases.py > make_cases.log
-	diff -r tests/cases $(BUILD)/cases-check/tests/cases
+	rm -rf $(CASES_WORK)
+	mkdir -p $(CASES_WORK)
+	cp -r model rtl $(CASES_WORK)/
+	cd $(CASES_WORK) && python3 model/make_cases.py > make_cases.log
+	diff -r $(CASES_COMMITTED) $(CASES_WORK)/tests/cases || \
+	  { echo "CASES FAIL: $(CASES_COMMITTED) differs from what the model writes"; exit 1; }
 	python3 model/check_loops.py --bit-accurate
+
+# Broken: one expected output word of the workload case is changed in a copy of the committed cases.
+cases-check-broken:
+	rm -rf $(BUILD)/cases-check-broken
+	mkdir -p $(BUILD)/cases-check-broken
+	cp -r tests/cases $(BUILD)/cases-check-broken/committed
+	sed -i '10y/0123456789abcdef/123456789abcdef0/' $(BUILD)/cases-check-broken/committed/workload/expect_out.hex
+	$(MAKE) --no-print-directory cases-check CASES_COMMITTED=$(BUILD)/cases-check-broken/committed \
+	  CASES_WORK=$(BUILD)/cases-check-broken/work
 
 # ELABORATION GUARD
 # LANES outside 16 to 25 must stop elaboration. Kit cells and macros have no model here, so errors on them are
