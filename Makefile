@@ -38,9 +38,11 @@ early: $(PLACED_DEF)
 
 # Every result from a clean checkout to GDS and the hand-off views, then the sign-off command, recorded, beside
 # the project's own checks. Thread counts are pinned so that a rebuild repeats. Each own check is reported by
-# name and any failure fails the target.
+# name and any failure fails the target. The exceptions report judges nothing, so it is listed as written, and
+# it fails the target only when it can't be made.
 SIGNOFF_THREADS := 10
-SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks exceptions-report check-xreset check-scan check-idle-power check-port intake-check
+SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power check-port intake-check
+SIGNOFF_REPORTS := exceptions-report
 
 .PHONY: signoff signoff-command signoff-checks
 signoff:
@@ -56,7 +58,10 @@ signoff-checks:
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
 	done; \
-	[ $$status = 0 ] || { echo "own checks failed:$$failed (logs in $(BUILD)/<check>.log)"; }; exit $$status
+	for report in $(SIGNOFF_REPORTS); do \
+	  $(MAKE) $$report > $(BUILD)/$$report.log 2>&1 && echo "report $$report: written" || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
+	done; \
+	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(BUILD)/<name>.log)"; }; exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 # The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.

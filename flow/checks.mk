@@ -173,11 +173,28 @@ check-port-broken:
 
 # TIMING EXCEPTIONS REPORT
 # Each exception of every mode, and of the flow's own constraints, with the endpoints that it covers on the routed
-# netlist and its written reason, for the run record. Whether each has a reason is judged by sign-off.
-.PHONY: exceptions-report
+# netlist and its written reason, for the run record. This is a report and passes nothing. It fails only when an
+# exception can't be parsed or measured, and sign-off judges whether each has a reason.
+EXCEPTIONS_OPTIONS = --netlist $(CHECKS_PNR_DIR)/final.v --spef $(CHECKS_PNR_DIR)/9_final.spef --kit $(CHECKS_KIT) \
+  --threads $(CHECKS_THREADS)
+
+.PHONY: exceptions-report exceptions-report-broken
 exceptions-report:
 	$(call checks_need_kit,$(CHECKS_KIT),EXCEPTIONS REPORT)
-	$(PYTHON) scripts/exceptions.py --mode flow=constraints/flow.sdc --netlist $(CHECKS_PNR_DIR)/final.v \
-	  --spef $(CHECKS_PNR_DIR)/9_final.spef --kit $(CHECKS_KIT) --threads $(CHECKS_THREADS) \
+	$(PYTHON) scripts/exceptions.py --mode flow=constraints/flow.sdc $(EXCEPTIONS_OPTIONS) \
 	  --work $(CHECKS_DIR)/exceptions --out $(CHECKS_DIR)/exceptions.txt 2>&1 | tee $(CHECKS_DIR)/exceptions.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Broken: the first -from of the ring crossing bounds is misspelled in a copy of the functional constraints.
+EXCEPTIONS_BROKEN_DIR := $(CHECKS_DIR)/exceptions_broken
+
+exceptions-report-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),EXCEPTIONS REPORT)
+	rm -rf $(EXCEPTIONS_BROKEN_DIR)
+	mkdir -p $(EXCEPTIONS_BROKEN_DIR)
+	cp -r constraints $(EXCEPTIONS_BROKEN_DIR)/
+	sed -i '0,/ -from /s// -form /' $(EXCEPTIONS_BROKEN_DIR)/constraints/functional.sdc
+	$(PYTHON) scripts/exceptions.py --mode func=$(EXCEPTIONS_BROKEN_DIR)/constraints/func.sdc \
+	  --mode flow=constraints/flow.sdc $(EXCEPTIONS_OPTIONS) --work $(EXCEPTIONS_BROKEN_DIR)/work \
+	  --out $(EXCEPTIONS_BROKEN_DIR)/exceptions.txt 2>&1 | tee $(EXCEPTIONS_BROKEN_DIR)/exceptions.log; \
 	  exit $${PIPESTATUS[0]}

@@ -13,6 +13,23 @@ EXCEPTIONS = ('set_false_path', 'set_multicycle_path', 'set_max_delay', 'set_min
 CONSTANTS = ('set_case_analysis', 'set_logic_zero', 'set_logic_one', 'set_logic_dc', 'set_disable_timing')
 PATH_OPTIONS = ('-from', '-rise_from', '-fall_from', '-through', '-rise_through', '-fall_through',
                 '-to', '-rise_to', '-fall_to')
+
+# Flags, options that take a value, and the number of plain arguments of each command
+PATH_FLAGS = ('-rise', '-fall', '-reset_path')
+GRAMMAR = {
+    'set_false_path': (('-setup', '-hold') + PATH_FLAGS, PATH_OPTIONS, 0),
+    'set_multicycle_path': (('-setup', '-hold', '-start', '-end') + PATH_FLAGS, PATH_OPTIONS, 1),
+    'set_max_delay': (('-ignore_clock_latency', '-probe') + PATH_FLAGS, PATH_OPTIONS, 1),
+    'set_min_delay': (('-ignore_clock_latency', '-probe') + PATH_FLAGS, PATH_OPTIONS, 1),
+    'set_clock_groups': (('-logically_exclusive', '-physically_exclusive', '-asynchronous', '-allow_paths'),
+                         ('-name', '-group', '-comment'), 0),
+    'set_case_analysis': ((), (), 2),
+    'set_logic_zero': ((), (), 1),
+    'set_logic_one': ((), (), 1),
+    'set_logic_dc': ((), (), 1),
+    'set_disable_timing': ((), ('-from', '-to'), 1),
+}
+CASE_VALUES = ('0', '1', 'zero', 'one', 'rise', 'rising', 'fall', 'falling')
 SOURCE_BESIDE = re.compile(r'^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$')
 SOURCE_PATH = re.compile(r'^source\s+(\S+)$')
 LABEL = re.compile(r'^[^a-z]*$')
@@ -30,6 +47,47 @@ class TimingException:
         self.reason = reason
         self.words = tcl_words(text)
         self.command = self.words[0]
+        fault = grammar_fault(self.words)
+        if fault:
+            raise ParseError(f'{path}:{line}: {self.command}: {fault}')
+
+
+def grammar_fault(words):
+    """What keeps a command from being read as written, or None. Unknown options and misplaced values are
+    refused here, because the timing session records path exceptions without applying them."""
+    flags, options, count = GRAMMAR[words[0]]
+    values = []
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word in options or word == '-comment':
+            if index + 1 >= len(words) or words[index + 1].startswith('-'):
+                return f'{word} has no value'
+            index += 2
+            continue
+        if word.startswith('-') and not re.fullmatch(r'-[0-9.]+', word):
+            if word not in flags:
+                return f'unknown option {word}'
+        else:
+            values.append(word)
+        index += 1
+    if len(values) != count:
+        return f'takes {count} plain arguments, given {len(values)} ({" ".join(values) or "none"})'
+    if words[0] in ('set_max_delay', 'set_min_delay', 'set_multicycle_path') and not literal_number(values[0]):
+        return f'{values[0]} is not a number'
+    if words[0] == 'set_case_analysis' and values[0] not in CASE_VALUES:
+        return f'{values[0]} is not a case value'
+    if words[0] == 'set_clock_groups' and '-group' not in words:
+        return 'no -group'
+    return None
+
+
+def literal_number(word):
+    try:
+        float(word)
+    except ValueError:
+        return word.startswith('$')
+    return True
 
 
 # TCL TEXT
@@ -429,7 +487,7 @@ def main():
                 read_sdc(sdc, found, seen)
             parsed[mode] = found
     except (ParseError, OSError, tomllib.TOMLDecodeError, KeyError) as error:
-        print(f'FAIL exceptions: {error}')
+        print(f'EXCEPTIONS REPORT FAIL: {error}')
         return 1
 
     report.append(f'Timing exceptions of {args.top} on {args.netlist}, slow corner')
@@ -488,7 +546,11 @@ def main():
                   'summed over the modes')
     for failure in dict.fromkeys(failures):
         report.append(f'FAIL {failure}')
-    report.append('exceptions: ' + ('FAIL' if failures else 'PASS'))
+    if failures:
+        report.append(f'EXCEPTIONS REPORT FAIL: {len(set(failures))} faults in reading or measuring the exceptions')
+    else:
+        report.append(f'exceptions report written: {total_exceptions} exceptions of the modes {", ".join(parsed)} '
+                      'with the endpoints that each covers; sign-off judges their reasons')
     text = '\n'.join(report) + '\n'
     print(text, end='')
     if args.out:
