@@ -97,6 +97,7 @@ cases-check:
 	cd $(CASES_WORK) && python3 model/make_cases.py > make_cases.log
 	diff -r $(CASES_COMMITTED) $(CASES_WORK)/tests/cases || \
 	  { echo "CASES FAIL: $(CASES_COMMITTED) differs from what the model writes"; exit 1; }
+	@echo "CASES PASS: $(CASES_COMMITTED) is what the model writes"
 	python3 model/check_loops.py --bit-accurate
 
 # Broken: one expected output word of the workload case is changed in a copy of the committed cases.
