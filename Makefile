@@ -38,9 +38,11 @@ early: $(PLACED_DEF)
 
 # Every result from a clean checkout to GDS and the hand-off views, then the sign-off command, recorded, beside
 # the project's own checks. Thread counts are pinned so that a rebuild repeats. Each own check is reported by
-# name and any failure fails the target.
+# name and any failure fails the target. The exceptions report judges nothing, so it is listed as written, and
+# it fails the target only when it can't be made.
 SIGNOFF_THREADS := 10
-SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks exceptions-report check-xreset check-scan check-idle-power check-port intake-check
+SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power check-port intake-check
+SIGNOFF_REPORTS := exceptions-report
 
 .PHONY: signoff signoff-command signoff-checks
 signoff:
@@ -56,7 +58,10 @@ signoff-checks:
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
 	done; \
-	[ $$status = 0 ] || { echo "own checks failed:$$failed (logs in $(BUILD)/<check>.log)"; }; exit $$status
+	for report in $(SIGNOFF_REPORTS); do \
+	  $(MAKE) $$report > $(BUILD)/$$report.log 2>&1 && echo "report $$report: written" || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
+	done; \
+	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(BUILD)/<name>.log)"; }; exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 # The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.
@@ -79,15 +84,30 @@ ci-flow: synth pnr-place log-check pnr-check pnr-picture early equiv-placed
 log-check: $(PNR_DIR)/5_place.odb
 	$(LOG_CHECK) $(PNR_DIR)/logs/*.log
 
-# The committed cases must be what their generator writes.
+# The committed cases must be what their generator writes. The generator writes into a copy that holds no cases,
+# so a case that it no longer writes shows up in the comparison too.
+CASES_COMMITTED ?= tests/cases
+CASES_WORK ?= $(BUILD)/cases-check
+
+.PHONY: cases-check-broken
 cases-check:
-	rm -rf $(BUILD)/cases-check
-	mkdir -p $(BUILD)/cases-check
-	cp -r model tests $(BUILD)/cases-check/
-	cp -r rtl $(BUILD)/cases-check/
-	cd $(BUILD)/cases-check && python3 model/make_cases.py > make_cases.log
-	diff -r tests/cases $(BUILD)/cases-check/tests/cases
+	rm -rf $(CASES_WORK)
+	mkdir -p $(CASES_WORK)
+	cp -r model rtl $(CASES_WORK)/
+	cd $(CASES_WORK) && python3 model/make_cases.py > make_cases.log
+	diff -r $(CASES_COMMITTED) $(CASES_WORK)/tests/cases || \
+	  { echo "CASES FAIL: $(CASES_COMMITTED) differs from what the model writes"; exit 1; }
+	@echo "CASES PASS: $(CASES_COMMITTED) is what the model writes"
 	python3 model/check_loops.py --bit-accurate
+
+# Broken: one expected output word of the workload case is changed in a copy of the committed cases.
+cases-check-broken:
+	rm -rf $(BUILD)/cases-check-broken
+	mkdir -p $(BUILD)/cases-check-broken
+	cp -r tests/cases $(BUILD)/cases-check-broken/committed
+	sed -i '10y/0123456789abcdef/123456789abcdef0/' $(BUILD)/cases-check-broken/committed/workload/expect_out.hex
+	$(MAKE) --no-print-directory cases-check CASES_COMMITTED=$(BUILD)/cases-check-broken/committed \
+	  CASES_WORK=$(BUILD)/cases-check-broken/work
 
 # ELABORATION GUARD
 # LANES outside 16 to 25 must stop elaboration. Kit cells and macros have no model here, so errors on them are

@@ -13,9 +13,8 @@ ifndef KIT_NAME
 endif
 
 # INPUTS
-# The scan check takes the final netlist once routing has written it, the placed one before.
 CHECKS_PNR_DIR ?= build/pnr
-CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) $(CHECKS_PNR_DIR)/5_place.v)
+CHECKS_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/scan_chains.txt
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_MACRO_LEF)
@@ -40,7 +39,7 @@ check-scan:
 	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Two scan inputs of chain 1 are swapped in a copy of the netlist, and the check must fail on it.
+# Broken: chain 1 loses flops 10 to 19, whose scan inputs are swapped in a copy of the netlist.
 check-scan-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
@@ -73,22 +72,31 @@ check-xreset-broken:
 CELLS_DEF ?= $(CHECKS_PNR_DIR)/5_place.def
 CELLS_SETTINGS ?= flow/settings.tcl
 
+.PHONY: check-cells-broken
 check-cells:
 	$(call checks_need_kit,$(CHECKS_KIT),CELL COUNT)
 	$(PYTHON) scripts/cell_count.py --def $(CELLS_DEF) --lef $(CHECKS_LEF) --settings $(CELLS_SETTINGS) \
 	  --out $(CHECKS_DIR)/cell_count.txt 2>&1 | tee $(CHECKS_DIR)/cell_count.log; exit $${PIPESTATUS[0]}
+
+# Broken: 500 placed cells, just over the 1% tolerance, are taken out of a copy of the DEF.
+check-cells-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),CELL COUNT)
+	$(PYTHON) scripts/cell_count.py --def $(CELLS_DEF) --lef $(CHECKS_LEF) --settings $(CELLS_SETTINGS) \
+	  --break-cells 500 --out $(CHECKS_DIR)/cell_count_broken.txt 2>&1 | tee $(CHECKS_DIR)/cell_count_broken.log; \
+	  exit $${PIPESTATUS[0]}
 
 # CLOCK TREE
 # Insertion delay, skew and the SRAM clock lead on the routed database, one session a corner.
 CLOCKS_DATABASE ?= $(CHECKS_PNR_DIR)/9_final.odb
 CLOCKS_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
 CLOCKS_SDC ?= constraints/func.sdc
+CLOCKS_OUT ?= $(CHECKS_DIR)/clocks
 CLOCKS_CORNERS := slow typical fast
 CLOCKS_LIBS_slow = $(KIT_LIB_SLOW) $(KIT_MACRO_LIB_SLOW)
 CLOCKS_LIBS_typical = $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL)
 CLOCKS_LIBS_fast = $(KIT_LIB_FAST) $(KIT_MACRO_LIB_FAST)
 
-.PHONY: check-clocks
+.PHONY: check-clocks check-clocks-broken
 check-clocks:
 	$(call checks_need_kit,$(CHECKS_KIT),CLOCKS)
 	@test -f $(CLOCKS_DATABASE) && test -f $(CLOCKS_SPEF) || \
@@ -96,27 +104,51 @@ check-clocks:
 	status=0; $(foreach corner,$(CLOCKS_CORNERS), \
 	  env NUM_CORES=$(CHECKS_THREADS) CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCKS_LIBS_$(corner))" \
 	  CLOCK_DATABASE=$(CLOCKS_DATABASE) CLOCK_LEFS="$(CHECKS_LEF)" CLOCK_SPEF=$(CLOCKS_SPEF) \
-	  SDC_FILE=$(CLOCKS_SDC) CLOCK_REPORT=$(CHECKS_DIR)/clocks_$(corner).txt \
-	  $(PNR) -exit -no_splash -threads $(CHECKS_THREADS) -log $(CHECKS_DIR)/clocks_$(corner).log \
+	  SDC_FILE=$(CLOCKS_SDC) CLOCK_REPORT=$(CLOCKS_OUT)_$(corner).txt \
+	  $(PNR) -exit -no_splash -threads $(CHECKS_THREADS) -log $(CLOCKS_OUT)_$(corner).log \
 	  scripts/clock_report.tcl || status=1;) \
 	exit $$status
 
-# IDLE POWER
-# Activity of the idle and workload bench runs on a netlist, power on its database. The
-# routed netlist, DEF and extracted parasitics are used once they exist, the synthesized
-# netlist without wires before that.
-IDLE_NETLIST ?= $(firstword $(wildcard $(CHECKS_PNR_DIR)/final.v) build/synth/bicske_sync.v)
-IDLE_DEF ?= $(wildcard $(CHECKS_PNR_DIR)/final.def)
-IDLE_SPEF ?= $(if $(IDLE_DEF),$(wildcard $(CHECKS_PNR_DIR)/9_final.spef))
+# Broken: in a copy of the constraints the wire into one SRAM clock pin takes 1 ns.
+CLOCKS_BROKEN_DIR := $(CHECKS_DIR)/clocks_broken
+CLOCKS_BROKEN_PIN := g_cap[0].u_mem.macro/A_CLK
 
+check-clocks-broken:
+	rm -rf $(CLOCKS_BROKEN_DIR)
+	mkdir -p $(CLOCKS_BROKEN_DIR)
+	cp constraints/*.sdc $(CLOCKS_BROKEN_DIR)/
+	printf '%s\n' '' 'set pin [get_pins {$(CLOCKS_BROKEN_PIN)}]' \
+	  'set driver [get_pins -of_objects [get_nets -of_objects $$pin] -filter "direction == output"]' \
+	  'set_assigned_delay -net -from $$driver -to $$pin 1.0' >> $(CLOCKS_BROKEN_DIR)/func.sdc
+	$(MAKE) --no-print-directory check-clocks CLOCKS_SDC=$(CLOCKS_BROKEN_DIR)/func.sdc \
+	  CLOCKS_OUT=$(CLOCKS_BROKEN_DIR)/clocks
+
+# IDLE POWER
+# Activity of the idle and workload bench runs on the routed netlist, power on the routed
+# DEF with its extracted parasitics. The check fails when any of the three is missing.
+IDLE_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
+IDLE_DEF ?= $(CHECKS_PNR_DIR)/final.def
+IDLE_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
+IDLE_OPTIONS = --liberty $(KIT_LIB_TYPICAL) --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) \
+  --macro-verilog $(CHECKS_SRAM_MODELS) --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS)
+
+.PHONY: idle-power-estimate
 check-idle-power:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
-	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) $(if $(IDLE_DEF),--def $(IDLE_DEF) --lef $(CHECKS_LEF)) \
-	  $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) --rc $(CHECKS_PLATFORM)/setRC.tcl --liberty $(KIT_LIB_TYPICAL) \
-	  --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
-	  --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS) \
+	@for input in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF); do \
+	  test -f $$input || { echo "IDLE POWER FAIL: missing $$input, the check needs the routed layout"; exit 1; }; done
+	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) --def $(IDLE_DEF) --lef $(CHECKS_LEF) \
+	  --spef $(IDLE_SPEF) $(IDLE_OPTIONS) \
 	  --work $(CHECKS_DIR)/idle_power --out $(CHECKS_DIR)/idle_power.txt 2>&1 | tee $(CHECKS_DIR)/idle_power.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Before layout, the same runs on the synthesized netlist without wires or clock tree give an
+# estimate only. It is not an own check and sign-off never runs it.
+idle-power-estimate:
+	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER ESTIMATE)
+	$(PYTHON) scripts/idle_power.py --netlist build/synth/bicske_sync.v --synthesized $(IDLE_OPTIONS) \
+	  --work $(CHECKS_DIR)/idle_power_estimate --out $(CHECKS_DIR)/idle_power_estimate.txt 2>&1 \
+	  | tee $(CHECKS_DIR)/idle_power_estimate.log; exit $${PIPESTATUS[0]}
 
 # SKY130 PORT CHECKS
 # The sky130 cells are modelled from their Liberty functions. The kit's own Verilog models
@@ -124,20 +156,45 @@ check-idle-power:
 CHECKS_SKY130_LIB = $(shell sed -n 's/^KIT_LIB_TYPICAL := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 CHECKS_SKY130_SRAMS = $(shell sed -n 's/^KIT_MACRO_VERILOG := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 
+PORT_OPTIONS = --netlist build/synth_sky130/bicske_sync.v --cell-liberty $(CHECKS_SKY130_LIB) \
+  --macro-verilog $(CHECKS_SKY130_SRAMS) --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS)
+
+.PHONY: check-port-broken
 check-port:
 	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
-	$(PYTHON) scripts/port_check.py --netlist build/synth_sky130/bicske_sync.v \
-	  --cell-liberty $(CHECKS_SKY130_LIB) --macro-verilog $(CHECKS_SKY130_SRAMS) \
-	  --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS) \
+	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) \
 	  --work $(CHECKS_DIR)/port_check 2>&1 | tee $(CHECKS_DIR)/port_check.log; exit $${PIPESTATUS[0]}
+
+# Broken: the flop of u_capture_ctrl.span_skip is removed from a copy of the sky130 netlist.
+check-port-broken:
+	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
+	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) --break-flop u_capture_ctrl.span_skip \
+	  --work $(CHECKS_DIR)/port_check_broken 2>&1 | tee $(CHECKS_DIR)/port_check_broken.log; exit $${PIPESTATUS[0]}
 
 # TIMING EXCEPTIONS REPORT
 # Each exception of every mode, and of the flow's own constraints, with the endpoints that it covers on the routed
-# netlist and its written reason, for the run record. Whether each has a reason is judged by sign-off.
-.PHONY: exceptions-report
+# netlist and its written reason, for the run record. This is a report and passes nothing. It fails only when an
+# exception can't be parsed or measured, and sign-off judges whether each has a reason.
+EXCEPTIONS_OPTIONS = --netlist $(CHECKS_PNR_DIR)/final.v --spef $(CHECKS_PNR_DIR)/9_final.spef --kit $(CHECKS_KIT) \
+  --threads $(CHECKS_THREADS)
+
+.PHONY: exceptions-report exceptions-report-broken
 exceptions-report:
 	$(call checks_need_kit,$(CHECKS_KIT),EXCEPTIONS REPORT)
-	$(PYTHON) scripts/exceptions.py --mode flow=constraints/flow.sdc --netlist $(CHECKS_PNR_DIR)/final.v \
-	  --spef $(CHECKS_PNR_DIR)/9_final.spef --kit $(CHECKS_KIT) --threads $(CHECKS_THREADS) \
+	$(PYTHON) scripts/exceptions.py --mode flow=constraints/flow.sdc $(EXCEPTIONS_OPTIONS) \
 	  --work $(CHECKS_DIR)/exceptions --out $(CHECKS_DIR)/exceptions.txt 2>&1 | tee $(CHECKS_DIR)/exceptions.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Broken: the first -from of the ring crossing bounds is misspelled in a copy of the functional constraints.
+EXCEPTIONS_BROKEN_DIR := $(CHECKS_DIR)/exceptions_broken
+
+exceptions-report-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),EXCEPTIONS REPORT)
+	rm -rf $(EXCEPTIONS_BROKEN_DIR)
+	mkdir -p $(EXCEPTIONS_BROKEN_DIR)
+	cp -r constraints $(EXCEPTIONS_BROKEN_DIR)/
+	sed -i '0,/ -from /s// -form /' $(EXCEPTIONS_BROKEN_DIR)/constraints/functional.sdc
+	$(PYTHON) scripts/exceptions.py --mode func=$(EXCEPTIONS_BROKEN_DIR)/constraints/func.sdc \
+	  --mode flow=constraints/flow.sdc $(EXCEPTIONS_OPTIONS) --work $(EXCEPTIONS_BROKEN_DIR)/work \
+	  --out $(EXCEPTIONS_BROKEN_DIR)/exceptions.txt 2>&1 | tee $(EXCEPTIONS_BROKEN_DIR)/exceptions.log; \
 	  exit $${PIPESTATUS[0]}
