@@ -132,7 +132,7 @@ IDLE_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
 IDLE_OPTIONS = --liberty $(KIT_LIB_TYPICAL) --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) \
   --macro-verilog $(CHECKS_SRAM_MODELS) --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS)
 
-.PHONY: idle-power-estimate
+.PHONY: idle-power-estimate check-idle-power-broken
 check-idle-power:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
 	@for input in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF); do \
@@ -141,6 +141,15 @@ check-idle-power:
 	  --spef $(IDLE_SPEF) $(IDLE_OPTIONS) \
 	  --work $(CHECKS_DIR)/idle_power --out $(CHECKS_DIR)/idle_power.txt 2>&1 | tee $(CHECKS_DIR)/idle_power.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Every clock gate of a copy of the routed netlist is held open, and the check must fail on it.
+check-idle-power-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
+	sed -E "/^ *$(KIT_CLOCK_GATE) / s/\.GATE\([^)]*\)/.GATE(1'b1)/" $(IDLE_NETLIST) > $(CHECKS_DIR)/idle_power_broken.v
+	$(PYTHON) scripts/idle_power.py --netlist $(CHECKS_DIR)/idle_power_broken.v --def $(IDLE_DEF) --lef $(CHECKS_LEF) \
+	  --spef $(IDLE_SPEF) $(IDLE_OPTIONS) \
+	  --work $(CHECKS_DIR)/idle_power_broken --out $(CHECKS_DIR)/idle_power_broken.txt 2>&1 \
+	  | tee $(CHECKS_DIR)/idle_power_broken.log; exit $${PIPESTATUS[0]}
 
 # Before layout, the same runs on the synthesized netlist without wires or clock tree give an
 # estimate only. It is not an own check and sign-off never runs it.
