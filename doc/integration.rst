@@ -46,6 +46,20 @@ Keep-outs
   intake check, which leaves 100.8 um free around the block. A tighter placement should be checked with the chip's
   router, because the north and south pins are packed into narrow spans.
 
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block's GDS holds filler cells in every free site of its rows, but no Activ, GatPoly or metal fill. The kit's
+fill scripts work inside the chip's seal ring, so the chip fills over the block together with its own area. The
+block's timing was signed off without fill. The fill adds capacitance to data and clock wires alike, and its effect
+on the block's setup slack (+1.040 ns worst, slow corner) and hold slack (+0.101 ns worst, fast corner) has not been
+analysed.
+
+The kit's density rules were run once on the block alone (run r13) and fail there, as expected without fill: the
+global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves empty), and the
+800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The other rules of the main
+deck found nothing. The chip must meet the density rules after its fill.
+
 Pins
 ----
 

@@ -142,7 +142,8 @@ check-idle-power:
 	  --work $(CHECKS_DIR)/idle_power --out $(CHECKS_DIR)/idle_power.txt 2>&1 | tee $(CHECKS_DIR)/idle_power.log; \
 	  exit $${PIPESTATUS[0]}
 
-# Every clock gate of a copy of the routed netlist is held open, and the check must fail on it.
+# Every clock gate of a copy of the routed netlist is held open, and the check must fail on it. The registers
+# behind the gates then load in every cycle, so the workload run fails on the copy before power is compared.
 check-idle-power-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
 	sed -E "/^ *$(KIT_CLOCK_GATE) / s/\.GATE\([^)]*\)/.GATE(1'b1)/" $(IDLE_NETLIST) > $(CHECKS_DIR)/idle_power_broken.v

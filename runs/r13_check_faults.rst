@@ -1,5 +1,5 @@
-r13: own checks on broken inputs
-================================
+r13: own checks on broken inputs, and two probes of the sign-off configuration
+==============================================================================
 
 Every own check that ``make signoff`` runs was run once on a broken copy of its input, and once more on the input
 itself, on the r11 clean-rebuild build, commit c57a45f layout. The ``-broken`` targets stand next to their checks.
@@ -54,9 +54,10 @@ Own checks and their failing inputs
      - ``SCAN SHIFT FAIL: 7 of 8 chains shift (failing: chain 1), 2 structure faults on the broken copy``
      - ``SCAN SHIFT PASS: 8 chains, 8411 flops, every pattern out after its chain length``
    * - ``check-idle-power``
-     - none in this run (see below)
-     - none
-     - ``IDLE POWER FAIL: idle standard-cell power is 26.3% of full load, limit 15%`` (run r6)
+     - copy of ``final.v`` with the enable of every clock gate tied to 1
+     - ``check-idle-power-broken``
+     - ``IDLE POWER FAIL: the workload run does not pass the bench on the netlist``, and on a real layout
+       ``IDLE POWER FAIL: idle standard-cell power is 26.3% of full load, limit 15%`` (run r6)
      - ``IDLE POWER PASS: idle standard-cell power is 5.6% of full load, limit 15%``
    * - ``check-port``
      - copy of the sky130 synthesis folder without the flop of ``u_capture_ctrl.span_skip``
@@ -144,7 +145,7 @@ Run times
      - 172
    * - ``check-idle-power``
      - 855
-     - none
+     - 896
    * - ``check-port``
      - 240
      - 240
@@ -162,8 +163,46 @@ figures (1.7912 of 31.8507 mW, 43 flops clocked in every idle cycle).
 Not checked
 -----------
 
-- ``check-idle-power`` has no broken target. Its limit failed on a real layout in run r6, and here only a missing
-  input was shown to fail it.
-- ``check-xreset-broken`` still exits 0 when its copy fails, because the reset check's script reports the catch as
-  its result. Every other broken target exits non-zero.
+- ``check-idle-power-broken`` fails because the workload bench fails on the copy (``east transfer 1168 ...
+  mismatch: tuser 4``), since the registers behind an open gate load in every cycle. It shows that the check runs
+  the bench on the netlist it measures, not the comparison with the limit. That comparison failed on a real layout
+  in run r6 (26.3%), and no break was found that raises idle power and keeps the function.
+- ``check-xreset-broken`` first exited 0, because the reset check's script reported the catch as its result. It now
+  fails like any other run (``XCHECK FAIL: simulator exit 1`` after 78 unknown output values, exit 2 from make).
 - ``make signoff`` and the sign-off command were not run. The own checks ran one by one with ``make NAME``.
+
+Probes of the sign-off configuration on the r11 layout
+------------------------------------------------------
+
+Two changes to the sign-off configuration were tried on the r11 layout before the clean rebuild r14, each with
+``signoff run --only`` into a folder of its own.
+
+Static drop at the chip grid's vias. The intake check's chip grid (TopMetal2 straps 10 um wide at an 80 um pitch)
+lands on the block's TopMetal1 straps at 825 TopVia2 points, 393 on VDD and 432 on VSS. ``make ir-sources`` writes
+them into ``signoff/bicske_sync.feeds.toml``, which the configuration includes as power sources, and every intake
+check compares them with the grid (``intake-check-broken-feeds`` leaves one point out: ``FAIL the 825 vias of the
+chip's grid on the supply straps are the sign-off feed points ...: 1 fail, first VDD: via at (88.28, 50.54) um on
+TopMetal1 is not a feed point``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - whole TopMetal1 straps (r11)
+     - 0.036%
+     - 0.055%
+   * - 825 vias of the chip grid (``--only power,ir``)
+     - 0.038% (0.455 mV)
+     - 0.056% (0.672 mV)
+
+Nearly all of the block's drop lies below TopMetal1, and the worst point for both rails is the clock-gate buffer
+``clkbuf_gates10738`` at (855.12, 197.1) um, under the short VDD strap that stops at the profile memory.
+
+Density rules. With ``[decks] density = true`` in a copy of the configuration, ``--only drc`` ran the 590 main rules
+and the density rules (1,538 s). The main rules found nothing, and every density rule that has a minimum failed: the
+global minimums of Activ (35%), Metal1 to Metal5 (35%), TopMetal1 and TopMetal2 (25%), and the 800 um window minimum
+of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The block carries filler cells but no Activ, GatPoly
+or metal fill, and the kit's fill scripts work inside the chip's seal ring. Fill and density are left to the chip,
+so the configuration does not ask for the density rules (integration notes, section Fill and density).
