@@ -597,8 +597,8 @@ def read_slacks(path):
 def compare_timing(report, corner, block, model):
     missing = sorted(set(block) ^ set(model))
     report.check(True, f"{corner}: both sessions know the same ports", missing)
-    measures = {"INPUT": (("setup", 1), ("hold", 2)),
-                "OUTPUT": (("clock-to-output, late", 1), ("clock-to-output, early", 2))}
+    measures = {"INPUT": (("input setup slack", 1), ("input hold slack", 2)),
+                "OUTPUT": (("output slack, late", 1), ("output slack, early", 2))}
     worst, counts, wrong = {}, defaultdict(int), []
     for name in sorted(set(block) & set(model)):
         for measure, index in measures.get(block[name][0], ()):
@@ -613,7 +613,7 @@ def compare_timing(report, corner, block, model):
             if measure not in worst or abs(difference) > abs(worst[measure][0]):
                 worst[measure] = (difference, name, own, modelled)
             if abs(difference) > TOLERANCE_NS:
-                wrong.append(f"{name} {measure} slack {own:.4f} ns in the block, {modelled:.4f} ns from the model")
+                wrong.append(f"{name} {measure} {own:.4f} ns in the block, {modelled:.4f} ns from the model")
     for measure, (difference, name, own, modelled) in sorted(worst.items()):
         report.figure(f"{corner} {measure}: {counts[measure]} ports, worst difference {difference * 1000:+.2f} ps "
                       f"at {name} ({own:.4f} ns in the block, {modelled:.4f} ns from the model)")
