@@ -7,9 +7,10 @@ and the clock, resets, time slot and scan ports enter on the south edge. What th
 interface specification.
 
 Figures come from layout r10 unless a table names another run. It is the RTL with its register-group clock gates,
-placed and routed on the outline that was frozen with the RTL. The clean rebuild r11 gives the same layout: its
-databases, DEF, netlist, parasitics and hand-off views equal those of r10 byte for byte, and its GDS differs only in
-the creation dates of the library and its cells. Section Status says what is signed off.
+placed and routed on the outline that was frozen with the RTL. The clean rebuilds r11 and r14 give the same layout:
+their databases, DEF, netlist and parasitics equal those of r10 byte for byte, and their GDS differs only in the
+creation dates of the library and its cells. The timing models and corner SPEF files of r14 take sign-off's
+capacitance scaling per corner, and replace those of r10 and r11. Section Status says what is signed off.
 
 Placement
 ---------
@@ -122,7 +123,7 @@ the block's. A chip grid at that pitch or finer keeps it, and a coarser one must
 from its supply down to the TopVia2 points adds to the block's, and the two together must stay within 3% per rail
 (36 mV at 1.2 V).
 
-.. list-table:: Static IR drop (workload activity, feed points of the chip grid; run r13 probe on the r11 layout)
+.. list-table:: Static IR drop (workload activity, feed points of the chip grid; run r14)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -408,7 +409,7 @@ Hand-off
 
 ``make handoff`` builds the views from the routed database. The GDS is written to ``build/pnr/final.gds`` and the
 other views to ``build/pnr/views/``. The LEF and the three Liberty models are also kept in ``handoff/``, where they
-were generated from r10 and equal the build's views.
+were generated from the r14 build and equal its views.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -465,28 +466,24 @@ a net to every pin and times the model against the routed block at each corner. 
 - The antenna areas of each pin equal the sums over the cells on its net.
 - The pins of the LEF, the models and the netlist agree in name, direction and width.
 - The model's slack at every port is within 5 ps of the routed block's own.
+- The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
+  configuration's static drop.
 
-On r10 it passed, with the models within 1.3 ps of the block at every port and corner (the worst is the early
-clock-to-output of ``w_rate_word[22]`` at the slow corner). Two broken inputs must fail it. One has a pin moved along
-its edge (``make intake-check-broken-pin``), the other a slow model written with the port driver counted in
-(``make intake-check-broken-liberty``). Both fail on the r10 views as they should: the moved pin fails three
-comparisons of pin shapes and labels, and the slow model with the driver fails at all 444 port figures.
+On r14 it passed, with the models within 1.4 ps of the block at every port and corner (the worst is the early output
+slack of ``w_rate_word[22]`` at the slow corner). Three broken inputs must fail it. One has a pin moved along its edge
+(``make intake-check-broken-pin``), one a slow model written with the port driver counted in (``make
+intake-check-broken-liberty``), and one a feed file with one point left out (``make intake-check-broken-feeds``). All
+three fail as they should (run r13): the moved pin fails three comparisons of pin shapes and labels, the slow model
+with the driver fails at all 444 port figures, and the missing point is named.
 
 Status
 ------
 
-The block is signed off only when the sign-off run of the clean rebuild r11 gives SIGNOFF PASS and every own check
-of ``make signoff`` passes on it. r11 is the run of record, and the figures of r10 stand for it because the layout is
-the same.
+The block is signed off on the clean rebuild r14 (``make signoff`` from a clean checkout of commit 9dbc6d3). The
+sign-off command gave SIGNOFF PASS, with 30 checks passed and three that do not apply to a flat block without faults
+or frozen parts, and every own check of the target passed:
 
-r10's sign-off run gave SIGNOFF FAIL, with 30 checks passed, one failed and three that do not apply to a flat block
-without faults or frozen parts. Every check of the design passed, among them timing in both modes at every corner
-(worst setup slack +1.040 ns, worst hold slack +0.101 ns), DRC with 0 markers (density not checked), LVS, the power
-grid and IR drop. The failed check is the record of figures in ``runs/``, which still held those of r6. It recorded
-34.109 mW against the 28.977 mW measured, 10 exceptions against 13, 52,384 timed endpoints against 61,008 and 17,448
-excepted endpoints against 1,376. Every own check that was run on r10 passed:
-
-.. list-table:: Own checks on r10
+.. list-table:: Own checks on r14
    :header-rows: 1
    :widths: 30 70
 
@@ -505,19 +502,15 @@ excepted endpoints against 1,376. Every own check that was run on r10 passed:
    * - port check (``make check-port``)
      - the sky130 netlist passes 12 of 12 gate-level runs, and both kits hold 8,114 flops and 155 clock gates
        outside the memory wrappers
-   * - exceptions report (``make exceptions-report``)
-     - every exception of each mode listed with the endpoints it covers
    * - intake check (``make intake-check``)
-     - passes at the three corners (section Intake)
+     - passes at the three corners (section Intake), with the 825 feed points equal to the chip grid's vias
+   * - ``make lanes-check``, ``make cases-check``
+     - LANES of 16 and 25 elaborate and 26 stops; the committed cases are what the model writes
 
-``make lanes-check`` and ``make cases-check`` were not run again for r10. The bound strobe checks of the testbench
-and the revised idle and doppler cases came in after r10's sign-off run had started, so only r11's run covers them.
-The pending list of the sign-off configuration is empty.
-
-The clean rebuild r11 (``make signoff`` from a clean checkout of commit c57a45f) built the same layout and gave
-SIGNOFF PASS with its figures recorded, and every own check passed on it, ``make lanes-check``, ``make cases-check``
-and the intake check included. The block is signed off on r11, and release 1.0 (commit 5b3b244) passed the sign-off
-command with the release bars on that build (run r12).
+``make exceptions-report`` wrote every exception of each mode with the endpoints it covers. Each own check was seen
+to fail on a broken copy of its input in run r13. Release 1.1 (tag ``v1.1``) passed the sign-off command with the
+release bars on the r14 build (run r15). Release 1.0 is superseded, because its models carried the nominal wire
+capacitance at every corner.
 
 The block places at 42,412 cells against the requirements' estimate of about 32,000, with the correlator at its
 smallest allowed size. The frozen outline already holds it.

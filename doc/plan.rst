@@ -802,8 +802,9 @@ On the frozen outline the placed design fills 51.8% of the core and the routed d
   the way across.
 - Signals use Metal1 to Metal5. The power grid uses Metal5 horizontal straps, which also cross the macros' Metal4
   supply pins, and TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 is left to the chip.
-- The block's static IR drop is measured from its own TopMetal1 supply pins, so the chip's drop above them adds to
-  it, and the two together must stay within 3% per rail (integration notes, section IR drop).
+- The block's static IR drop is fed at the TopVia2 points where a TopMetal2 grid at an 80 um pitch lands on its
+  TopMetal1 straps, so the chip's drop above them adds to it, and the two together must stay within 3% per rail
+  (integration notes, section IR drop).
 
 Size
 ----

@@ -139,5 +139,27 @@ table give the paths, the diagnosis and the fix.
      - as r11
      - as r11
 
+   * - r13
+     - 44e2bd9 to 9dbc6d3 on the r11 build
+     - own checks on broken inputs; sign-off probes of IR feed points (``--only power,ir``) and density (``--only drc``)
+     - as r11
+     - 0
+     - as r11
+     - as r11
+     - main rules 0; density rules fail without fill
+     - as r11
+     - as r11
+   * - r14
+     - 9dbc6d3, clean checkout, ``make signoff``
+     - routed, GDS, hand-off, whole sign-off recorded: SIGNOFF PASS, every own check PASS
+     - +1.040
+     - 0
+     - +0.101
+     - 0 (as r10)
+     - 0
+     - 44,798 routed (42,412 placed)
+     - 892,177 routed
+
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
-``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``, ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``. ``signoff.csv`` holds the main figures of r11, written by the sign-off command.
+``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``, ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``, ``r14_clean_rebuild.rst``. ``signoff.csv``
+holds the main figures of r11, written by the sign-off command; r14 wrote the same figures again.
