@@ -159,7 +159,17 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 44,798 routed (42,412 placed)
      - 892,177 routed
+   * - r15
+     - df16f0b (r14 build), release 1.1
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +1.040
+     - 0
+     - +0.101
+     - 0 (as r10)
+     - 0
+     - as r14
+     - as r14
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
-``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``, ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``, ``r14_clean_rebuild.rst``. ``signoff.csv``
+``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``, ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``, ``r14_clean_rebuild.rst``, ``r15_release.rst``. ``signoff.csv``
 holds the main figures of r11, written by the sign-off command; r14 wrote the same figures again.

@@ -24,3 +24,5 @@ DRC at a release of over 10,000 cells leaves out the kit's extra rules, so this 
 main rules (0 markers), against 862 main and extra rules in r11 (0 markers). Neither run checked the kit's density
 rules, which the sign-off configuration does not ask for, and both reports note ``density was not checked``. The
 SRAM macros are the kit's black boxes in DRC and LVS.
+
+Release 1.0 is superseded by release 1.1 (run r15), whose timing models take each corner's capacitance scaling.
