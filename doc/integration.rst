@@ -480,8 +480,8 @@ Status
 ------
 
 The block is signed off on the clean rebuild r14 (``make signoff`` from a clean checkout of commit 9dbc6d3). The
-sign-off command gave SIGNOFF PASS, with 30 checks passed and three that do not apply to a flat block without faults
-or frozen parts, and every own check of the target passed:
+sign-off command gave SIGNOFF PASS, with 30 checks passed and four that do not apply (frozen, levels and faults in a
+flat block without them, and record in a run that records), and every own check of the target passed:
 
 .. list-table:: Own checks on r14
    :header-rows: 1
@@ -508,7 +508,7 @@ or frozen parts, and every own check of the target passed:
      - LANES of 16 and 25 elaborate and 26 stops; the committed cases are what the model writes
 
 ``make exceptions-report`` wrote every exception of each mode with the endpoints it covers. Each own check was seen
-to fail on a broken copy of its input in run r13. Release 1.1 (tag ``v1.1``) passed the sign-off command with the
+to fail on a broken copy of its input in run r13 (the idle-power copy fails in its bench, before power is compared). Release 1.1 (tag ``v1.1``) passed the sign-off command with the
 release bars on the r14 build (run r15). Release 1.0 is superseded, because its models carried the nominal wire
 capacitance at every corner.
 

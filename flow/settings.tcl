@@ -281,7 +281,7 @@ set eco_always 0                      ;# 1 repairs and routes again even when al
 # SIZE
 # Planned size of the specification, placed cells of the group-gated RTL (run r10).
 set size_placed_cells 42412
-# Placement seeds spread the count by about 0.2% (run r8). The tolerance
+# Placement seeds spread the count by up to 0.4% (run r8). The tolerance
 # covers that spread and stays under half a lane (about 895 cells),
 # so a change of LANES fails the check until the planned size is revised.
 set size_placed_tolerance 0.01

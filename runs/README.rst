@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at slow_1p08V_125C with 5% derates and 250 ps setup
-uncertainty; "ideal" means before the clock tree. Cell counts leave out the nine macros. The records beside this
+One row per run that decided something. Setup is at slow_1p08V_125C with 5% derates and 250 ps setup
+uncertainty, and hold is the worst over the corners (fast, from r10 on); "ideal" means before the clock tree. Cell counts leave out the nine macros. The records beside this
 table give the paths, the diagnosis and the fix.
 
 .. list-table::

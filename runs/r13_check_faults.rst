@@ -169,7 +169,8 @@ Not checked
   in run r6 (26.3%), and no break was found that raises idle power and keeps the function.
 - ``check-xreset-broken`` first exited 0, because the reset check's script reported the catch as its result. It now
   fails like any other run (``XCHECK FAIL: simulator exit 1`` after 78 unknown output values, exit 2 from make).
-- ``make signoff`` and the sign-off command were not run. The own checks ran one by one with ``make NAME``.
+- ``make signoff`` was not run, nor the sign-off command whole (only the two probes below). The own checks ran one by
+  one with ``make NAME``.
 
 Probes of the sign-off configuration on the r11 layout
 ------------------------------------------------------
@@ -201,8 +202,8 @@ Nearly all of the block's drop lies below TopMetal1, and the worst point for bot
 ``clkbuf_gates10738`` at (855.12, 197.1) um, under the short VDD strap that stops at the profile memory.
 
 Density rules. With ``[decks] density = true`` in a copy of the configuration, ``--only drc`` ran the 590 main rules
-and the density rules (1,538 s). The main rules found nothing, and every density rule that has a minimum failed: the
-global minimums of Activ (35%), Metal1 to Metal5 (35%), TopMetal1 and TopMetal2 (25%), and the 800 um window minimum
+and the density rules (1,538 s). The main rules found nothing. GatPoly met its global minimum (25.0% against 15%) and
+the slit rules found nothing, but these minimums failed: the global minimums of Activ (35%), Metal1 to Metal5 (35%), TopMetal1 and TopMetal2 (25%), and the 800 um window minimum
 of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The block carries filler cells but no Activ, GatPoly
 or metal fill, and the kit's fill scripts work inside the chip's seal ring. Fill and density are left to the chip,
 so the configuration does not ask for the density rules (integration notes, section Fill and density).

@@ -12,9 +12,10 @@ every own check has been seen to fail on a broken input (run r13). It took 77 mi
     own check check-clocks: PASS       own check intake-check: PASS
     own check check-xreset: PASS       report exceptions-report: written
 
-The layout is the one of r10 and r11, byte for byte: both syntheses, the final DEF, the routed netlist, the SPEF and
-the LEF have the same checksums as r11's. The Liberty models and the corner SPEF files of the views differ from r11's
-by the capacitance scaling, and equal the committed models.
+The layout is the one of r10 and r11: both syntheses, the final DEF and database, the routed netlist, the SPEF, the
+LEF and the picture have the same checksums as r11's, and the GDS has the same size (its header dates differ). The
+slow and fast Liberty models and corner SPEF files differ from r11's by the capacitance scaling, the typical ones in
+the unit line and the order of the tables, and all three models equal the committed ones.
 
 Figures
 -------
@@ -59,6 +60,12 @@ found the 825 feed points of the configuration equal to the vias of its chip gri
 What was not checked:
 
 - The kit's density rules, which fail on the block without fill (run r13) and are left to the chip's fill.
+- Glitch power, since the workload activity comes from a run without cell delays.
+- Of the crossings, only their structure; Gray coding, pulse widths and data stability are left to the bench.
+- Some LEF58_ENCLOSURE rules, which the router's checker skips (the KLayout deck checks the GDS in full).
+- Mutants 23, 24 and 29 of the first group, which the command set aside by rule and redrew.
+- The release run r15 used the same report folder and replaced this run's sign-off report. Its console log remains,
+  and the figures above were read from the report before.
 - The inside of the SRAM macros, which DRC and LVS take as the kit's black boxes.
 - The scan outputs in the equivalence checks, which compare with ``scan_en`` at 0. The scan shift check covers the
   chains instead.

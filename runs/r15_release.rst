@@ -25,5 +25,9 @@ rules (0 markers); r14 ran 862 main and extra rules (0 markers). Neither run ask
 on the block without fill (run r13) and are left to the chip. The SRAM macros are the kit's black boxes in DRC and
 LVS.
 
+The README of the tagged commit already named this run, and its record follows in the next commit. The intake check
+with the renamed port figures passed in the checkout of df16f0b (``make intake-check``), on a working build of the same layout whose DEF and views
+equal r14's.
+
 The run was started without a report folder of its own, so it replaced r14's sign-off report in the build. r14's
 console log and the figures above, which were read from its report before, remain.
