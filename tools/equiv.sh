@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tools/equiv.sh KIT_MK NETLIST HINTS_DIR OUT_DIR RTL_FILES...
+# EQUIV_CONSTANTS ("port: value, ...") holds more input ports at constants on both sides.
 set -euo pipefail
 
 kit_mk=$1
@@ -62,7 +63,8 @@ liberty_files: [${library_list%, }]
 mode: replace
 reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
-$( [ "${EQUIV_SCAN:-0}" = 1 ] && echo "constants: {scan_en: 0}" )
+$( [ "${EQUIV_SCAN:-0}" = 1 ] && echo "constants: {scan_en: 0${EQUIV_CONSTANTS:+, $EQUIV_CONSTANTS}}" )
+$( [ "${EQUIV_SCAN:-0}" != 1 ] && [ -n "${EQUIV_CONSTANTS:-}" ] && echo "constants: {$EQUIV_CONSTANTS}" )
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'ring_clk']
