@@ -11,6 +11,7 @@ include flow/pnr.mk
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+include flow/eco1.mk
 
 # TOOLS
 .PHONY: tools-check

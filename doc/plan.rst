@@ -588,9 +588,9 @@ Scan and reset
 
 Every group gate is the ``clock_gate`` wrapper with ``test_en`` on ``scan_en``, as the unit and macro gates are. A
 gate is therefore open in every shift cycle, so the chains pass through the gated flops, and follows its functional
-enable in capture. The macro gates are open in shift too, so the macros take accesses and A_BIST_EN changes from the
-shifted registers. Their contents are lost in scan test, and the datasheet guard around A_BIST_EN is not kept while
-``scan_en`` is high.
+enable in capture. The macro gates are open in shift too. From release 1.2 the macros take no access in scan test
+(section Memories in scan test). In release 1.1 they took the accesses that the shifted registers presented, and the
+datasheet guard around A_BIST_EN was not kept while ``scan_en`` was high.
 
 Gated registers keep their asynchronous reset, so a core reset sets them whatever their gate does. The enables are
 formed from reset registers and input ports, except the held ring command (``acc_wr``), which has no reset. It
@@ -732,6 +732,76 @@ may size a scan flop up to ``sg13g2_sdfrbpq_2`` (211 in the routed netlist of ru
 on ``clk`` and one on ``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's first stage. The
 scan ports stand in the RTL (outputs tied low) and are rewired when the flops are swapped after the floorplan and the
 chains are stitched by location after the first global placement.
+
+Memories in scan test
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 every macro is held off while ``test_mode`` is 1. Each IHP wrapper ANDs A_MEN and A_BIST_MEN with
+``!test_mode``, after the guard, and the sky130 wrapper holds both chip selects high. The top level passes
+``test_mode`` to the nine wrappers. Release 1.1 is frozen, so the change is an ECO on its routed layout (section
+ECO 1) with the RTL change as a patch in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - ``test_mode`` = 0 (operation, memory test)
+     - shift (``test_mode`` = 1, ``scan_en`` = 1)
+     - capture (``test_mode`` = 1, ``scan_en`` = 0)
+   * - A_MEN, A_BIST_MEN
+     - ``men`` and ``bist_men`` with the guard, as in release 1.1
+     - 0
+     - 0
+   * - A_BIST_EN
+     - ``bist_active``
+     - the shifted ``bist_active``, may change at any shift edge
+     - the captured ``bist_active``, may change at a capture edge
+   * - A_WEN, A_REN, addresses, data, bit masks
+     - from their registers
+     - follow the shifted registers, not used by the macro
+     - follow the captured registers, not used by the macro
+   * - A_CLK, A_BIST_CLK
+     - open for an access, in BIST and for one cycle after a read
+     - every cycle (the gate's SCE is on ``scan_en``)
+     - when the gate's functional enable is high
+   * - sky130 ``csb0``, ``csb1``
+     - from the access and write stages
+     - 1
+     - 1
+
+The enables are gated with the static ``test_mode`` and not with ``scan_en``, for these reasons:
+
+- After the last shift edge A_BIST_EN holds its shifted value, and the capture cycle that follows presents enables
+  from the shifted registers. A gate on ``scan_en`` alone would let that capture cycle access the macro in the cycle
+  after A_BIST_EN changed. With both enables low for the whole test, A_BIST_EN changes only with both enables low in
+  the cycle before and the cycle after, which is the datasheet guard.
+- The gate needs no new register and adds no load to the scan-enable tree. ``test_mode`` gains 18 gate inputs, which
+  are buffered in the ECO.
+- Scan test loses nothing. The macros are black boxes to the pattern generator, so their outputs are unknown in
+  capture with or without an access.
+
+Cases in scan test:
+
+- A read in flight when ``scan_en`` rises is lost. Its read register is a scan flop and takes the chain at the first
+  shift edge, as every other register does. ``read_done`` may be shifted to 1, and the read register then loads
+  the macro's output in capture. That output still holds the last word read before ``test_mode`` rose, and the
+  pattern generator treats it as unknown.
+- A memory test in progress when ``test_mode`` rises, and a memory test entered in a capture cycle, change only the
+  BIST port's registers and A_BIST_EN. No macro access follows.
+- With ``rst_n`` asserted through the reset bypass every enable register is 0, and the gate holds the enables low as
+  well.
+- ``test_mode`` must be 1 from at least one ``clk`` cycle before the first shift edge, and may fall only while
+  ``rst_n`` is asserted. The registers hold shifted values after a scan test, so the chip resets the block before
+  operation in any case. The reset clears ``bist_active`` and every enable register, so the guard is kept when
+  A_BIST_EN returns to 0.
+- With ``test_mode`` and ``scan_en`` at 0 the patched RTL is the RTL of release 1.1, proved by equivalence of the two
+  with both pins held at 0.
+
+Timing. ``test_mode`` is a constant in both sign-off modes (0 in func, 1 in shift), so the new gates are timed only on
+the functional paths from the enable registers and the guard, which pass one gate more than in release 1.1. That gate
+adds to hold slack at the macro pins and takes one gate delay off their setup slack. The paths from ``test_mode``
+itself are static. They are timed in the layout constraints, where ``test_mode`` is free with a 16 ns input delay,
+and their slack is reported in the ECO run.
 
 RTL freeze
 ----------
@@ -1047,6 +1117,47 @@ a44784a). Placement without timing drive saved 430 buffers and missed the clock 
 because none recovered area or power. The count follows from the fanout limit, the library's cells and the enables
 of the RTL, and the register-group gates changed it little (5,891 synthesized and 11,646 placed on the frozen RTL in
 run r6).
+
+ECO 1
+-----
+
+ECO 1 makes release 1.2 from the routed and filled release 1.1 database, which ``make signoff`` rebuilds byte for
+byte from the release 1.1 RTL and flow scripts. The scripted stage edits that database in place of a new layout:
+
+- Each macro's A_MEN and A_BIST_MEN pins are moved off their nets onto the output of a new ``sg13g2_nor2b_1``, whose
+  B_N input takes the old net and whose A input takes ``test_mode``. The gate is placed in free sites next to the pin
+  it drives.
+- ``test_mode`` then has 20 loads spread over the core. It gets a buffer tree within the library's fanout limit of
+  8, placed by the repair of the layout's electrical limits.
+- Fill is taken out where the new cells go and put back afterwards. Every cell of release 1.1 other than fill is
+  locked, so none moves.
+- The nets whose pins changed are routed again by incremental global and detailed routing. Hold is repaired on the
+  new paths, and the antenna rule is checked again on the rerouted nets.
+- Fill, the GDS and the hand-off views are written again, with a timing model per corner in each mode.
+
+The plan sets the ECO's own targets before the run, and they are goals of its sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - reason
+   * - cells added, fill aside
+     - at most 40
+     - 18 gates, up to 6 ``test_mode`` buffers, and room for hold buffers
+   * - cells removed, fill aside
+     - 0
+     - the old enable logic still drives the new gates
+   * - cells resized
+     - 0
+     - the new gates lengthen the enable paths, so setup repair may touch them only if a path fails
+   * - cells moved
+     - 0
+     - every release 1.1 cell is locked
+   * - nets rerouted
+     - at most 80
+     - 36 macro-pin nets, the ``test_mode`` nets and the hold buffers' nets
 
 Verification
 ------------
