@@ -46,7 +46,8 @@ Ports
      - in
      - 1
      - static
-     - 0 in operation; 1 bypasses both reset synchronizers for scan
+     - 0 in operation and memory test; 1 in scan test, where it bypasses both reset synchronizers and holds every
+       macro access off (section Scan test)
    * - ``scan_en``
      - in
      - 1
@@ -764,6 +765,40 @@ Entering memory test (from cycle *t0* + 1):
 On leaving, the functional units are released in cycle *t1* + 3 and run rises in cycle *t1* + 4 if ``slot_active``
 is high. Correlation and capture start again at the next span start, and the profile and capture contents are not
 kept. BIST works with ``slot_active`` low or high.
+
+Memory test needs ``test_mode`` at 0. With ``test_mode`` at 1 no access reaches a macro, so a write is lost and a read
+returns the word that the macro last read (release 1.1 performed such accesses).
+
+A core reset clears the BIST port at once, so a reset asserted while BIST accesses are in flight changes the macros'
+BIST enable without the guard cycles. The contents of the macros are then not defined. The chip should end memory
+test, with ``n_bist_en`` low from cycle *t1*, before it asserts ``rst_n`` in cycle *t1* + 3 or later.
+
+Scan test
+---------
+
+Scan test runs with ``test_mode`` at 1 throughout, ``scan_en`` at 1 in shift and at 0 in capture. The reset pins then
+reach every flop directly, every clock gate is open in shift, and no macro takes an access in shift or in capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - rule
+     - value
+   * - ``test_mode`` rising
+     - at least one ``clk`` cycle before the first shift edge
+   * - ``test_mode`` falling
+     - only while ``rst_n`` is low; the block must be reset after scan test in any case
+   * - macro accesses
+     - none while ``test_mode`` is 1, whatever the shifted or captured registers hold
+   * - macro outputs in capture
+     - the word that each macro last read before ``test_mode`` rose, held; pattern generation must treat the macros
+       as black boxes with unknown outputs
+   * - memory contents after scan test
+     - those before it, unless an access was in flight in the cycle in which ``test_mode`` rose
+
+Release 1.1 let the macros take the accesses that the shifted registers presented, so their contents were lost in
+scan test.
 
 Requests that meet
 ------------------

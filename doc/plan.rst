@@ -800,8 +800,12 @@ Cases in scan test:
 Timing. ``test_mode`` is a constant in both sign-off modes (0 in func, 1 in shift), so the new gates are timed only on
 the functional paths from the enable registers and the guard, which pass one gate more than in release 1.1. That gate
 adds to hold slack at the macro pins and takes one gate delay off their setup slack. The paths from ``test_mode``
-itself are static. They are timed in the layout constraints, where ``test_mode`` is free with a 16 ns input delay,
-and their slack is reported in the ECO run.
+itself are static. The layout constraints time them against ``clk`` with a 16 ns input delay and the 40 ns bound
+that all static test pins get there, and the ECO run reports their slack.
+
+The interface specification gives the rules for the chip (section Scan test): ``test_mode`` rises at least one
+``clk`` cycle before the first shift edge and falls only while ``rst_n`` is low, and memory test runs with
+``test_mode`` at 0.
 
 RTL freeze
 ----------
@@ -1124,16 +1128,25 @@ ECO 1
 ECO 1 makes release 1.2 from the routed and filled release 1.1 database, which ``make signoff`` rebuilds byte for
 byte from the release 1.1 RTL and flow scripts. The scripted stage edits that database in place of a new layout:
 
+- All fill is taken out first. Every other cell of release 1.1 is locked in place and kept from sizing and buffering,
+  so that only the new cells are placed and legalized.
 - Each macro's A_MEN and A_BIST_MEN pins are moved off their nets onto the output of a new ``sg13g2_nor2b_1``, whose
   B_N input takes the old net and whose A input takes ``test_mode``. The gate is placed in free sites next to the pin
   it drives.
 - ``test_mode`` then has 20 loads spread over the core. It gets a buffer tree within the library's fanout limit of
-  8, placed by the repair of the layout's electrical limits.
-- Fill is taken out where the new cells go and put back afterwards. Every cell of release 1.1 other than fill is
-  locked, so none moves.
-- The nets whose pins changed are routed again by incremental global and detailed routing. Hold is repaired on the
-  new paths, and the antenna rule is checked again on the rerouted nets.
+  8, placed by the repair of the layout's electrical limits, which may touch only the ``test_mode`` nets.
+- Hold is repaired on the new paths before detailed routing. None should need a buffer, because the new gate only
+  lengthens the enable paths and the ``test_mode`` paths are static, so a hold buffer would be a fault to find. Setup
+  is not repaired: a setup miss at an enable pin fails the ECO.
+- The nets whose pins changed are routed again by incremental global and detailed routing, and antenna diodes are
+  added where the rerouted nets need them.
 - Fill, the GDS and the hand-off views are written again, with a timing model per corner in each mode.
+- The sky130 netlist is synthesized again from the patched RTL, and runs the testbench at gate level.
+
+The ECO's sign-off configuration keeps the die and core outline, the pins (shapes, edges and order), the placement
+of every release 1.1 cell and the clock tree as they were, so the chip's floorplan of release 1.1 and its LEF stay
+valid. Fill is taken out and put back, so it is excepted. The netlist and its logic change by the new gates, which
+the equivalence checks prove against the patched RTL.
 
 The plan sets the ECO's own targets before the run, and they are goals of its sign-off configuration:
 
@@ -1145,19 +1158,21 @@ The plan sets the ECO's own targets before the run, and they are goals of its si
      - reason
    * - cells added, fill aside
      - at most 40
-     - 18 gates, up to 6 ``test_mode`` buffers, and room for hold buffers
+     - 18 gates, up to 6 ``test_mode`` buffers (20 loads at a fanout of 8, over two rows of macros), and antenna
+       diodes on the long ``test_mode`` branches
    * - cells removed, fill aside
      - 0
      - the old enable logic still drives the new gates
    * - cells resized
      - 0
-     - the new gates lengthen the enable paths, so setup repair may touch them only if a path fails
+     - no release 1.1 cell is sized
    * - cells moved
      - 0
      - every release 1.1 cell is locked
    * - nets rerouted
      - at most 80
-     - 36 macro-pin nets, the ``test_mode`` nets and the hold buffers' nets
+     - as the sign-off command counts them: 18 old enable nets and 18 new ones, the ``test_mode`` nets, and
+       neighbours that the router has to move
 
 Verification
 ------------

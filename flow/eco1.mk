@@ -57,17 +57,17 @@ eco1-synth-compare: $(ECO1_SYNTH_DIR)/synth.done $(ECO1_SYNTH_SKY130_DIR)/synth.
 	python3 flow/synth_compare.py $(ECO1_SYNTH_DIR) $(ECO1_SYNTH_SKY130_DIR)
 
 # PATCHED RTL AGAINST RELEASE 1.1
-# With test_mode and scan_en at 0 the patched RTL must equal release 1.1. The release 1.1 netlist is proved
-# equal to its own RTL by make equiv, and here to the patched RTL with both pins held at 0.
+# With test_mode at 0 the patched RTL must equal release 1.1, whatever scan_en does. The release 1.1 netlist is proved
+# equal to its own RTL by make equiv, and here to the patched RTL with test_mode held at 0.
 .PHONY: eco1-equiv-release11
 eco1-equiv-release11: $(ECO1_DIR)/equiv_release11.done
 
 $(ECO1_DIR)/equiv_release11.sha: $(ECO1_RTL_DIR)/patched.done $(SYNTH_DIR)/synth.done FORCE
-	$(call content_stamp,$(SYNTH_DIR)/bicske_sync.v $(ECO1_RTL_IHP) tools/equiv.sh,$(EQUIV))
+	$(call content_stamp,$(SYNTH_DIR)/bicske_sync.v $(ECO1_RTL_IHP) tools/equiv.sh,$(EQUIV) test_mode=0)
 
 $(ECO1_DIR)/equiv_release11.done: $(ECO1_DIR)/equiv_release11.sha
 	@rm -f $@
-	EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
+	EQUIV_CONSTANTS="test_mode: 0" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
 	  $(SYNTH_DIR)/hints $(ECO1_DIR)/equiv_release11 $(ECO1_RTL_IHP)
 	@touch $@
 
@@ -76,8 +76,8 @@ $(ECO1_DIR)/equiv_release11.done: $(ECO1_DIR)/equiv_release11.sha
 eco1-bench: eco1-rtl
 	signoff run signoff/bicske_sync_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/eco1_bench
 
-# Broken: test_mode is left free, so the held-off enables differ from release 1.1, and the proof must fail.
+# Broken: test_mode is left free too, so the held-off enables differ from release 1.1, and the proof must fail.
 .PHONY: eco1-equiv-release11-broken
 eco1-equiv-release11-broken: $(ECO1_RTL_DIR)/patched.done $(SYNTH_DIR)/synth.done
-	EQUIV_CONSTANTS="scan_en: 0" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
+	EQUIV_CONSTANTS= $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
 	  $(SYNTH_DIR)/hints $(ECO1_DIR)/equiv_release11_broken $(ECO1_RTL_IHP)
