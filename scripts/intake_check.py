@@ -565,18 +565,18 @@ def check_feeds(report, feeds, path):
 # ROUTER SESSIONS
 # ==========================================================================
 
-def run_router(report, args, stage, corner="", **values):
+def run_router(report, args, stage, session="", **values):
     environment = dict(os.environ)
-    environment.update({"INTAKE_STAGE": stage, "INTAKE_CORNER": corner,
+    environment.update({"INTAKE_STAGE": stage, "INTAKE_SESSION": session,
                         "INTAKE_WORK": str(args.work.resolve()), "INTAKE_THREADS": str(args.threads)})
     environment.update({f"INTAKE_{key.upper()}": str(value) for key, value in values.items()})
-    log = args.work / f"{stage}{'_' + corner if corner else ''}.log"
+    log = args.work / f"{stage}{'_' + session if session else ''}.log"
     with open(log, "w") as output:
         status = subprocess.run(shlex.split(args.router) + [str(SCRIPT)], env=environment,
                                 stdout=output, stderr=subprocess.STDOUT).returncode
     if status != 0:
         tail = log.read_text().splitlines()[-3:]
-        report.check(False, f"the {stage} session {corner} ran (exit {status}, {log}): {' | '.join(tail)}")
+        report.check(False, f"the {stage} session {session} ran (exit {status}, {log}): {' | '.join(tail)}")
     return status == 0
 
 
@@ -594,7 +594,7 @@ def read_slacks(path):
     return slacks
 
 
-def compare_timing(report, corner, block, model):
+def compare_timing(report, corner, mode, block, model):
     missing = sorted(set(block) ^ set(model))
     report.check(True, f"{corner}: both sessions know the same ports", missing)
     measures = {"INPUT": (("input setup slack", 1), ("input hold slack", 2)),
@@ -620,7 +620,7 @@ def compare_timing(report, corner, block, model):
     untimed = sorted(name for name in set(block) & set(model) if block[name][0] != "clock"
                      and block[name][1:] == (None, None) and model[name][1:] == (None, None))
     if untimed:
-        report.figure(f"{corner}: no timing in func in either session for {', '.join(untimed)}")
+        report.figure(f"{corner}: no timing in {mode} in either session for {', '.join(untimed)}")
     report.check(bool(counts), f"{corner}: the model's slack at every port is within "
                  f"{TOLERANCE_NS * 1000:.0f} ps of the block's own", wrong)
 
@@ -702,13 +702,15 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--model", nargs=2, action="append", required=True, metavar=("CORNER", "LIBERTY"))
+    parser.add_argument("--shift-model", nargs=2, action="append", default=[], metavar=("CORNER", "LIBERTY"))
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--gds", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--spef", required=True, help="file name with {corner} in it")
     parser.add_argument("--block-db", type=Path, required=True)
     parser.add_argument("--kit-liberty", nargs="+", action="append", required=True, metavar="CORNER FILE")
-    parser.add_argument("--sdc", type=Path, required=True)
+    parser.add_argument("--sdc", type=Path, required=True, help="constraints of mode func")
+    parser.add_argument("--shift-sdc", type=Path, required=True, help="constraints of mode shift")
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--cell-lef", type=Path, nargs="+", required=True)
     parser.add_argument("--layer-map", type=Path, required=True)
@@ -725,24 +727,43 @@ def main():
     parser.add_argument("--write-feed-points", type=Path, help="writes the feed points of the chip grid here first")
     parser.add_argument("--break-pin", help="moves this pin in a copy of the LEF")
     parser.add_argument("--break-driver", help="counts this driving cell into the slow model")
+    parser.add_argument("--break-shift-driver", help="counts this driving cell into the slow shift model")
     args = parser.parse_args()
 
     report = Report()
     args.work.mkdir(parents=True, exist_ok=True)
     for stale in [*args.work.glob("*.txt"), *args.work.glob("*.lib")]:
         stale.unlink()
-    models = {corner: Path(path) for corner, path in args.model}
+
+    # Each model is known by its mode and corner. The func models keep the
+    # corner alone as their name in the report.
+    corners = [corner for corner, _ in args.model]
+    models = {("func", corner): Path(path) for corner, path in args.model}
+    models.update({("shift", corner): Path(path) for corner, path in args.shift_model})
+    modes = {"func": args.sdc, "shift": args.shift_sdc}
     kit_liberty = {entry[0]: entry[1:] for entry in args.kit_liberty}
-    spefs = {corner: Path(args.spef.format(corner=corner)) for corner in models}
-    needed = [args.lef, args.netlist, args.gds, args.chains, args.block_db, args.sdc, args.tech_lef, args.layer_map,
-              *args.cell_lef, *models.values(), *spefs.values(),
+    spefs = {corner: Path(args.spef.format(corner=corner)) for corner in corners}
+    needed = [args.lef, args.netlist, args.gds, args.chains, args.block_db, *modes.values(), args.tech_lef,
+              args.layer_map, *args.cell_lef, *models.values(), *spefs.values(),
               *[Path(path) for paths in kit_liberty.values() for path in paths],
               *([] if args.write_feed_points else [args.feed_points])]
     if not report.check(True, "every input of the check is there",
                         [str(path) for path in needed if not path.is_file()]):
         return 1
-    if not report.check(set(kit_liberty) == set(models) and all(kit_liberty.values()),
-                        f"kit libraries are given for each corner of the models ({', '.join(models)})"):
+    if not report.check(set(kit_liberty) == set(corners) and all(kit_liberty.values()),
+                        f"kit libraries are given for each corner of the models ({', '.join(corners)})"):
+        return 1
+    # Views without shift models (release 1.1 handed off none) are compared
+    # in func alone, and the report says so.
+    shift_corners = [corner for corner, _ in args.shift_model]
+    if args.break_shift_driver and not shift_corners:
+        report.check(False, "the broken shift run is given shift models, one of which it replaces")
+        return 1
+    if not shift_corners:
+        report.note("no shift models are given, so mode shift is not compared")
+        del modes["shift"]
+    elif not report.check(sorted(shift_corners) == sorted(corners) and len(set(shift_corners)) == len(shift_corners),
+                          f"shift models are given for each corner of the func models ({', '.join(shift_corners)})"):
         return 1
 
     lef = args.lef
@@ -778,7 +799,8 @@ def main():
     # CHIP SESSION
     chip_netlist = args.work / "chip_top.v"
     write_chip_netlist(chip_netlist, "chip_top", args.top, netlist_ports)
-    sdc, latency_sdc = write_constraints(args.work / "sdc", args.sdc)
+    constraints = {mode: write_constraints(args.work / ("sdc" if mode == "func" else f"sdc_{mode}"), sdc)
+                   for mode, sdc in modes.items()}
     if run_router(report, args, "chip", tech_lef=args.tech_lef.resolve(),
                   cell_lefs=" ".join(str(path.resolve()) for path in args.cell_lef), lef=lef.resolve(),
                   netlist=chip_netlist.resolve(), top="chip_top", site=args.site,
@@ -795,50 +817,64 @@ def main():
         except (OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
             report.check(False, f"the chip session's results and the feed points can be read ({error})")
 
+    def label(mode, corner):
+        return corner if mode == "func" else f"{mode} {corner}"
+
+    def session(mode, corner):
+        return corner if mode == "func" else f"{mode}_{corner}"
+
     # BLOCK SESSIONS
-    # The block's own timing at each corner. With --break-driver the slow
-    # session also writes the model that stands in for the hand-off's.
-    for corner in models:
+    # The block's own timing in each mode at each corner. With --break-driver
+    # or --break-shift-driver the slow session of that mode also writes the
+    # model that stands in for the hand-off's.
+    breakers = {"func": args.break_driver, "shift": args.break_shift_driver}
+    for (mode, corner), model in list(models.items()):
+        sdc, latency_sdc = constraints[mode]
+        driver = breakers[mode]
         broken = ""
-        if args.break_driver and corner == "slow":
-            broken = (args.work / f"broken_{corner}.lib").resolve()
-        if run_router(report, args, "block", corner, kit_libs=" ".join(kit_liberty[corner]),
+        if driver and corner == "slow":
+            broken = (args.work / f"broken_{session(mode, corner)}.lib").resolve()
+        if run_router(report, args, "block", session(mode, corner), kit_libs=" ".join(kit_liberty[corner]),
                       block_db=args.block_db.resolve(), sdc=sdc.resolve(), latency_sdc=latency_sdc.resolve(),
-                      spef=spefs[corner].resolve(), broken_model=broken, driver=args.break_driver or "",
-                      library=models[corner].stem) and broken:
-            models[corner] = broken
-            report.note(f"the {corner} model is {broken}, written with {args.break_driver} in front of every "
+                      spef=spefs[corner].resolve(), broken_model=broken, driver=driver or "",
+                      library=model.stem) and broken:
+            models[(mode, corner)] = broken
+            report.note(f"the {label(mode, corner)} model is {broken}, written with {driver} in front of every "
                         "input, which the check must find")
 
     # LIBERTY
     liberty = {}
-    for corner, model in models.items():
+    for (mode, corner), model in models.items():
         try:
-            pins = check_liberty(report, corner, read_liberty(model), args.top)
+            pins = check_liberty(report, label(mode, corner), read_liberty(model), args.top)
         except (OSError, ValueError, IndexError) as error:
-            report.check(False, f"the {corner} Liberty can be read ({error})")
+            report.check(False, f"the {label(mode, corner)} Liberty can be read ({error})")
             continue
         if pins is not None:
-            liberty[corner] = pins
-    check_ports(report, signal, netlist_ports, liberty)
+            liberty[(mode, corner)] = pins
+    check_ports(report, signal, netlist_ports, {label(*key): pins for key, pins in liberty.items()})
 
     # MODEL SESSIONS
     report.note("slack below counts the port budgets from the clock edge at the block's clock pin, not from the "
                 "mean register arrival that sign-off counts them from, so input hold reads negative here")
-    compared = 0
-    for corner, model in models.items():
-        if corner not in liberty or not (args.work / f"block_{corner}.txt").is_file():
+    compared = defaultdict(int)
+    for (mode, corner), model in models.items():
+        name = session(mode, corner)
+        if (mode, corner) not in liberty or not (args.work / f"block_{name}.txt").is_file():
             continue
-        if not run_router(report, args, "model", corner, liberty=model.resolve(), netlist=chip_netlist.resolve(),
+        sdc, latency_sdc = constraints[mode]
+        if not run_router(report, args, "model", name, liberty=model.resolve(), netlist=chip_netlist.resolve(),
                           top="chip_top", sdc=sdc.resolve(), latency_sdc=latency_sdc.resolve()):
             continue
         try:
-            compare_timing(report, corner, read_slacks(args.work / f"block_{corner}.txt"),
-                           read_slacks(args.work / f"model_{corner}.txt"))
-            compared += 1
+            compare_timing(report, label(mode, corner), mode, read_slacks(args.work / f"block_{name}.txt"),
+                           read_slacks(args.work / f"model_{name}.txt"))
+            compared[mode] += 1
         except (OSError, ValueError) as error:
-            report.check(False, f"the {corner} slack lists can be read ({error})")
-    report.check(compared == len(models), f"{compared} of {len(models)} corners were compared")
+            report.check(False, f"the {label(mode, corner)} slack lists can be read ({error})")
+    for mode in modes:
+        total = sum(1 for key in models if key[0] == mode)
+        report.check(compared[mode] == total, f"{compared[mode]} of {total} corners were compared in {mode}")
 
     print(f"INTAKE CHECK {'PASS' if report.failures == 0 else f'FAIL ({report.failures})'}", flush=True)
     return 0 if report.failures == 0 else 1

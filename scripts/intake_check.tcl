@@ -156,14 +156,14 @@ if {$stage eq "chip"} {
 }
 
 # ==========================================================================
-# BLOCK: THE ROUTED LAYOUT AT ONE CORNER
+# BLOCK: THE ROUTED LAYOUT IN ONE MODE AT ONE CORNER
 # ==========================================================================
 if {$stage eq "block"} {
   foreach lib $::env(INTAKE_KIT_LIBS) { read_liberty $lib }
   read_db $::env(INTAKE_BLOCK_DB)
   read_constraints
   read_spef $::env(INTAKE_SPEF)
-  port_slacks block_$::env(INTAKE_CORNER).txt
+  port_slacks block_$::env(INTAKE_SESSION).txt
 
   # A model with the port driver counted in, for the check's negative run.
   # The driver goes in front of every input, so its delay enters each arc as
@@ -179,12 +179,21 @@ if {$stage eq "block"} {
 }
 
 # ==========================================================================
-# MODEL: THE BLOCK AS ITS LIBERTY CELL AT ONE CORNER
+# MODEL: THE BLOCK AS ITS LIBERTY CELL IN ONE MODE AT ONE CORNER
 # ==========================================================================
 if {$stage eq "model"} {
   read_liberty $::env(INTAKE_LIBERTY)
   read_verilog $::env(INTAKE_NETLIST)
   link_design $::env(INTAKE_TOP)
   read_constraints
-  port_slacks model_$::env(INTAKE_CORNER).txt
+
+  # Once the block is one cell, all_registers in the constraints (the
+  # shift mode's ring crossing) returns the block instance itself, and the
+  # exceptions set on it leave every output of the model untimed. They
+  # bound paths inside the block, which the model already holds, so they
+  # are removed here.
+  set block [get_cells *]
+  unset_path_exceptions -from $block
+  unset_path_exceptions -to $block
+  port_slacks model_$::env(INTAKE_SESSION).txt
 }
