@@ -12,6 +12,7 @@ include flow/pnr.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco1_layout.mk
 
 # TOOLS
 .PHONY: tools-check

@@ -85,10 +85,69 @@ files = ["tb/bicske_sync_tb.sv", "tb/strobe_checks.sv"]
 plusargs = ["+test=workload", "+test=idle", "+test=doppler", "+test=loss", "+test=bist_span"]
 
 # HAND-OFF VIEWS
+# The ECO hands off the LEF, the func models and the shift models, each named on its own.
 [[rebuilt]]
 committed = "handoff/bicske_sync.lef"
 built = "$layout/views/bicske_sync.lef"
 
 [[rebuilt]]
-committed = "handoff/bicske_sync_*.lib"
-built = "$layout/views/bicske_sync_*.lib"
+committed = "handoff/bicske_sync_slow.lib"
+built = "$layout/views/bicske_sync_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/bicske_sync_typical.lib"
+built = "$layout/views/bicske_sync_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/bicske_sync_fast.lib"
+built = "$layout/views/bicske_sync_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/bicske_sync_shift_slow.lib"
+built = "$layout/views/bicske_sync_shift_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/bicske_sync_shift_typical.lib"
+built = "$layout/views/bicske_sync_shift_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/bicske_sync_shift_fast.lib"
+built = "$layout/views/bicske_sync_shift_fast.lib"
+
+# FROZEN RELEASE 1.1 LAYOUT
+# Fill is taken out before the edit and placed again after routing. The figures and the placement item leave fill
+# cells aside, so fill needs no except.
+[frozen]
+start = "build/pnr/final.def"
+keep = [
+  "ports",        # the chip connects to the same ports
+  "pins",         # pin shapes of the release 1.1 LEF, which the chip floorplan uses
+  "pin_order",    # pin edges and order of that LEF
+  "outline",      # die and core of that LEF
+  "placement",    # every release 1.1 cell is locked, and only new cells take free sites
+  "clock_tree",   # no flop and no clock net is touched, so the tree keeps its cells, places and sinks
+]
+# Signal routing on Metal2 to Metal5 changes with the rerouted nets. The straps of TopMetal1 and their vias carry
+# the supply pins and the chip's grid lands on them, and TopMetal2 belongs to the chip.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "netlist, logic and base_layers are not kept: the ECO adds 18 gates with their test_mode buffers and changes the function at the macro enable pins, which equiv proves against the netlist of the patched RTL. Metal1 to Metal5 are not kept because the nets of the new cells are routed on them."
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
