@@ -403,10 +403,10 @@ The sync state (``STATUS.state``) is search (0), verify (1) or lock (2), and sea
 
 - **Search.** The reference is the first 64 PN511 symbols, started as a one-chunk span at every correlated sample
   whose sample offset is 0 modulo 128 in even fields and 64 modulo 128 in odd fields (the field parity). A period
-  tests the field-sync starts 0 to 79 samples after its own start, so two fields cover all 128 offsets. Periods
-  overlap. At correlated sample *n0* + 255 of a period that started at *n0*, if its peak is at least ``SEARCH_THR``,
-  the timer is loaded so that the next sample gets segment 0, offset 264 - idx (which puts the candidate start at
-  offset 8), the periods in flight are dropped, and the state becomes verify.
+  tests the field-sync starts 0 to 79 samples after its own start, so two fields cover all 128 offsets (but see
+  Restarted search periods). Periods overlap. At correlated sample *n0* + 255 of a period that started at *n0*, if
+  its peak is at least ``SEARCH_THR``, the timer is loaded so that the next sample gets segment 0, offset 264 - idx
+  (which puts the candidate start at offset 8), the periods in flight are dropped, and the state becomes verify.
 - **Verify.** The next field sync is correlated. At its decision, a peak of at least ``VERIFY_THR`` moves to lock,
   anything else back to search.
 - **Lock.** The field sync and each enabled training span are correlated. At each decision a peak below
@@ -418,6 +418,42 @@ The sync state (``STATUS.state``) is search (0), verify (1) or lock (2), and sea
   length.
 - A span whose correlation would start while the previous span is still being correlated is not correlated, and it
   is not counted anywhere.
+
+Restarted search periods
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A search period start restarts the reference, even while the previous period's reference is still running. The
+earlier period then closes no chunk and has no result of its own, and the restarting period is correlated in full.
+This happens to:
+
+- the last period of every odd field, because the first period of the next field starts 64 samples later;
+- a period whose grid sample is an overrun, because its start waits for the next correlated sample and its reference
+  then reaches the next grid sample. A late last period of an even field is the exception, since the next grid sample
+  is 192 samples on.
+
+A search decision uses the result latched since the previous decision, or a peak of 0 at hypothesis 0 if there is
+none. A result latched in the cycle of a search decision is kept for the next decision. A period without a result
+therefore stays in search unless ``SEARCH_THR`` is 0 (a hit then loads offset 264), and ``PEAK`` and ``PEAK_IDX``
+keep their values. Note that because the last period of an odd field never has a result of its own, no search period
+tests a field sync that starts in the last 48 samples of the block's field.
+
+Overruns between the two starts can bring the restarting period's result ahead of the earlier decision. Below, the
+starts are *d* correlated samples apart, and *g* is the number of cycles between the port cycles of the earlier
+period's correlated samples *n0* + 254 and *n0* + 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - *d* >= 48, or *d* = 47 and *g* <= 8
+     - the earlier period decides on a peak of 0, the later one on its own result
+   * - *d* = 47 and *g* = 9
+     - the later period's result is lost, and both decide on a peak of 0
+   * - *d* <= 46, or *d* = 47 and *g* >= 10
+     - the earlier period decides on the later period's result, so a hit loads the timer at the earlier decision
+       and drops the later period; without a hit the later period decides on a peak of 0
 
 Capture and re-estimate
 -----------------------

@@ -150,7 +150,9 @@ The sync state machine has three states:
 
 - **Search.** The reference is PN511 chunk 0, repeated every 128 samples on a grid given by the field timer. Each
   period tests the 80 offsets 0 to 79 after its grid point. The grid moves by 64 samples every field, so two fields
-  cover all 128 offsets.
+  cover all 128 offsets modulo 128. The next field's first period restarts the reference 64 samples after the last
+  period of an odd field starts, so that period has no result, and a field sync in the last 48 samples of the field
+  is never tested (interface specification, section Restarted search periods).
   A period whose peak reaches ``SEARCH_THR`` gives a candidate field-sync start, the field timer is loaded to match it,
   and the state moves to verify.
 - **Verify.** The window is centred on the expected field sync (hypothesis 40 is on time) and all eight chunks are
@@ -794,8 +796,9 @@ Cases in scan test:
   ``rst_n`` is asserted. The registers hold shifted values after a scan test, so the chip resets the block before
   operation in any case. The reset clears ``bist_active`` and every enable register, so the guard is kept when
   A_BIST_EN returns to 0.
-- With ``test_mode`` and ``scan_en`` at 0 the patched RTL is the RTL of release 1.1, proved by equivalence of the two
-  with both pins held at 0.
+- With ``test_mode`` at 0 the patched RTL is the RTL of release 1.1 whatever ``scan_en`` does, proved by equivalence
+  of the patched RTL with the release 1.1 netlist, and of the ECO's routed netlist with the release 1.1 RTL, with
+  ``test_mode`` alone held at 0.
 
 Timing. ``test_mode`` is a constant in both sign-off modes (0 in func, 1 in shift), so the new gates are timed only on
 the functional paths from the enable registers and the guard, which pass one gate more than in release 1.1. That gate
