@@ -81,3 +81,25 @@ eco1-bench: eco1-rtl
 eco1-equiv-release11-broken: $(ECO1_RTL_DIR)/patched.done $(SYNTH_DIR)/synth.done
 	EQUIV_CONSTANTS= $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
 	  $(SYNTH_DIR)/hints $(ECO1_DIR)/equiv_release11_broken $(ECO1_RTL_IHP)
+
+# ECO LAYOUT AGAINST RELEASE 1.1
+# The routed ECO netlist, scan chains stitched, against the release 1.1 RTL with test_mode held at 0: the ECO
+# must leave the functional mode of release 1.1 as it was.
+.PHONY: eco1-equiv-layout-release11
+eco1-equiv-layout-release11: $(ECO1_DIR)/equiv_layout_release11.done
+
+$(ECO1_DIR)/equiv_layout_release11.sha: FORCE
+	@test -f $(ECO1_DIR)/pnr/final.v || { echo "eco1: no ECO layout netlist (make eco1-layout)"; exit 1; }
+	$(call content_stamp,$(ECO1_DIR)/pnr/final.v $(RTL_IHP) tools/equiv.sh,$(EQUIV) scan test_mode=0)
+
+$(ECO1_DIR)/equiv_layout_release11.done: $(ECO1_DIR)/equiv_layout_release11.sha $(SYNTH_DIR)/synth.done
+	@rm -f $@
+	EQUIV_SCAN=1 EQUIV_CONSTANTS="test_mode: 0" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(ECO1_DIR)/pnr/final.v \
+	  $(SYNTH_DIR)/hints $(ECO1_DIR)/equiv_layout_release11 $(RTL_IHP)
+	@touch $@
+
+# Broken: test_mode is left free, so the held-off enables differ from release 1.1, and the proof must fail.
+.PHONY: eco1-equiv-layout-release11-broken
+eco1-equiv-layout-release11-broken: $(SYNTH_DIR)/synth.done
+	EQUIV_SCAN=1 EQUIV_CONSTANTS= $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(ECO1_DIR)/pnr/final.v \
+	  $(SYNTH_DIR)/hints $(ECO1_DIR)/equiv_layout_release11_broken $(RTL_IHP)
