@@ -2,7 +2,6 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-CHECKS_DIR := build/checks
 CHECKS_THREADS := 4
 CHECKS_KIT := build/synth/kit/kit.mk
 CHECKS_SKY130_KIT := build/synth_sky130/kit/kit.mk
@@ -13,13 +12,24 @@ ifndef KIT_NAME
 endif
 
 # INPUTS
+# Every check reads the layout in CHECKS_PNR_DIR and writes into CHECKS_DIR. The synthesis folders and the RTL
+# follow the layout: build/synth, build/synth_sky130 and rtl/ go with build/pnr, and build/eco1/synth,
+# build/eco1/synth_sky130 and the patched copy in build/eco1/rtl go with build/eco1/pnr. The kit set-up is
+# release 1.1's in both cases.
 CHECKS_PNR_DIR ?= build/pnr
+CHECKS_DIR ?= build/checks
+CHECKS_BUILD_DIR = $(patsubst %/,%,$(dir $(CHECKS_PNR_DIR)))
+CHECKS_SYNTH_DIR ?= $(CHECKS_BUILD_DIR)/synth
+CHECKS_SKY130_DIR ?= $(CHECKS_BUILD_DIR)/synth_sky130
+CHECKS_RTL_DIR ?= $(if $(filter build/pnr,$(CHECKS_PNR_DIR)),rtl,$(CHECKS_BUILD_DIR)/rtl)
+CHECKS_RTL ?= $(patsubst rtl/%,$(CHECKS_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv)))
 CHECKS_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/scan_chains.txt
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_MACRO_LEF)
 CHECKS_SRAM_MODELS = $(dir $(firstword $(KIT_MACRO_VERILOG)))RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_MACRO_VERILOG)
-CHECKS_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
+# Eight capture windows and the profile
+CHECKS_MACROS := 9
 
 # A check fails, never skips, when the kit set-up it reads is missing.
 define checks_need_kit
@@ -27,31 +37,70 @@ define checks_need_kit
 	@mkdir -p $(CHECKS_DIR)
 endef
 
-.PHONY: checks check-scan check-scan-broken check-xreset check-xreset-broken check-cells check-idle-power check-port
+define checks_need_simulator
+	@test -n '$(SIM_VERILATE)' || { echo "$(1) FAIL: SIM_VERILATE is not set by tools/tools.mk"; exit 1; }
+endef
+
+.PHONY: checks check-scan check-scan-broken check-scan-broken-reset check-scan-release11 check-xreset \
+  check-xreset-broken check-cells check-idle-power check-port shift-power
 
 checks: check-cells check-clocks exceptions-report check-xreset check-scan check-idle-power check-port
 
 # SCAN SHIFT
+SCAN_OPTIONS = --liberty $(KIT_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) --macros $(CHECKS_MACROS) \
+  --simulator '$(SIM_VERILATE)' --threads $(CHECKS_THREADS)
+
 check-scan:
 	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
-	  --liberty $(KIT_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
-	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; \
-	  exit $${PIPESTATUS[0]}
+	$(call checks_need_simulator,SCAN SHIFT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) $(SCAN_OPTIONS) \
+	  --work $(CHECKS_DIR)/scan_shift 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; exit $${PIPESTATUS[0]}
 
 # Broken: chain 1 loses flops 10 to 19, whose scan inputs are swapped in a copy of the netlist.
 check-scan-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
-	  --liberty $(KIT_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) --break-chain 1 \
-	  --work $(CHECKS_DIR)/scan_shift_broken --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan_shift_broken.log; \
+	$(call checks_need_simulator,SCAN SHIFT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) $(SCAN_OPTIONS) \
+	  --break-chain 1 --work $(CHECKS_DIR)/scan_shift_broken 2>&1 | tee $(CHECKS_DIR)/scan_shift_broken.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Broken: one flop of chain 0 takes the synchronized reset instead of the test bypass, in a copy of the netlist.
+check-scan-broken-reset:
+	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
+	$(call checks_need_simulator,SCAN SHIFT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) $(SCAN_OPTIONS) \
+	  --break-reset 0 --work $(CHECKS_DIR)/scan_shift_broken_reset 2>&1 \
+	  | tee $(CHECKS_DIR)/scan_shift_broken_reset.log; exit $${PIPESTATUS[0]}
+
+# Release 1.1 lets the macros take whatever accesses the shifted registers present, so the check must fail on its
+# routed netlist, and on the macros alone. This target passes only when it does.
+SCAN_RELEASE11_DIR ?= build/pnr
+SCAN_RELEASE11_LOG = $(CHECKS_DIR)/scan_shift_release11.log
+
+check-scan-release11:
+	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
+	$(call checks_need_simulator,SCAN SHIFT)
+	@status=0; $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_RELEASE11_DIR)/final.v \
+	  --chains $(SCAN_RELEASE11_DIR)/scan_chains.txt $(SCAN_OPTIONS) --work $(CHECKS_DIR)/scan_shift_release11 \
+	  > $(SCAN_RELEASE11_LOG) 2>&1 || status=$$?; \
+	grep -E '^(MACRO|CASE|SCAN SHIFT)' $(SCAN_RELEASE11_LOG); \
+	if [ $$status = 1 ] && [ $$(grep -c '^MACRO FAIL' $(SCAN_RELEASE11_LOG)) = $(CHECKS_MACROS) ] && \
+	  grep -q '^SCAN SHIFT FAIL: .*, 0 structure faults (failing: macro [^;]*)$$' $(SCAN_RELEASE11_LOG); then \
+	  echo "SCAN SHIFT RELEASE 1.1: fails as expected, on all $(CHECKS_MACROS) macros and nothing else"; \
+	else \
+	  echo "SCAN SHIFT RELEASE 1.1 FAIL: the check did not fail on the macros alone (exit $$status)"; exit 1; \
+	fi
 
 # FOUR-STATE RESET CHECK
 # SIM_FOUR_STATE comes from the tools include, with {files}, {top} and {seed} in place of
 # the file list, the top module and the seed.
+define checks_need_rtl
+	@for file in $(CHECKS_RTL); do test -f $$file || { echo "XCHECK FAIL: missing $$file (make eco1-rtl for the ECO)"; exit 1; }; done
+endef
+
 check-xreset:
 	$(call checks_need_kit,$(CHECKS_KIT),XCHECK)
+	$(call checks_need_rtl)
 	@test -n '$(SIM_FOUR_STATE)' || { echo "XCHECK FAIL: SIM_FOUR_STATE is not set by tools/tools.mk"; exit 1; }
 	$(PYTHON) scripts/xcheck_reset.py --rtl $(CHECKS_RTL) --simulator '$(SIM_FOUR_STATE)' \
 	  --cells $(KIT_CELL_VERILOG) $(dir $(KIT_CELL_VERILOG))sg13g2_udp.v $(CHECKS_SRAM_MODELS) \
@@ -60,6 +109,7 @@ check-xreset:
 # The reset of e_out_tuser is removed in a copy of the derotator, and the check must fail on it.
 check-xreset-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),XCHECK)
+	$(call checks_need_rtl)
 	@test -n '$(SIM_FOUR_STATE)' || { echo "XCHECK FAIL: SIM_FOUR_STATE is not set by tools/tools.mk"; exit 1; }
 	$(PYTHON) scripts/xcheck_reset.py --rtl $(CHECKS_RTL) --simulator '$(SIM_FOUR_STATE)' \
 	  --cells $(KIT_CELL_VERILOG) $(dir $(KIT_CELL_VERILOG))sg13g2_udp.v $(CHECKS_SRAM_MODELS) \
@@ -67,9 +117,10 @@ check-xreset-broken:
 	  --work $(CHECKS_DIR)/xcheck_broken 2>&1 | tee $(CHECKS_DIR)/xcheck_broken.log; exit $${PIPESTATUS[0]}
 
 # CELL COUNT AND UTILIZATION
-# The requirements count cells as placed, so the placed DEF is read, before the clock tree
-# and repair add their buffers.
-CELLS_DEF ?= $(CHECKS_PNR_DIR)/5_place.def
+# The requirements count cells as placed, so the placed DEF is read, before the clock tree and repair add their
+# buffers. The ECO places nothing of its own and adds its gates after routing, so the count always comes from the
+# release 1.1 placement, whatever layout the other checks read.
+CELLS_DEF ?= build/pnr/5_place.def
 CELLS_SETTINGS ?= flow/settings.tcl
 
 .PHONY: check-cells-broken
@@ -110,7 +161,7 @@ check-clocks:
 	exit $$status
 
 # Broken: in a copy of the constraints the wire into one SRAM clock pin takes 1 ns.
-CLOCKS_BROKEN_DIR := $(CHECKS_DIR)/clocks_broken
+CLOCKS_BROKEN_DIR = $(CHECKS_DIR)/clocks_broken
 CLOCKS_BROKEN_PIN := g_cap[0].u_mem.macro/A_CLK
 
 check-clocks-broken:
@@ -130,11 +181,13 @@ IDLE_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
 IDLE_DEF ?= $(CHECKS_PNR_DIR)/final.def
 IDLE_SPEF ?= $(CHECKS_PNR_DIR)/9_final.spef
 IDLE_OPTIONS = --liberty $(KIT_LIB_TYPICAL) --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) \
-  --macro-verilog $(CHECKS_SRAM_MODELS) --sdc constraints/func.sdc --limit 0.15 --threads $(CHECKS_THREADS)
+  --macro-verilog $(CHECKS_SRAM_MODELS) --sdc constraints/func.sdc --limit 0.15 \
+  --simulator '$(SIM_VERILATE)' --trace '$(SIM_SAIF)' --threads $(CHECKS_THREADS)
 
 .PHONY: idle-power-estimate check-idle-power-broken
 check-idle-power:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
+	$(call checks_need_simulator,IDLE POWER)
 	@for input in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF); do \
 	  test -f $$input || { echo "IDLE POWER FAIL: missing $$input, the check needs the routed layout"; exit 1; }; done
 	$(PYTHON) scripts/idle_power.py --netlist $(IDLE_NETLIST) --def $(IDLE_DEF) --lef $(CHECKS_LEF) \
@@ -146,6 +199,7 @@ check-idle-power:
 # behind the gates then load in every cycle, so the workload run fails on the copy before power is compared.
 check-idle-power-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER)
+	$(call checks_need_simulator,IDLE POWER)
 	sed -E "/^ *$(KIT_CLOCK_GATE) / s/\.GATE\([^)]*\)/.GATE(1'b1)/" $(IDLE_NETLIST) > $(CHECKS_DIR)/idle_power_broken.v
 	$(PYTHON) scripts/idle_power.py --netlist $(CHECKS_DIR)/idle_power_broken.v --def $(IDLE_DEF) --lef $(CHECKS_LEF) \
 	  --spef $(IDLE_SPEF) $(IDLE_OPTIONS) \
@@ -156,9 +210,40 @@ check-idle-power-broken:
 # estimate only. It is not an own check and sign-off never runs it.
 idle-power-estimate:
 	$(call checks_need_kit,$(CHECKS_KIT),IDLE POWER ESTIMATE)
-	$(PYTHON) scripts/idle_power.py --netlist build/synth/bicske_sync.v --synthesized $(IDLE_OPTIONS) \
+	$(call checks_need_simulator,IDLE POWER ESTIMATE)
+	$(PYTHON) scripts/idle_power.py --netlist $(CHECKS_SYNTH_DIR)/bicske_sync.v --synthesized $(IDLE_OPTIONS) \
 	  --work $(CHECKS_DIR)/idle_power_estimate --out $(CHECKS_DIR)/idle_power_estimate.txt 2>&1 \
 	  | tee $(CHECKS_DIR)/idle_power_estimate.log; exit $${PIPESTATUS[0]}
+
+# SHIFT POWER
+# Power of each routed layout, macros included, with the activity of a shift simulation at the 25 MHz shift
+# clock (every chain loaded with random values, a capture cycle after each load), beside the workload power of
+# the sign-off record, at which the static drop is signed off. This is a report with no limit. It fails when a
+# layout is missing, a run fails or too few pins are annotated.
+SHIFT_POWER_LAYOUTS ?= release11=build/pnr eco1=build/eco1/pnr
+SHIFT_POWER_RECORD ?= runs/signoff.csv
+
+SHIFT_POWER_OPTIONS = --lef $(CHECKS_LEF) --liberty $(KIT_LIB_TYPICAL) \
+  --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
+  --macros $(CHECKS_MACROS) --sdc constraints/shift.sdc --workload $(SHIFT_POWER_RECORD) \
+  --simulator '$(SIM_VERILATE)' --trace '$(SIM_SAIF)' --power-tool 'openroad -exit -no_splash -threads $(CHECKS_THREADS)' \
+  --threads $(CHECKS_THREADS)
+
+.PHONY: shift-power-broken
+shift-power:
+	$(call checks_need_kit,$(CHECKS_KIT),SHIFT POWER)
+	$(call checks_need_simulator,SHIFT POWER)
+	$(PYTHON) scripts/shift_power.py $(addprefix --layout ,$(SHIFT_POWER_LAYOUTS)) $(SHIFT_POWER_OPTIONS) \
+	  --work $(CHECKS_DIR)/shift_power --out $(CHECKS_DIR)/shift_power.txt 2>&1 | tee $(CHECKS_DIR)/shift_power.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Broken: the activity of the first layout loses its cell scopes, so only the block's ports are annotated.
+shift-power-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),SHIFT POWER)
+	$(call checks_need_simulator,SHIFT POWER)
+	$(PYTHON) scripts/shift_power.py --layout $(firstword $(SHIFT_POWER_LAYOUTS)) $(SHIFT_POWER_OPTIONS) \
+	  --break-annotation --work $(CHECKS_DIR)/shift_power_broken --out $(CHECKS_DIR)/shift_power_broken.txt 2>&1 \
+	  | tee $(CHECKS_DIR)/shift_power_broken.log; exit $${PIPESTATUS[0]}
 
 # SKY130 PORT CHECKS
 # The sky130 cells are modelled from their Liberty functions. The kit's own Verilog models
@@ -166,18 +251,21 @@ idle-power-estimate:
 CHECKS_SKY130_LIB = $(shell sed -n 's/^KIT_LIB_TYPICAL := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 CHECKS_SKY130_SRAMS = $(shell sed -n 's/^KIT_MACRO_VERILOG := //p' $(CHECKS_SKY130_KIT) 2>/dev/null)
 
-PORT_OPTIONS = --netlist build/synth_sky130/bicske_sync.v --cell-liberty $(CHECKS_SKY130_LIB) \
-  --macro-verilog $(CHECKS_SKY130_SRAMS) --compare build/synth build/synth_sky130 --threads $(CHECKS_THREADS)
+PORT_OPTIONS = --netlist $(CHECKS_SKY130_DIR)/bicske_sync.v --cell-liberty $(CHECKS_SKY130_LIB) \
+  --macro-verilog $(CHECKS_SKY130_SRAMS) --compare $(CHECKS_SYNTH_DIR) $(CHECKS_SKY130_DIR) \
+  --kits $(dir $(CHECKS_KIT)) $(dir $(CHECKS_SKY130_KIT)) --simulator '$(SIM_VERILATE)' --threads $(CHECKS_THREADS)
 
 .PHONY: check-port-broken
 check-port:
 	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
+	$(call checks_need_simulator,PORT CHECK)
 	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) \
 	  --work $(CHECKS_DIR)/port_check 2>&1 | tee $(CHECKS_DIR)/port_check.log; exit $${PIPESTATUS[0]}
 
 # Broken: the flop of u_capture_ctrl.span_skip is removed from a copy of the sky130 netlist.
 check-port-broken:
 	$(call checks_need_kit,$(CHECKS_SKY130_KIT),PORT CHECK)
+	$(call checks_need_simulator,PORT CHECK)
 	$(PYTHON) scripts/port_check.py $(PORT_OPTIONS) --break-flop u_capture_ctrl.span_skip \
 	  --work $(CHECKS_DIR)/port_check_broken 2>&1 | tee $(CHECKS_DIR)/port_check_broken.log; exit $${PIPESTATUS[0]}
 
@@ -196,7 +284,7 @@ exceptions-report:
 	  exit $${PIPESTATUS[0]}
 
 # Broken: the first -from of the ring crossing bounds is misspelled in a copy of the functional constraints.
-EXCEPTIONS_BROKEN_DIR := $(CHECKS_DIR)/exceptions_broken
+EXCEPTIONS_BROKEN_DIR = $(CHECKS_DIR)/exceptions_broken
 
 exceptions-report-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),EXCEPTIONS REPORT)

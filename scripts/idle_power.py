@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -15,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # INPUT PORTS
 # The bench runs on the netlist once without tracing and records every change of the
 # block's inputs. A second, traced simulation replays them into the netlist alone,
-# because tracing the bench itself stops the simulator's build with an internal error.
+# because tracing the bench itself once stopped the build with an internal error.
 
 INPUTS = [('clk', 1), ('rst_n', 1), ('ring_clk', 1), ('ring_rst_n', 1), ('test_mode', 1), ('scan_en', 1),
           ('scan_in', 8), ('w_smp_tdata', 24), ('w_smp_tvalid', 1), ('n_ring_din', 1), ('n_ring_frame_in', 1),
@@ -225,25 +226,19 @@ def fix_saif_start(path, start_ps):
     return duration - start
 
 
-# Only the block's own nets are traced (depth 2 below the replay top), not the cell internals.
-# The trace declarations are split into small functions and built without optimization,
-# because the compiler spent over twenty minutes on each unsplit file.
-TRACE_OPTIONS = ['--trace-saif', '--trace-underscore', '--trace-depth', '2', '--output-split-ctrace', '2000',
-                 '-MAKEFLAGS', 'OPT_SLOW=-O0']
-
-
 def verilate(args, folder, top, sources, trace):
-    command = ['verilator', '--binary', '--timing', '-j', str(args.threads), '-O1', '-CFLAGS', '-O1',
-               '--x-assign', 'unique', '--x-initial', 'unique', '-Wno-fatal', '-Wno-lint', '-Wno-style',
-               '-Wno-MULTIDRIVEN', '-Wno-TIMESCALEMOD', '--top-module', top, '--Mdir', str(folder / 'obj'),
-               '-o', top, *(TRACE_OPTIONS if trace else []), *map(str, sources)]
+    command = [*shlex.split(args.simulator), '--binary', '--timing', '-j', str(args.threads), '-O1',
+               '-CFLAGS', '-O1', '--x-assign', 'unique', '--x-initial', 'unique', '-Wno-fatal', '-Wno-lint',
+               '-Wno-style', '-Wno-MULTIDRIVEN', '-Wno-TIMESCALEMOD', '--top-module', top,
+               '--Mdir', str(folder / 'obj'), '-o', top, *(shlex.split(args.trace) if trace else []), *map(str, sources)]
     log = folder / f'{top}.build.log'
     with open(log, 'w') as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+    binary = folder / 'obj' / top
+    if result.returncode != 0 or not binary.is_file():
         print(log.read_text()[-3000:])
         raise SystemExit(f'IDLE POWER FAIL: {top} did not build in the simulator (log {log})')
-    return folder / 'obj' / top
+    return binary
 
 
 def content_hash(paths, texts):
@@ -267,7 +262,7 @@ def build(args, work):
         folder = work / top
         stamp = folder / 'sources.sha256'
         binary = folder / 'obj' / top
-        digest = content_hash([*sources, *design], [text, ' '.join(TRACE_OPTIONS if trace else [])])
+        digest = content_hash([*sources, *design], [text, args.simulator, args.trace if trace else ''])
         if binary.is_file() and stamp.is_file() and stamp.read_text() == digest:
             print(f'{top}: sources unchanged, build kept')
             binaries[top] = binary
@@ -674,6 +669,9 @@ def main():
     parser.add_argument('--min-annotated', type=float, default=0.95)
     parser.add_argument('--scope', default='power_replay/dut')
     parser.add_argument('--kit-prefix', default='sg13g2_')
+    parser.add_argument('--simulator', required=True, help='command that builds a bench into a program')
+    parser.add_argument('--trace', required=True,
+                        help='simulator options that write SAIF of the block\'s nets and of its cell pins')
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--break-unit-sum', action='store_true',
                         help='add 1%% of the idle total to the largest idle row, which the sum check must catch')

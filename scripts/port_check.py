@@ -2,6 +2,7 @@
 import argparse
 import json
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -20,26 +21,27 @@ def bench_run_names():
 
 
 def build(args, work):
-    # The kit's own sequential primitives race in this simulator (two flops in series
-    # take the same data on one edge), so the cells are modelled from their Liberty
-    # functions unless kit models are asked for.
+    # The kit's own sequential primitives raced in Verilator (two flops in series took the
+    # same data on one edge), so the cells are modelled from their Liberty functions
+    # unless kit models are asked for.
     if args.cell_liberty:
         cells = [str(work / 'cells.v')]
         write_cell_models(args.cell_liberty, netlist_cells(args.netlist, args.kit_prefix), cells[0])
     else:
         cells = args.cell_verilog
-    command = ['verilator', '--binary', '--timing', '-j', str(args.threads), '-O1', '-CFLAGS', '-O1',
-               '-DFUNCTIONAL', '-DUNIT_DELAY=', '--x-assign', 'unique', '--x-initial', 'unique',
+    command = [*shlex.split(args.simulator), '--binary', '--timing', '-j', str(args.threads), '-O1',
+               '-CFLAGS', '-O1', '-DFUNCTIONAL', '-DUNIT_DELAY=', '--x-assign', 'unique', '--x-initial', 'unique',
                '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-MULTIDRIVEN', '-Wno-TIMESCALEMOD',
                '--timescale', '1ns/1ps', '--top-module', 'bicske_sync_tb', '--Mdir', str(work / 'obj'),
                '-o', 'gate_sim', str(ROOT / args.bench), *cells, *args.macro_verilog, str(args.netlist)]
     log = work / 'build.log'
     with open(log, 'w') as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+    binary = work / 'obj' / 'gate_sim'
+    if result.returncode != 0 or not binary.is_file():
         print(log.read_text()[-3000:])
         return None
-    return work / 'obj' / 'gate_sim'
+    return binary
 
 
 def bench_runs(binary, runs, work, period):
@@ -91,6 +93,9 @@ def main():
     parser.add_argument('--period', type=float, default=8.447)
     parser.add_argument('--compare', nargs=2, metavar=('IHP_DIR', 'SKY130_DIR'), required=True,
                         help='synthesis folders for the flop and clock gate comparison')
+    parser.add_argument('--kits', nargs=2, metavar=('IHP_KIT', 'SKY130_KIT'),
+                        help='kit set-up folders of the two syntheses, where they are not inside the synthesis folders')
+    parser.add_argument('--simulator', required=True, help='command that builds the bench and netlist into a program')
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--work', required=True, type=Path)
     parser.add_argument('--break-flop', metavar='REGISTER',
@@ -108,6 +113,21 @@ def main():
     work.mkdir(parents=True)
     args.netlist = args.netlist.resolve()
     args.runs = args.runs or bench_run_names()
+
+    # The ECO's syntheses use release 1.1's kit set-up, which lies outside their folders. Each netlist is then
+    # joined to its kit in a folder of the work area, as the comparison reads them side by side.
+    if args.kits:
+        for index, (kind, kit) in enumerate(zip(('ihp', 'sky130'), args.kits)):
+            if not (Path(kit) / 'kit.mk').is_file():
+                print(f'PORT CHECK FAIL: missing {Path(kit) / "kit.mk"}')
+                return 1
+            joined = work / 'synth' / kind
+            joined.mkdir(parents=True)
+            (joined / 'bicske_sync.v').symlink_to(Path(args.compare[index]).resolve() / 'bicske_sync.v')
+            (joined / 'kit').symlink_to(Path(kit).resolve())
+            print(f'{kind}: netlist of {args.compare[index]} with the kit set-up of {kit}')
+            args.compare[index] = str(joined)
+
     if args.break_flop:
         sky130 = Path(args.compare[1])
         if args.netlist != (sky130 / 'bicske_sync.v').resolve():

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -364,17 +365,117 @@ def check_structure(netlist_path, chains, kit_prefix):
     return len(flops), problems
 
 
+# RESET PORTS
+# With test_mode at 1 the reset pins must reach every flop straight from a reset port, through the test bypass
+# multiplexer where there is one. Each chain flop is traced to rst_n (c), ring_rst_n (r) or a tie cell (-), so that
+# the harness knows which bits a reset pulse clears.
+
+def reset_ports(netlist_path, chains, kit_prefix):
+    text = Path(netlist_path).read_text()
+    drivers = {}
+    reset_pins = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), clean_name(match.group(2))
+        pins = {pin: clean_name(net) for pin, net in CONNECTION.findall(match.group(3))}
+        if cell.startswith(kit_prefix + 'sdf'):
+            reset_pins[name] = pins.get('RESET_B')
+            continue
+        for pin in ('X', 'Y', 'L_HI', 'L_LO'):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, pins, pin)
+    assigns = dict((clean_name(out), clean_name(source)) for out, source in
+                   re.findall(r'^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;]+?)\s*;', text, re.M))
+
+    # Returns the source (a port, "1", "0" or a cell), whether it is inverted, and the net that the test bypass
+    # multiplexer left unselected.
+    def source(net, depth=0):
+        inverted = False
+        bypassed = None
+        for _ in range(64):
+            if net in ("1'b1", "1'h1"):
+                return ('0' if inverted else '1'), False, bypassed
+            if net in ("1'b0", "1'h0"):
+                return ('1' if inverted else '0'), False, bypassed
+            if net in assigns:
+                net = assigns[net]
+                continue
+            if net not in drivers:
+                return net, inverted, bypassed
+            cell, pins, output = drivers[net]
+            if output in ('L_HI', 'L_LO'):
+                return ('1' if (output == 'L_HI') != inverted else '0'), False, bypassed
+            if re.match(kit_prefix + r'(buf|dlygate)', cell):
+                net = pins['A']
+            elif cell.startswith(kit_prefix + 'inv'):
+                inverted = not inverted
+                net = pins['A']
+            elif cell.startswith(kit_prefix + 'mux2') and depth == 0:
+                select, select_inverted, _ = source(pins['S'], 1)
+                if select != 'test_mode':
+                    return cell, inverted, bypassed
+                chosen, other = ('A0', 'A1') if select_inverted else ('A1', 'A0')
+                bypassed = pins[other]
+                net = pins[chosen]
+            else:
+                return cell, inverted, bypassed
+        return None, inverted, bypassed
+
+    ports = {'rst_n': 'c', 'ring_rst_n': 'r', '1': '-'}
+    problems = []
+    domains = {}
+    bypass = {}
+    for chain in chains:
+        marks = []
+        for flop in chain['flops']:
+            net = reset_pins.get(flop)
+            if net is None:
+                marks.append('-')
+                continue
+            origin, inverted, bypassed = source(net)
+            if origin not in ports or inverted:
+                problems.append(f'chain {chain["index"]}: reset pin of {flop} comes from '
+                                f'{"inverted " if inverted else ""}{origin} in test mode, not from a reset port')
+                marks.append('?')
+                continue
+            marks.append(ports[origin])
+            if bypassed:
+                bypass[flop] = bypassed
+        domains[chain['index']] = ''.join(marks)
+    return domains, bypass, problems
+
+
 # HARNESS
+# The netlist runs under a small top that passes every input through and brings each macro's enables, BIST select,
+# clocks and data out, so that the harness sees every pin at every clock edge. The harness first runs the block
+# with test_mode low until a macro takes a functional read, raises test_mode right behind that read, and then
+# loads, captures and unloads every chain with random values on all other inputs. n_bist_en changes in shift
+# cycles and in every capture cycle, and rst_n is pulsed once in a load and once over a capture edge of clk.
+
+TOP = r'''
+module scan_top (
+PORTS
+);
+
+  bicske_sync dut (
+CONNECTIONS
+  );
+
+PROBES
+endmodule
+'''
 
 HARNESS = r'''
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <fstream>
 #include <random>
 #include <string>
 #include <vector>
 #include "verilated.h"
-#include "Vbicske_sync.h"
+#include "Vscan_top.h"
+
+enum Kind { FUNCTIONAL, CAPTURE, SHIFT };
 
 struct Chain {
     int index;
@@ -382,95 +483,369 @@ struct Chain {
     int in_bit;
     int out_bit;
     int length;
+    std::string resets;        // reset port of each flop from scan_in on: c rst_n, r ring_rst_n, - none
+    std::vector<int> state;    // -1 unknown, 0 or 1 as shifted in, 2 cleared by a reset
+    long checked = 0;
+    long reset_checked = 0;
+    long wrong = 0;
+    long first_wrong = -1;
 };
+
+struct Macro {
+    std::string name;
+    long functional_cycles = 0, capture_cycles = 0, shift_cycles = 0;
+    long men_capture = 0, men_shift = 0, bist_men_capture = 0, bist_men_shift = 0;
+    long accesses = 0, bist_en_changes = 0, guard_broken = 0, dout_changes = 0;
+    long first_fault = -1;
+    std::string first_reason;
+    bool seen = false;
+    int last_bist_en = 0, last_enabled = 0;
+    uint32_t held_dout = 0;
+};
+
+static Vscan_top* top;
+static std::vector<Chain> chains;
+static std::vector<Macro> macros;
+static long cycle = 0;
+static bool armed = false;          // guard judged once the first reset has acted
+static bool dout_held = false;      // macro outputs compared from the rise of test_mode on
+static long held_edges = 0;
+static uint64_t reads_taken = 0;    // functional reads taken at the last edge, a bit a macro
 
 template <typename T> static uint64_t bits_of(const T& value) { return (uint64_t)value; }
 
-int main(int argc, char** argv) {
-    Verilated::commandArgs(argc, argv);
-    std::vector<Chain> chains;
-    std::ifstream config(argv[1]);
-    Chain chain;
-    while (config >> chain.index >> chain.clock >> chain.in_bit >> chain.out_bit >> chain.length) chains.push_back(chain);
-    const int extra = 64;
-    std::mt19937 random_bits(12345);
-    Vbicske_sync* top = new Vbicske_sync;
+GENERATED
 
-    top->test_mode = 1;
-    top->scan_en = 1;
-    top->rst_n = 1;
-    top->ring_rst_n = 1;
-    top->clk = 0;
-    top->ring_clk = 0;
-    top->scan_in = 0;
+static void fault(Macro& macro, const std::string& reason) {
+    if (macro.first_fault < 0) {
+        macro.first_fault = cycle;
+        macro.first_reason = reason;
+    }
+}
+
+// One rising edge of one or both clocks. The macro pins are read before the edge, which is what the macro samples,
+// and the macro clocks before and after it, to find the edges that reach each macro.
+static void edge(bool core_clock, bool ring_clock, Kind kind) {
     top->eval();
+    uint64_t men = bits_of(top->macro_men), bist_men = bits_of(top->macro_bist_men);
+    uint64_t bist_en = bits_of(top->macro_bist_en), ren = bits_of(top->macro_ren);
+    uint64_t clock_before = bits_of(top->macro_clk), bist_clock_before = bits_of(top->macro_bist_clk);
+    if (core_clock) top->clk = 1;
+    if (ring_clock) top->ring_clk = 1;
+    top->eval();
+    uint64_t clock_rise = bits_of(top->macro_clk) & ~clock_before;
+    uint64_t bist_clock_rise = bits_of(top->macro_bist_clk) & ~bist_clock_before;
+    reads_taken = men & ren & ~bist_en & clock_rise;
+    cycle++;
+    if (dout_held) held_edges++;
+    for (size_t m = 0; m < macros.size(); m++) {
+        Macro& macro = macros[m];
+        int a_men = (men >> m) & 1, a_bist_men = (bist_men >> m) & 1, a_bist_en = (bist_en >> m) & 1;
+        int enabled = a_men | a_bist_men;
+        if (kind == SHIFT) {
+            macro.shift_cycles++;
+            macro.men_shift += a_men;
+            macro.bist_men_shift += a_bist_men;
+            if (enabled) fault(macro, "enable high in a shift cycle");
+        } else if (kind == CAPTURE) {
+            macro.capture_cycles++;
+            macro.men_capture += a_men;
+            macro.bist_men_capture += a_bist_men;
+            if (enabled) fault(macro, "enable high in a capture cycle");
+        } else {
+            macro.functional_cycles++;
+        }
+        bool access = (a_men && ((clock_rise >> m) & 1)) || (a_bist_men && ((bist_clock_rise >> m) & 1));
+        if (kind != FUNCTIONAL && access) macro.accesses++;
+        if (dout_held && dout_of(m) != macro.held_dout) {
+            macro.dout_changes++;
+            macro.held_dout = dout_of(m);
+            fault(macro, "A_DOUT changed in scan test");
+        }
+        // The guard is counted in core clock cycles: A_BIST_EN changes after edge k-1, so both enables must be
+        // low at edge k-1 (the cycle before) and at edge k (the cycle after).
+        if (!core_clock || !armed) continue;
+        if (macro.seen && a_bist_en != macro.last_bist_en) {
+            macro.bist_en_changes++;
+            if (enabled || macro.last_enabled) {
+                macro.guard_broken++;
+                fault(macro, "A_BIST_EN changed without both enables low in the cycle before and after");
+            }
+        }
+        macro.seen = true;
+        macro.last_bist_en = a_bist_en;
+        macro.last_enabled = enabled;
+    }
+}
 
-    int failures = 0;
-    for (const char* clock : {"clk", "ring_clk"}) {
-        std::vector<int> active;
-        int longest = 0;
-        for (size_t i = 0; i < chains.size(); i++) {
-            if (chains[i].clock == clock) {
-                active.push_back(i);
-                if (chains[i].length > longest) longest = chains[i].length;
-            }
-        }
-        if (active.empty()) continue;
-        int shifts = longest + extra;
-        std::vector<std::vector<int>> sent(chains.size()), seen(chains.size());
-        uint64_t idle_out = bits_of(top->scan_out);
-        for (int k = 0; k < shifts; k++) {
-            uint64_t word = 0;
-            for (size_t i = 0; i < chains.size(); i++) {
-                int bit = random_bits() & 1;
-                sent[i].push_back(bit);
-                word |= (uint64_t)bit << chains[i].in_bit;
-            }
-            top->scan_in = word;
-            top->eval();
-            if (std::string(clock) == "clk") top->clk = 1; else top->ring_clk = 1;
-            top->eval();
-            uint64_t out = bits_of(top->scan_out);
-            for (size_t i = 0; i < chains.size(); i++) seen[i].push_back((out >> chains[i].out_bit) & 1);
-            if (std::string(clock) == "clk") top->clk = 0; else top->ring_clk = 0;
-            top->eval();
-        }
-        for (size_t i = 0; i < chains.size(); i++) {
-            const Chain& c = chains[i];
-            if (c.clock != clock) {
-                bool still = true;
-                for (int k = 0; k < shifts; k++) still = still && seen[i][k] == ((idle_out >> c.out_bit) & 1);
-                if (!still) {
-                    printf("FAIL chain %d: scan_out[%d] moved while only %s was clocked\n", c.index, c.out_bit, clock);
-                    failures++;
-                }
-                continue;
-            }
-            int mismatches = 0, first = -1;
-            for (int k = c.length - 1; k < shifts; k++) {
-                if (seen[i][k] != sent[i][k - c.length + 1]) {
-                    if (first < 0) first = k;
-                    mismatches++;
-                }
-            }
-            if (mismatches == 0) {
-                printf("PASS chain %d clock %s: %d bits from scan_in[%d] left scan_out[%d] after exactly %d shifts\n",
-                       c.index, clock, shifts - c.length + 1, c.in_bit, c.out_bit, c.length);
-                continue;
-            }
-            failures++;
-            int found = -1;
-            for (int lag = 1; lag <= longest + extra / 2 && found < 0; lag++) {
-                bool match = true;
-                for (int k = lag - 1; k < shifts && match; k++) match = seen[i][k] == sent[i][k - lag + 1];
-                if (match) found = lag;
-            }
-            printf("FAIL chain %d clock %s: %d of %d bits wrong on scan_out[%d], first after shift %d; ",
-                   c.index, clock, mismatches, shifts - c.length + 1, c.out_bit, first + 1);
-            if (found > 0) printf("the pattern leaves after %d shifts instead of %d\n", found, c.length);
-            else printf("the pattern of scan_in[%d] never leaves it whole\n", c.in_bit);
+static void fall(bool core_clock, bool ring_clock) {
+    if (core_clock) top->clk = 0;
+    if (ring_clock) top->ring_clk = 0;
+    top->eval();
+}
+
+// CHAIN MODEL
+static int scan_out_bit(const Chain& chain) { return (bits_of(top->scan_out) >> chain.out_bit) & 1; }
+
+static bool in_reset(char port) {
+    return (port == 'c' && !top->rst_n) || (port == 'r' && !top->ring_rst_n);
+}
+
+static void reset_model() {
+    for (Chain& chain : chains)
+        for (int p = 0; p < chain.length; p++)
+            if (in_reset(chain.resets[p])) chain.state[p] = 2;
+}
+
+static void capture_model(const std::string& clock) {
+    for (Chain& chain : chains) {
+        if (chain.clock != clock) continue;
+        for (int p = 0; p < chain.length; p++) chain.state[p] = in_reset(chain.resets[p]) ? 2 : -1;
+    }
+}
+
+static void shift_model(const std::string& clock, uint64_t word, int shift) {
+    for (Chain& chain : chains) {
+        if (chain.clock != clock) continue;
+        for (int p = chain.length - 1; p > 0; p--) chain.state[p] = chain.state[p - 1];
+        chain.state[0] = (word >> chain.in_bit) & 1;
+        int expect = chain.state[chain.length - 1];
+        if (expect < 0) continue;
+        chain.checked++;
+        if (expect == 2) chain.reset_checked++;
+        if (scan_out_bit(chain) != (expect & 1)) {
+            if (chain.first_wrong < 0) chain.first_wrong = shift;
+            chain.wrong++;
         }
     }
+}
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    std::ifstream config(argv[1]);
+    Chain chain;
+    while (config >> chain.index >> chain.clock >> chain.in_bit >> chain.out_bit >> chain.length) {
+        chain.state.assign(chain.length, -1);
+        chains.push_back(chain);
+    }
+    std::ifstream macro_list(argv[2]);
+    std::string name;
+    while (macro_list >> name) {
+        Macro macro;
+        macro.name = name;
+        macros.push_back(macro);
+    }
+    std::ifstream reset_list(argv[3]);
+    int index;
+    std::string resets;
+    while (reset_list >> index >> resets)
+        for (Chain& c : chains)
+            if (c.index == index) c.resets = resets;
+    for (const Chain& c : chains) {
+        if ((int)c.resets.size() != c.length) {
+            printf("FAIL chain %d: no reset port for each of its %d flops\n", c.index, c.length);
+            return 1;
+        }
+    }
+    const long read_limit = std::atol(argv[4]);
+    const int extra = 64;
+    std::mt19937 random_bits(12345);
+    std::mt19937_64 random_inputs(777);
+    top = new Vscan_top;
+    int failures = 0;
+
+    // FUNCTIONAL START
+    // Reset with test_mode low, then samples every 5 and 6 cycles with slot_active high until a macro takes a read.
+    zero_inputs();
+    top->test_mode = 0;
+    top->scan_en = 0;
+    top->scan_in = 0;
+    top->rst_n = 0;
+    top->ring_rst_n = 0;
+    top->clk = 0;
+    top->ring_clk = 0;
+    top->eval();
+    for (int k = 0; k < 4; k++) {
+        edge(true, true, FUNCTIONAL);
+        fall(true, true);
+    }
+    top->rst_n = 1;
+    top->ring_rst_n = 1;
+    top->slot_active = 1;
+    top->eval();
+    armed = true;
+    long read_cycle = -1;
+    int read_macro = -1;
+    int countdown = 0, interval = 5;
+    for (long k = 1; k <= read_limit && read_cycle < 0; k++) {
+        if (countdown == 0) {
+            top->w_smp_tvalid = 1;
+            top->w_smp_tdata = random_inputs() & 0xffffff;
+            interval = 11 - interval;
+            countdown = interval - 1;
+        } else {
+            top->w_smp_tvalid = 0;
+            countdown--;
+        }
+        edge(true, true, FUNCTIONAL);
+        if (reads_taken) {
+            read_cycle = k;
+            for (read_macro = 0; !((reads_taken >> read_macro) & 1); read_macro++) {}
+        }
+        fall(true, true);
+    }
+
+    // TEST MODE
+    // test_mode rises right behind the read, and one clk cycle passes before the first shift edge.
+    for (size_t m = 0; m < macros.size(); m++) macros[m].held_dout = dout_of(m);
+    dout_held = true;
+    top->test_mode = 1;
+    top->eval();
+    edge(true, false, CAPTURE);
+    capture_model("clk");
+    fall(true, false);
+    top->scan_en = 1;
+    top->eval();
+
+    long bist_en_shift = 0, bist_en_capture = 0;
+    auto drive = [&](bool shift) {
+        random_other_inputs(random_inputs);
+        int previous = top->n_bist_en;
+        top->n_bist_en = shift ? (int)(random_inputs() & 1) : !previous;
+        if (top->n_bist_en != previous) (shift ? bist_en_shift : bist_en_capture)++;
+    };
+    auto capture = [&](bool core_clock, bool with_reset) {
+        top->scan_en = 0;
+        drive(false);
+        if (with_reset) {
+            top->rst_n = 0;
+            top->eval();
+            reset_model();
+        }
+        edge(core_clock, !core_clock, CAPTURE);
+        capture_model(core_clock ? "clk" : "ring_clk");
+        fall(core_clock, !core_clock);
+        if (with_reset) {
+            top->rst_n = 1;
+            top->eval();
+        }
+        top->scan_en = 1;
+        top->eval();
+    };
+
+    // LOADS
+    // Each clock loads its chains, captures and loads again, as a pattern does. On clk a third load has rst_n
+    // pulsed halfway, and a fourth follows a capture edge with rst_n held low.
+    long reset_bits[5] = {0, 0, 0, 0, 0}, reset_wrong[5] = {0, 0, 0, 0, 0};
+    int pulse_shift = 0;
+    for (const char* clock : {"clk", "ring_clk"}) {
+        bool core_clock = std::string(clock) == "clk";
+        int longest = 0;
+        for (const Chain& c : chains)
+            if (c.clock == clock && c.length > longest) longest = c.length;
+        if (longest == 0) continue;
+        int shifts = longest + extra;
+        int loads = core_clock ? 4 : 2;
+        for (int load = 1; load <= loads; load++) {
+            if (load == 2) capture(core_clock, false);
+            if (load == 4) capture(core_clock, true);
+            for (Chain& c : chains) {
+                c.checked = 0;
+                c.reset_checked = 0;
+                c.wrong = 0;
+                c.first_wrong = -1;
+            }
+            std::vector<std::vector<int>> sent(chains.size()), seen(chains.size());
+            uint64_t idle_out = bits_of(top->scan_out);
+            int pulse = load == 3 ? shifts / 2 : -1;
+            for (int k = 0; k < shifts; k++) {
+                if (k == pulse) {
+                    pulse_shift = k;
+                    top->rst_n = 0;
+                    top->eval();
+                    reset_model();
+                    top->rst_n = 1;
+                    top->eval();
+                }
+                uint64_t word = 0;
+                for (size_t i = 0; i < chains.size(); i++) {
+                    int bit = random_bits() & 1;
+                    sent[i].push_back(bit);
+                    word |= (uint64_t)bit << chains[i].in_bit;
+                }
+                drive(true);
+                top->scan_in = word;
+                edge(core_clock, !core_clock, SHIFT);
+                shift_model(clock, word, k + 1);
+                uint64_t out = bits_of(top->scan_out);
+                for (size_t i = 0; i < chains.size(); i++) seen[i].push_back((out >> chains[i].out_bit) & 1);
+                fall(core_clock, !core_clock);
+            }
+            for (size_t i = 0; i < chains.size(); i++) {
+                const Chain& c = chains[i];
+                if (c.clock != clock) {
+                    if (load > 2) continue;
+                    bool still = true;
+                    for (int k = 0; k < shifts; k++) still = still && seen[i][k] == ((idle_out >> c.out_bit) & 1);
+                    if (!still) {
+                        printf("FAIL chain %d: scan_out[%d] moved while only %s was clocked\n", c.index, c.out_bit,
+                               clock);
+                        failures++;
+                    }
+                    continue;
+                }
+                reset_bits[load] += c.reset_checked;
+                reset_wrong[load] += c.wrong;
+                if (c.wrong == 0 && c.checked >= shifts - c.length + 1) {
+                    printf("PASS chain %d clock %s load %d: %ld bits on scan_out[%d] as modelled, %ld of them reset "
+                           "values, the pattern of scan_in[%d] out after exactly %d shifts\n", c.index, clock, load,
+                           c.checked, c.out_bit, c.reset_checked, c.in_bit, c.length);
+                    continue;
+                }
+                failures++;
+                printf("FAIL chain %d clock %s load %d: %ld of %ld bits wrong on scan_out[%d], first after shift %ld",
+                       c.index, clock, load, c.wrong, c.checked, c.out_bit, c.first_wrong);
+                int found = -1;
+                for (int lag = 1; lag <= longest + extra / 2 && found < 0 && load < 3; lag++) {
+                    bool match = true;
+                    for (int k = lag - 1; k < shifts && match; k++) match = seen[i][k] == sent[i][k - lag + 1];
+                    if (match) found = lag;
+                }
+                if (found > 0) printf("; the pattern leaves after %d shifts instead of %d", found, c.length);
+                printf("\n");
+            }
+        }
+    }
+
+    // MACROS
+    for (const Macro& macro : macros) {
+        bool good = macro.first_fault < 0;
+        printf("MACRO %s %s: %ld functional, %ld shift and %ld capture cycles, A_MEN high in %ld and %ld, "
+               "A_BIST_MEN high in %ld and %ld, %ld accesses in scan test, A_DOUT changed %ld times, A_BIST_EN "
+               "changed %ld times, guard broken %ld times", good ? "PASS" : "FAIL", macro.name.c_str(),
+               macro.functional_cycles, macro.shift_cycles, macro.capture_cycles, macro.men_shift,
+               macro.men_capture, macro.bist_men_shift, macro.bist_men_capture, macro.accesses, macro.dout_changes,
+               macro.bist_en_changes, macro.guard_broken);
+        if (!good) printf("; first at edge %ld: %s", macro.first_fault, macro.first_reason.c_str());
+        printf("\n");
+        if (!good) failures++;
+    }
+
+    // CASES
+    if (read_cycle > 0)
+        printf("CASE PASS read_in_flight: %s took a functional read %ld cycles after reset, test_mode rose before "
+               "the next edge, and every macro output was compared at the %ld edges after it\n",
+               macros[read_macro].name.c_str(), read_cycle, held_edges);
+    else
+        printf("CASE FAIL read_in_flight: no macro took a functional read within %ld cycles\n", read_limit);
+    printf("CASE %s bist_en_toggle: n_bist_en changed in %ld shift cycles and %ld capture cycles\n",
+           bist_en_shift > 0 && bist_en_capture > 0 ? "PASS" : "FAIL", bist_en_shift, bist_en_capture);
+    printf("CASE %s reset_in_shift: rst_n pulsed before shift %d of load 3 on clk, %ld bits out at their reset "
+           "value, %ld bits wrong\n", reset_bits[3] > 0 && reset_wrong[3] == 0 ? "PASS" : "FAIL", pulse_shift + 1,
+           reset_bits[3], reset_wrong[3]);
+    printf("CASE %s reset_in_capture: rst_n low over the capture edge before load 4 on clk, %ld bits out at their "
+           "reset value, %ld bits wrong\n", reset_bits[4] > 0 && reset_wrong[4] == 0 ? "PASS" : "FAIL",
+           reset_bits[4], reset_wrong[4]);
     top->final();
     delete top;
     return failures ? 1 : 0;
@@ -478,7 +853,88 @@ int main(int argc, char** argv) {
 '''
 
 
-def build_and_run(netlist, models, macro_models, chains, work, threads):
+def netlist_ports(netlist_path, module='bicske_sync'):
+    """Direction and width of every port of the top module."""
+    text = Path(netlist_path).read_text()
+    start = re.search(rf'^\s*module\s+{module}\b', text, re.M)
+    if not start:
+        raise SystemExit(f'SCAN SHIFT FAIL: no module {module} in {netlist_path}')
+    body = text[start.end():text.index('endmodule', start.end())]
+    ports = {}
+    for direction, high, low, names in re.findall(r'^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);', body, re.M):
+        width = int(high) - int(low) + 1 if high else 1
+        for name in names.split(','):
+            ports[name.strip()] = (direction, width)
+    return ports
+
+
+def macro_instances(netlist_path, macro_models):
+    """Instances of the macro modules that the macro models define, in netlist order."""
+    modules = set()
+    for path in macro_models:
+        modules |= set(re.findall(r'^\s*module\s+(\w+)', Path(path).read_text(), re.M))
+    found = []
+    for match in INSTANCE.finditer(Path(netlist_path).read_text()):
+        if match.group(1) in modules:
+            found.append((match.group(1), clean_name(match.group(2))))
+    return found
+
+
+# Inputs that the harness drives by name. Every other input is held at 0 before test_mode rises and takes random
+# values after.
+DRIVEN = ('clk', 'rst_n', 'ring_clk', 'ring_rst_n', 'test_mode', 'scan_en', 'scan_in', 'n_bist_en', 'slot_active',
+          'w_smp_tvalid', 'w_smp_tdata')
+MACRO_PROBES = (('macro_men', 'A_MEN'), ('macro_bist_men', 'A_BIST_MEN'), ('macro_bist_en', 'A_BIST_EN'),
+                ('macro_ren', 'A_REN'), ('macro_clk', 'A_CLK'), ('macro_bist_clk', 'A_BIST_CLK'))
+
+
+def top_text(ports, macros):
+    count = len(macros)
+    declarations = []
+    connections = []
+    for name, (direction, width) in ports.items():
+        bus = f'[{width - 1}:0] ' if width > 1 else ''
+        if direction == 'input':
+            declarations.append(f'  input  logic {bus}{name}')
+            connections.append(f'    .{name} ({name})')
+        elif name == 'scan_out':
+            declarations.append(f'  output logic {bus}{name}')
+            connections.append(f'    .{name} ({name})')
+        else:
+            connections.append(f'    .{name} ()')
+    declarations += [f'  output logic [{count - 1}:0] {probe}' for probe, _ in MACRO_PROBES]
+    declarations += [f'  output logic [31:0] macro_dout_{index}' for index in range(count)]
+    probes = [f'  assign {probe}[{index}] = dut.\\{name} .{pin};'
+              for probe, pin in MACRO_PROBES for index, (_, name) in enumerate(macros)]
+    probes += [f'  assign macro_dout_{index} = dut.\\{name} .A_DOUT;' for index, (_, name) in enumerate(macros)]
+    return (TOP.replace('PORTS', ',\n'.join(declarations)).replace('CONNECTIONS', ',\n'.join(connections))
+            .replace('PROBES', '\n'.join(probes)))
+
+
+def harness_text(ports, macros):
+    missing = [name for name in (*DRIVEN, 'scan_out') if name not in ports]
+    if missing:
+        raise SystemExit(f'SCAN SHIFT FAIL: the netlist has no port {" ".join(missing)}')
+    wrong = [name for name in DRIVEN if ports[name][0] != 'input']
+    if wrong:
+        raise SystemExit(f'SCAN SHIFT FAIL: {" ".join(wrong)} is not an input of the netlist')
+    others = [(name, width) for name, (direction, width) in ports.items()
+              if direction == 'input' and name not in DRIVEN]
+    if any(width > 64 for _, width in others):
+        raise SystemExit('SCAN SHIFT FAIL: an input is wider than 64 bits')
+    lines = ['static uint32_t dout_of(size_t m) {', '    switch (m) {']
+    lines += [f'    case {index}: return top->macro_dout_{index};' for index in range(len(macros))]
+    lines += ['    }', '    return 0;', '}', '', 'static void zero_inputs() {']
+    lines += [f'    top->{name} = 0;' for name in DRIVEN if name not in ('clk', 'ring_clk')]
+    lines += [f'    top->{name} = 0;' for name, _ in others]
+    lines += ['}', '', 'static void random_other_inputs(std::mt19937_64& random) {']
+    lines += [f'    top->{name} = random() & {(1 << width) - 1:#x}ULL;' for name, width in others]
+    lines += ['    top->slot_active = random() & 1;', '    top->w_smp_tvalid = random() & 1;',
+              f'    top->w_smp_tdata = random() & {(1 << ports["w_smp_tdata"][1]) - 1:#x}ULL;', '}']
+    return HARNESS.replace('GENERATED', '\n'.join(lines))
+
+
+def build_and_run(simulator, netlist, models, macro_models, chains, domains, macros, work, threads, read_limit):
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
@@ -491,20 +947,27 @@ def build_and_run(netlist, models, macro_models, chains, work, threads):
             raise SystemExit(f'chain {chain["index"]}: ports {chain["in"]} and {chain["out"]} are not scan ports')
         lines.append(f'{chain["index"]} {chain["clock"]} {in_bit} {out_bit} {chain["length"]}')
     config.write_text('\n'.join(lines) + '\n')
-    (work / 'harness.cpp').write_text(HARNESS)
-    command = ['verilator', '--cc', '--exe', '--build', '-j', str(threads), '-O1',
+    macro_list = work / 'macros.cfg'
+    macro_list.write_text(''.join(f'{name}\n' for _, name in macros))
+    reset_list = work / 'resets.cfg'
+    reset_list.write_text(''.join(f'{index} {marks}\n' for index, marks in domains.items()))
+    ports = netlist_ports(netlist)
+    (work / 'scan_top.sv').write_text(top_text(ports, macros))
+    (work / 'harness.cpp').write_text(harness_text(ports, macros))
+    command = [*shlex.split(simulator), '--cc', '--exe', '--build', '-j', str(threads), '-O1',
                '--x-assign', 'unique', '--x-initial', 'unique', '-Wno-fatal', '-Wno-lint', '-Wno-style',
-               '-Wno-MULTIDRIVEN', '--top-module', 'bicske_sync', '--Mdir', str(work / 'obj'),
-               '-CFLAGS', '-O1', str(work / 'harness.cpp'), str(models), *map(str, macro_models), str(netlist)]
+               '-Wno-MULTIDRIVEN', '--top-module', 'scan_top', '--Mdir', str(work / 'obj'),
+               '-CFLAGS', '-O1', str(work / 'harness.cpp'), str(models), *map(str, macro_models), str(netlist),
+               str(work / 'scan_top.sv')]
     log = work / 'build.log'
     with open(log, 'w') as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+    binary = work / 'obj' / 'Vscan_top'
+    if result.returncode != 0 or not binary.is_file():
         print(Path(log).read_text()[-3000:])
         raise SystemExit('SCAN SHIFT FAIL: the netlist did not build in the simulator')
-    binary = work / 'obj' / 'Vbicske_sync'
-    run = subprocess.run([str(binary), str(config), '+verilator+rand+reset+2', '+verilator+seed+7'],
-                         capture_output=True, text=True)
+    run = subprocess.run([str(binary), str(config), str(macro_list), str(reset_list), str(read_limit),
+                          '+verilator+rand+reset+2', '+verilator+seed+7'], capture_output=True, text=True)
     return run.returncode, run.stdout + run.stderr
 
 
@@ -528,19 +991,46 @@ def broken_copy(netlist, chain, out_path):
     return chain['index'], first, second
 
 
+# A flop of the chain whose reset comes through the test bypass is joined to the synchronized reset instead, as if
+# the bypass had been left out. Its reset then follows a scan flop, and the reset pulses must show it.
+def broken_reset_copy(netlist, chain, bypass, out_path):
+    text = Path(netlist).read_text()
+    flop = next((name for name in chain['flops'][10:] if name in bypass), None)
+    if flop is None:
+        raise SystemExit(f'broken copy: no flop of chain {chain["index"]} has its reset through the test bypass')
+    pattern = re.compile(r'(\\' + re.escape(flop) + r'\s+\((?:[^;]*?)\.RESET_B\()(\\\S+\s|[^()\s]+)(\))', re.S)
+    net = bypass[flop]
+    net = f'\\{net} ' if not re.fullmatch(r'\w+', net) else net
+    text, count = pattern.subn(lambda m: m.group(1) + net + m.group(3), text, count=1)
+    if count != 1:
+        raise SystemExit(f'broken copy: no RESET_B pin found on {flop}')
+    Path(out_path).write_text(text)
+    return flop, bypass[flop]
+
+
 # MAIN
 
+CASES = ('read_in_flight', 'bist_en_toggle', 'reset_in_shift', 'reset_in_capture')
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Shift a pattern through every scan chain of a netlist.')
+    parser = argparse.ArgumentParser(description='Shift patterns through every scan chain of a netlist and '
+                                     'watch the macro enables.')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--chains', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--macro-verilog', nargs='*', default=[])
+    parser.add_argument('--macros', type=int, required=True, help='number of macros the netlist must hold')
+    parser.add_argument('--simulator', required=True, help='command that builds the netlist with a C++ harness')
     parser.add_argument('--work', required=True)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--kit-prefix', default='sg13g2_')
+    parser.add_argument('--read-limit', type=int, default=6000,
+                        help='cycles of sample stream in which a macro must take a functional read')
     parser.add_argument('--break-chain', type=int, metavar='INDEX',
                         help='run on a copy of the netlist with two scan inputs of this chain swapped')
+    parser.add_argument('--break-reset', type=int, metavar='INDEX',
+                        help='run on a copy of the netlist in which one flop of this chain misses the test bypass')
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains, *args.liberty, *args.macro_verilog]:
@@ -556,19 +1046,27 @@ def main():
     chains = read_chains(work / 'scan_chains.txt')
     if not chains:
         raise SystemExit('SCAN SHIFT FAIL: no chains in the chain file')
-    broken = args.break_chain is not None
+    broken = args.break_chain is not None or args.break_reset is not None
     if broken:
-        chain = next((c for c in chains if c['index'] == args.break_chain), None)
+        wanted = args.break_chain if args.break_chain is not None else args.break_reset
+        chain = next((c for c in chains if c['index'] == wanted), None)
         if chain is None or chain['length'] < 21:
-            raise SystemExit(f'SCAN SHIFT FAIL: no chain {args.break_chain} of at least 21 flops to break')
+            raise SystemExit(f'SCAN SHIFT FAIL: no chain {wanted} of at least 21 flops to break')
         netlist = work / 'broken.v'
-        index, first, second = broken_copy(work / 'netlist.v', chain, netlist)
-        print(f'broken copy: scan inputs of {first} and {second} in chain {index} swapped')
+        if args.break_chain is not None:
+            index, first, second = broken_copy(work / 'netlist.v', chain, netlist)
+            print(f'broken copy: scan inputs of {first} and {second} in chain {index} swapped')
+        else:
+            _, bypass, _ = reset_ports(work / 'netlist.v', chains, args.kit_prefix)
+            flop, net = broken_reset_copy(work / 'netlist.v', chain, bypass, netlist)
+            print(f'broken copy: reset pin of {flop} in chain {wanted} joined to {net}, the synchronized reset')
 
     models = work / 'cells.v'
     write_cell_models(args.liberty, netlist_cells(netlist, args.kit_prefix), models)
 
     flop_count, problems = check_structure(netlist, chains, args.kit_prefix)
+    domains, _, reset_problems = reset_ports(netlist, chains, args.kit_prefix)
+    problems += reset_problems
     for problem in problems[:20]:
         print(f'FAIL structure: {problem}')
     if len(problems) > 20:
@@ -576,17 +1074,51 @@ def main():
     print(f'structure: {flop_count} scan flops, {sum(c["length"] for c in chains)} on {len(chains)} chains, '
           f'{len(problems)} faults')
 
-    code, output = build_and_run(netlist, models, args.macro_verilog, chains,
-                                 work / ('broken' if broken else 'sim'), args.threads)
-    print(output.rstrip())
-    passed = {int(index) for index in re.findall(r'^PASS chain (\d+) ', output, re.M)}
-    failed = [chain['index'] for chain in chains if chain['index'] not in passed]
-    if code != 0 or problems or failed:
-        failing = f' (failing: chain {", ".join(map(str, failed))})' if failed else ''
-        print(f'SCAN SHIFT FAIL: {len(passed)} of {len(chains)} chains shift{failing}, '
-              f'{len(problems)} structure faults' + (' on the broken copy' if broken else ''))
+    macros = macro_instances(netlist, args.macro_verilog)
+    if len(macros) != args.macros or len(macros) > 64:
+        print(f'SCAN SHIFT FAIL: {len(macros)} macro instances found in the netlist, {args.macros} expected')
         return 1
-    print(f'SCAN SHIFT PASS{" on the broken copy" if broken else ""}: {len(chains)} chains, {flop_count} flops, '
+
+    code, output = build_and_run(args.simulator, netlist, models, args.macro_verilog, chains, domains, macros,
+                                 work / ('broken' if broken else 'sim'), args.threads, args.read_limit)
+    print(output.rstrip())
+
+    # Chains
+    # Chains on clk take two more loads, with the reset pulses.
+    loads = {}
+    for index, load in re.findall(r'^PASS chain (\d+) clock \S+ load (\d+):', output, re.M):
+        loads.setdefault(int(index), set()).add(int(load))
+    failed = [chain['index'] for chain in chains
+              if loads.get(chain['index']) != ({1, 2, 3, 4} if chain['clock'] == 'clk' else {1, 2})]
+
+    # Cases
+    cases = dict((name, verdict) for verdict, name in re.findall(r'^CASE (PASS|FAIL) (\w+):', output, re.M))
+    case_faults = [name for name in CASES if cases.get(name) != 'PASS']
+
+    # Macros
+    # Every macro must report, and A_BIST_EN must have changed somewhere, or the guard was never tried.
+    reports = {name: (verdict, int(changes)) for verdict, name, changes in
+               re.findall(r'^MACRO (PASS|FAIL) (\S+): .*A_BIST_EN changed (\d+) times', output, re.M)}
+    macro_faults = [name for _, name in macros if reports.get(name, ('FAIL', 0))[0] != 'PASS']
+    changes = sum(count for _, count in reports.values())
+    if changes == 0:
+        print('FAIL macros: A_BIST_EN never changed, so the guard around it was not tried')
+
+    verdict = (f'{len(chains) - len(failed)} of {len(chains)} chains shift in every load, '
+               f'{len(macros) - len(macro_faults)} of {len(macros)} macros without an access in scan test, '
+               f'A_BIST_EN changed {changes} times, {len(CASES) - len(case_faults)} of {len(CASES)} cases')
+    if code != 0 or problems or failed or macro_faults or changes == 0 or case_faults:
+        failing = []
+        if failed:
+            failing.append(f'chain {", ".join(map(str, failed))}')
+        if macro_faults:
+            failing.append(f'macro {", ".join(macro_faults)}')
+        if case_faults:
+            failing.append(f'case {", ".join(case_faults)}')
+        print(f'SCAN SHIFT FAIL: {verdict}, {len(problems)} structure faults'
+              + (f' (failing: {"; ".join(failing)})' if failing else '') + (' on the broken copy' if broken else ''))
+        return 1
+    print(f'SCAN SHIFT PASS{" on the broken copy" if broken else ""}: {verdict}, {flop_count} flops, '
           'every pattern out after its chain length')
     return 0
 
