@@ -38,32 +38,45 @@ test:
 early: $(PLACED_DEF)
 	signoff run signoff/bicske_sync.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# Every result from a clean checkout to GDS and the hand-off views, then the sign-off command, recorded, beside
-# the project's own checks. Thread counts are pinned so that a rebuild repeats. Each own check is reported by
-# name and any failure fails the target. The exceptions report judges nothing, so it is listed as written, and
-# it fails the target only when it can't be made.
-SIGNOFF_THREADS := 10
-SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power check-port intake-check
+# Every result from a clean checkout: release 1.1 to GDS and its hand-off views, then ECO 1 on its routed
+# database, then the sign-off command on both configurations, recorded, beside the project's own checks on the ECO
+# layout. Thread counts are pinned so that a rebuild repeats. Each own check is reported by name and any failure
+# fails the target. The exceptions report judges nothing, so it is listed as written, and it fails the target only
+# when it can't be made.
+SIGNOFF_THREADS := 5
+ECO1_SIGNOFF_THREADS := 6
+SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-scan-release11 \
+  check-idle-power check-port shift-power intake-check eco1-equiv-release11 eco1-equiv-layout-release11 eco1-paths
 SIGNOFF_REPORTS := exceptions-report
+SIGNOFF_CHECKS_VARS := CHECKS_PNR_DIR=$(ECO1_DIR)/pnr CHECKS_DIR=$(BUILD)/checks_eco1
+SIGNOFF_LOGS := $(BUILD)/checks_eco1/logs
 
-.PHONY: signoff signoff-command signoff-checks
+.PHONY: signoff signoff-command eco1-signoff-command signoff-checks
 signoff:
 	$(MAKE) synth synth-sky130 pnr-final pnr-gds handoff
-	$(MAKE) -j 2 signoff-command signoff-checks
+	$(MAKE) eco1-rtl eco1-synth eco1-synth-sky130 eco1-layout eco1-views
+	$(MAKE) -j 3 signoff-command eco1-signoff-command signoff-checks
 
 signoff-command:
-	signoff run signoff/bicske_sync.toml -j $(SIGNOFF_THREADS) --record 2>&1 | tee $(BUILD)/signoff.log; \
-	  exit $${PIPESTATUS[0]}
+	signoff run signoff/bicske_sync.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/bicske_sync 2>&1 \
+	  | tee $(BUILD)/signoff.log > /dev/null; status=$${PIPESTATUS[0]}; tail -3 $(BUILD)/signoff.log; exit $$status
+
+eco1-signoff-command:
+	signoff run signoff/bicske_sync_eco1.toml -j $(ECO1_SIGNOFF_THREADS) --record --out $(BUILD)/signoff/bicske_sync_eco1 \
+	  2>&1 | tee $(BUILD)/signoff_eco1.log > /dev/null; status=$${PIPESTATUS[0]}; tail -3 $(BUILD)/signoff_eco1.log; \
+	  exit $$status
 
 signoff-checks:
-	@status=0; failed=; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check > $(BUILD)/$$check.log 2>&1 && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
+	  $(MAKE) $$check $(SIGNOFF_CHECKS_VARS) > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "own check $$check: PASS" \
+	    || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
 	done; \
 	for report in $(SIGNOFF_REPORTS); do \
-	  $(MAKE) $$report > $(BUILD)/$$report.log 2>&1 && echo "report $$report: written" || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
+	  $(MAKE) $$report $(SIGNOFF_CHECKS_VARS) > $(SIGNOFF_LOGS)/$$report.log 2>&1 && echo "report $$report: written" \
+	    || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
 	done; \
-	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(BUILD)/<name>.log)"; }; exit $$status
+	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(SIGNOFF_LOGS))"; }; exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 # The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.
