@@ -229,12 +229,9 @@ the Top-level testbench document (section Gating review cases).
    * - G13
      - In scan shift the memory gates open with enables driven by chain flops, so the macros take random accesses
        and the BIST guard is not kept.
-     - open
-     - Not changed: it comes from the memory wrappers, whose gates had SCE on ``scan_en`` before this change, and
-       memory contents carry no state that scan test needs. Forcing MEN low while ``scan_en`` is high adds a port
-       path into macro pins that need about 0.9 ns of hold, so it needs its own change with layout and scan
-       checks. Stated as a caveat in the specification.
-     - none; listed as a weakness
+     - fixed in release 1.2
+     - Every macro's A_MEN and A_BIST_MEN are held low while ``test_mode`` is 1 (ECO 1, cases E1 to E13 below).
+     - ``make check-scan`` on the ECO's routed netlist, which fails on the release 1.1 netlist
    * - G14
      - Four-state reset with gates closed.
      - holds
@@ -245,3 +242,105 @@ the Top-level testbench document (section Gating review cases).
      - measured
      - Idle is 5.6% of full load on the routed layout of the gated RTL (run r10).
      - ``make check-idle-power``
+
+
+Memories in scan test
+---------------------
+
+The change of ECO 1 (plan, sections Memories in scan test and ECO 1) alters the block's test architecture, so the
+plan was read again from the requirements and the plan alone, with the aim of breaking it with concrete cases. The
+findings were checked against the plan, the patched RTL and the routed release 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - case
+     - verdict
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The gate holds the macros off whenever ``test_mode`` is 1, but the interface specification did not say that
+       memory test then fails, and a chip that runs memory test in its test mode reads back stale words.
+     - serious
+     - The interface specification (sections Ports, Memory BIST and Scan test) says that memory test needs
+       ``test_mode`` at 0, and what a write and a read do with it at 1.
+     - ``bist`` and ``bist_span`` runs on the patched RTL at ``test_mode`` 0; ``make check-scan`` (no enable high
+       while ``test_mode`` is 1)
+   * - E2
+     - The plan called ``test_mode`` static but did not say which clock its paths to the new gates are timed
+       against, so their slack could go unreported.
+     - wording
+     - The layout constraints time them against ``clk`` with a 16 ns input delay and the 40 ns bound of the static
+       test pins. The plan now says so.
+     - ECO stage summary (``test_mode`` to the new gates, setup and hold at slow and fast)
+   * - E3
+     - Fill was to be taken out only where the new cells go, which leaves no room for the buffers that the
+       ``test_mode`` tree needs, whose places are not known before repair.
+     - ambiguity
+     - All fill is taken out before the edit and put back after routing. Fill is excepted from the frozen items.
+     - frozen check of the ECO configuration (placement, except fill)
+   * - E4
+     - Setup repair on the new paths could size release 1.1 cells, against the goal of no resized cell.
+     - ambiguity
+     - Every release 1.1 cell is held from sizing and buffering, and setup is not repaired. A setup miss fails
+       the stage.
+     - goal ``cells_resized`` = 0 and ``cells_moved`` = 0 in the ECO configuration
+   * - E5
+     - The plan allowed hold buffers without saying when hold is repaired, and a buffer added after detailed
+       routing needs another routing pass.
+     - ambiguity
+     - Hold is repaired before detailed routing. No buffer is expected, since the new gate only lengthens the
+       enable paths and the ``test_mode`` paths are static.
+     - ECO stage summary (cells added by master); ``make eco1-paths`` (setup and hold of every new macro-pin path at
+       slow and fast); hold at every corner in the ECO's sign-off
+   * - E6
+     - A read in flight (``read_done``) when ``scan_en`` rises, and the first capture after it falls.
+     - holds
+     - The read is lost, the read register takes the chain, and in capture it loads the macro output, which holds
+       the word last read before ``test_mode`` rose. The macros are black boxes to pattern generation.
+     - scan shift simulation (read just before ``test_mode`` rises)
+   * - E7
+     - A memory test in progress when ``scan_en`` rises, and memory test entered in the first capture cycle.
+     - holds
+     - Only the BIST port's registers and A_BIST_EN change; both enables stay low, so A_BIST_EN changes inside the
+       guard.
+     - scan shift simulation (``n_bist_en`` driven in shift and capture, guard monitored at every macro)
+   * - E8
+     - A core reset asserted while BIST accesses are in flight clears the BIST port at once, so A_BIST_EN falls
+       without the guard cycles.
+     - open
+     - Present in release 1.1 and not changed by the ECO, whose RTL change is limited to the enables. The interface
+       specification (section Memory BIST) states that the contents are then not defined, and how the chip ends
+       memory test before a reset.
+     - none; stated in the specification
+   * - E9
+     - ``scan_en`` with the core reset asserted through the test bypass.
+     - holds
+     - Every enable register is reset and the gate holds the enables low as well.
+     - scan shift simulation (``rst_n`` pulse in shift and in capture)
+   * - E10
+     - New loads on the scan-enable tree (slew, fanout, shift setup).
+     - holds
+     - The gates take ``test_mode``, not ``scan_en``, so the scan-enable tree is unchanged. ``test_mode`` gets its
+       own buffers within the fanout limit.
+     - electrical and timing checks of the ECO's sign-off in both modes
+   * - E11
+     - Functional equivalence with ``scan_en`` at 0 was proved on the synthesized netlists only, not on the ECO's
+       layout.
+     - wording
+     - The patched RTL is proved equal to the release 1.1 netlist, and the ECO's routed netlist to the release 1.1
+       RTL, with ``test_mode`` alone held at 0. Both proofs fail with ``test_mode`` free.
+     - ``make eco1-equiv-release11``, ``make eco1-equiv-layout-release11``; equivalence in the ECO's sign-off
+   * - E12
+     - Capture results differ from release 1.1 wherever a macro output reaches a register.
+     - holds
+     - The macro outputs are unknown to pattern generation in both releases. The interface specification
+       (section Scan test) gives the held outputs.
+     - specification only
+   * - E13
+     - The plan left out the sky130 netlist, the chip rules for ``test_mode`` and the frozen items.
+     - wording
+     - Added to the plan (sections Memories in scan test and ECO 1).
+     - ``make check-port`` on the patched RTL's sky130 netlist; frozen check of the ECO configuration

@@ -337,6 +337,13 @@ is open. Capture is timed in mode func. No chain crosses a clock domain, so the 
 scan shift check shifts each clock's chains on their own clock, and shifting both clocks together was not
 simulated.
 
+From release 1.2 the macros take no access while ``test_mode`` is 1: A_MEN and A_BIST_MEN are held low in shift and
+capture, and A_BIST_EN may change at any edge, since both enables are low around it. The chip must raise
+``test_mode`` at least one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` is low, and
+must run memory test with ``test_mode`` at 0 (interface specification, section Scan test). The macro outputs hold
+the last word read before ``test_mode`` rose, so pattern generation treats the macros as black boxes. Release 1.1
+let the macros take whatever accesses the shifted registers presented.
+
 .. list-table:: Scan chains (r10)
    :header-rows: 1
    :widths: 20 20 30 30
