@@ -6,11 +6,12 @@ the equalizer its east edge. The register ring and the chip's memory test contro
 and the clock, resets, time slot and scan ports enter on the south edge. What the ports do, cycle by cycle, is in the
 interface specification.
 
-Figures come from layout r10 unless a table names another run. It is the RTL with its register-group clock gates,
-placed and routed on the outline that was frozen with the RTL. The clean rebuilds r11 and r14 give the same layout:
-their databases, DEF, netlist and parasitics equal those of r10 byte for byte, and their GDS differs only in the
-creation dates of the library and its cells. The timing models and corner SPEF files of r14 take sign-off's
-capacitance scaling per corner, and replace those of r10 and r11. Section Status says what is signed off.
+Release 1.2 is ECO 1 on the routed layout of release 1.1: 25 cells added at free sites, no cell of release 1.1
+moved, and the pins, outline, clock tree, TopMetal1 and TopMetal2 unchanged, so a chip floorplan made for release
+1.1 holds. Figures come from layout r10 unless a table names another run. It is the RTL with its register-group clock
+gates, placed and routed on the outline that was frozen with the RTL. The clean rebuilds r11, r14 and r17 give the
+same release 1.1 layout byte for byte, apart from the creation dates in the GDS. The ECO changes no figure of the
+tables below, except where a table names run r17. Section Status says what is signed off.
 
 Placement
 ---------
@@ -365,10 +366,41 @@ let the macros take whatever accesses the shifted registers presented.
      - ``scan_in[7]``, ``scan_out[7]``
      - 79
 
-The chains are stitched by location after the first placement, so only the routed netlist holds them. On r10 the
-scan shift check passes every chain, 8,411 flops in all (``make check-scan``). The scan chains file lists, for each
+The chains are stitched by location after the first placement, so only the routed netlist holds them, and ECO 1
+leaves them as they are. On the ECO layout (run r17) the scan shift check passes every chain, 8,411 flops in all, and
+finds no macro enable high and no macro output changed in 5,306 shift and 4 capture cycles (``make check-scan``). On
+the release 1.1 netlist it fails at all nine macros. The scan chains file lists, for each
 chain, a line ``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by
 instance name.
+
+Scan shift power, at a 40 ns clock on both clocks with random fill, at the typical corner and with the macros
+included (``make shift-power``, run r17), is above the func workload power at which the static drop was signed off:
+
+.. list-table:: Power in scan shift and in the workload (run r17)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - activity
+     - block (mW)
+     - macros (mW)
+     - against the workload
+   * - func workload, 8.447 ns (sign-off power)
+     - 28.98
+     - 0.10
+     - 100%
+   * - scan shift, release 1.2
+     - 30.50
+     - 1.15
+     - 105%
+   * - scan shift, release 1.1
+     - 34.62
+     - 5.28
+     - 119%
+
+The chip must allow for 30.5 mW in scan test at this shift clock, and for more at a faster one, since nearly all of
+it is switching in the flops and the open clock gates. Scaled linearly from the signed-off 0.056%, the block's
+own static drop in shift would be about 0.059% per rail. That is an estimate, since no drop analysis was run with the
+shift activity. The chip's grid and supplies must carry the higher current.
 
 Memory BIST
 -----------
@@ -414,9 +446,10 @@ the north edge.
 Hand-off
 --------
 
-``make handoff`` builds the views from the routed database. The GDS is written to ``build/pnr/final.gds`` and the
-other views to ``build/pnr/views/``. The LEF and the three Liberty models are also kept in ``handoff/``, where they
-were generated from the r14 build and equal its views.
+``make eco1-layout eco1-views`` builds the views of release 1.2 from the ECO's database. The GDS is written to
+``build/eco1/pnr/final.gds`` and the other views to ``build/eco1/pnr/views/``. The LEF and the six Liberty models
+are also kept in ``handoff/``, where they were generated from the ECO layout and equal the r17 build. Release 1.1's
+LEF and func models stay in ``handoff/release_1.1/``. The LEF of release 1.2 equals that of release 1.1.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -427,14 +460,18 @@ were generated from the r14 build and equal its views.
      - contents
    * - GDS
      - ``final.gds``
-     - the block with the kit's cell and SRAM layouts merged in
+     - the block with the kit's cell and SRAM layouts merged in, filler cells in the rows, no Activ or metal fill
    * - LEF
      - ``bicske_sync.lef``
      - outline, 227 signal pins with their antenna areas (gate area on inputs, diffusion area on outputs, partial
        metal and cut areas), VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
-   * - Liberty
+   * - Liberty, func
      - ``bicske_sync_slow.lib``, ``bicske_sync_typical.lib``, ``bicske_sync_fast.lib``
-     - timing model per corner, with the clock tree path arcs
+     - timing model per corner in mode func, with the clock tree path arcs
+   * - Liberty, shift
+     - ``bicske_sync_shift_slow.lib``, ``bicske_sync_shift_typical.lib``, ``bicske_sync_shift_fast.lib``
+     - timing model per corner in mode shift: scan ports, ``scan_en`` and the resets through the bypass, against both
+       clocks at 40 ns
    * - netlist
      - ``bicske_sync.v``
      - routed Verilog with the scan chains stitched
@@ -453,9 +490,10 @@ were generated from the r14 build and equal its views.
 - Each Liberty model is written in a session of its own, from a copy of the constraints without
   ``set_driving_cell``. A driving cell would otherwise be counted into every arc of the model. The chip's own
   constraints set the drive at the block pins.
-- The Liberty models are written in mode func only. ``scan_en`` and ``test_mode`` are held at 0 in that mode, so
-  they carry no timing arcs in the models. Shift-mode timing at the chip level must use the shift constraints
-  (``bicske_sync_shift.sdc``) with the routed netlist and its SPEF.
+- The chip times functional operation and scan capture with the func models, and scan shift with the shift models,
+  of the same corner. ``scan_en`` and ``test_mode`` are held at 0 in the func models and ``test_mode`` at 1 in the
+  shift models, so ``test_mode`` carries no timing arc in either: it is a static pin, set before the test starts
+  (section Scan).
 - The layout flow has one RC model. Each corner's SPEF is that extraction with its capacitance scaled by 1.12 at
   slow and 0.88 at fast (the unit line of the file), as sign-off times its maximum- and minimum-RC corners, and each
   Liberty model is written with its own corner's SPEF.
@@ -465,59 +503,77 @@ Intake
 
 ``make intake-check`` takes the committed LEF and Liberty models, with the GDS, netlist, SPEF and scan chains of the
 build, in as the chip would. It places the block in a larger die, joins a TopMetal2 grid to its supply straps, routes
-a net to every pin and times the model against the routed block at each corner. It checks these points:
+a net to every pin and times the models against the routed block in each mode at each corner. It checks these
+points:
 
 - Every signal pin touches the block edge within Metal1 to Metal5, the supply pins lie on TopMetal1 alone, and
   nothing of the block lies on TopMetal2.
 - Every LEF pin equals a labelled pin shape of the GDS, and the LEF size equals the GDS cell.
 - The antenna areas of each pin equal the sums over the cells on its net.
 - The pins of the LEF, the models and the netlist agree in name, direction and width.
-- The model's slack at every port is within 5 ps of the routed block's own.
+- The model's slack at every port is within 5 ps of the routed block's own, for the func models with the func
+  constraints and for the shift models with the shift constraints.
 - The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
   configuration's static drop.
 
-On r14 it passed, with the models within 1.4 ps of the block at every port and corner (the worst is the early output
-slack of ``w_rate_word[22]`` at the slow corner). Three broken inputs must fail it. One has a pin moved along its edge
-(``make intake-check-broken-pin``), one a slow model written with the port driver counted in (``make
-intake-check-broken-liberty``), and one a feed file with one point left out (``make intake-check-broken-feeds``). All
-three fail as they should (run r13): the moved pin fails three comparisons of pin shapes and labels, the slow model
-with the driver fails at all 444 port figures, and the missing point is named.
+On the ECO layout and its views (run r17) it passed, with the models within 1.4 ps of the block at every port, corner
+and mode (the worst is the early output slack of ``w_rate_word[22]`` at the slow corner, 1.33 ps in both modes).
+``make intake-check-release11`` takes release 1.1's views in the same way, in mode func. Four broken inputs must fail
+the check. A slow shift model written with the port driver counted in (``make intake-check-broken-shift-liberty``)
+fails at 447 port figures, on the release 1.1 layout and on the ECO layout (run r16). The other three have a pin
+moved along its edge (``make intake-check-broken-pin``), a slow func model written with the port driver counted in
+(``make intake-check-broken-liberty``), and a feed file with one point left out (``make intake-check-broken-feeds``),
+and fail as they should (run r13): the moved pin fails three comparisons of pin shapes and labels, the slow model with
+the driver fails at all 444 port figures, and the missing point is named.
 
 Status
 ------
 
-The block is signed off on the clean rebuild r14 (``make signoff`` from a clean checkout of commit 9dbc6d3). The
-sign-off command gave SIGNOFF PASS, with 30 checks passed and four that do not apply (frozen, levels and faults in a
-flat block without them, and record in a run that records), and every own check of the target passed:
+Release 1.2 is signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22), which
+rebuilt release 1.1 byte for byte and made ECO 1 on it. The sign-off command gave SIGNOFF PASS on both
+configurations, and every own check of the target passed on the ECO layout:
 
-.. list-table:: Own checks on r14
+.. list-table:: Own checks on the ECO layout, r17
    :header-rows: 1
    :widths: 30 70
 
    * - check
      - result
    * - placed size (``make check-cells``)
-     - 42,412 placed cells against the planned 42,412 (1% allowed), 51.8% utilization after placement
+     - 42,412 placed cells of release 1.1 against the planned 42,412 (1% allowed), 51.8% utilization after placement;
+       the ECO adds 25 after routing
    * - clock report (``make check-clocks``)
-     - passes at the slow, typical and fast corners, with the SRAM clock lead at 0.471 to 0.701 ns (slow)
+     - passes at the slow, typical and fast corners, with the SRAM clock lead at 0.471 ns and more (slow)
    * - idle power (``make check-idle-power``)
-     - 5.6% of full load against the 15% limit, 43 flops clocked in every idle cycle
+     - 5.6% of full load against the 15% limit
    * - scan shift (``make check-scan``)
-     - 8 chains, 8,411 flops, every pattern out after its chain length
+     - 8 chains, 8,411 flops, every pattern out after its chain length; no macro enable high, no macro output changed
+       and A_BIST_EN always inside the guard in scan test; a read in flight, ``n_bist_en`` in shift and capture, and
+       ``rst_n`` pulses in shift and capture pass
+   * - scan shift on release 1.1 (``make check-scan-release11``)
+     - fails at all nine macros and nothing else, as it must
+   * - shift power (``make shift-power``)
+     - 30.50 mW (release 1.1: 34.62 mW) against the workload's 28.98 mW (section Scan)
    * - reset check (``make check-xreset``)
-     - no control output unknown after reset in 1,916 core cycles
+     - no control output unknown after reset in 1,916 core cycles, on the patched RTL
    * - port check (``make check-port``)
-     - the sky130 netlist passes 12 of 12 gate-level runs, and both kits hold 8,114 flops and 155 clock gates
-       outside the memory wrappers
+     - the sky130 netlist of the patched RTL passes 12 of 12 gate-level runs, and both kits hold 8,114 flops and 155
+       clock gates outside the memory wrappers
    * - intake check (``make intake-check``)
-     - passes at the three corners (section Intake), with the 825 feed points equal to the chip grid's vias
+     - passes at the three corners in both modes (section Intake), with the 825 feed points equal to the chip
+       grid's vias
+   * - equivalence with release 1.1 (``make eco1-equiv-release11``, ``make eco1-equiv-layout-release11``)
+     - the patched RTL and the release 1.1 netlist, and the ECO's routed netlist and the release 1.1 RTL, are
+       equivalent with ``test_mode`` at 0
+   * - enable paths (``make eco1-paths``)
+     - least setup slack +2.694 ns (slow), least hold slack +0.269 ns (fast) over the 18 macro enable pins
    * - ``make lanes-check``, ``make cases-check``
      - LANES of 16 and 25 elaborate and 26 stops; the committed cases are what the model writes
 
-``make exceptions-report`` wrote every exception of each mode with the endpoints it covers. Each own check was seen
-to fail on a broken copy of its input in run r13 (the idle-power copy fails in its bench, before power is compared). Release 1.1 (tag ``v1.1``) passed the sign-off command with the
-release bars on the r14 build (run r15). Release 1.0 is superseded, because its models carried the nominal wire
-capacitance at every corner.
+``make exceptions-report`` wrote every exception of each mode with the endpoints it covers. Each own check has been
+seen to fail on a broken copy of its input (runs r13 and r16). The release run of the ECO configuration passed with
+the release bars on the r17 build (run r18). Release 1.1 (tag ``v1.1``) is superseded, and its views stay in
+``handoff/release_1.1/``.
 
 The block places at 42,412 cells against the requirements' estimate of about 32,000, with the correlator at its
 smallest allowed size. The frozen outline already holds it.

@@ -1177,6 +1177,11 @@ The plan sets the ECO's own targets before the run, and they are goals of its si
      - as the sign-off command counts them: 18 old enable nets and 18 new ones, the ``test_mode`` nets, and
        neighbours that the router has to move
 
+The ECO met every goal (run r17): 25 cells added (the 18 gates, four ``sg13g2_buf_2``, two ``sg13g2_buf_4`` and one
+``sg13g2_buf_1`` on ``test_mode``), none removed, resized or moved, and 51 nets rerouted. No hold buffer and no
+antenna diode was needed. ``test_mode`` reaches the gates from the output of its port buffer, which already had one
+load, so it has 19 loads there rather than the 20 counted above, and the tree took one buffer more than planned.
+
 Verification
 ------------
 

@@ -169,7 +169,66 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r14
      - as r14
+   * - r16
+     - ECO 1 (patch of 7342927 on the release 1.1 RTL), working build
+     - ECO stage trials and broken runs, own checks, whole sign-off of the ECO configuration without a record:
+       every check passed but the record (no row yet)
+     - +1.040
+     - 0
+     - +0.101
+     - not reported (incremental route)
+     - 0
+     - 44,823 routed (25 added)
+     - 892,413 routed
+   * - r17
+     - cd19c22, clean checkout, ``make signoff``
+     - release 1.1 rebuilt, ECO 1, both configurations recorded: SIGNOFF PASS on both, every own check PASS
+     - +1.040
+     - 0
+     - +0.101
+     - not reported (incremental route)
+     - 0
+     - 44,823 routed (25 added)
+     - 892,413 routed
+   * - r18
+     - release commit (r17 build), release 1.2
+     - whole sign-off of the ECO configuration with the release bars: SIGNOFF PASS
+     - +1.040
+     - 0
+     - +0.101
+     - not reported (incremental route)
+     - 0
+     - as r17
+     - as r17
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
-``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``, ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``, ``r14_clean_rebuild.rst``, ``r15_release.rst``. ``signoff.csv``
-holds the main figures of r11, written by the sign-off command; r14 wrote the same figures again.
+``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
+``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
+``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``.
+``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command: release 1.1's
+from r11 (r14 and r17 wrote the same figures again) and ECO 1's from r17. For ECO 1 the cell and area columns count
+the routed ECO layout.
+
+Releases
+--------
+
+- Release 1.0 (tag ``v1.0``, 5b3b244, run r12) is superseded. Its timing models were written with the nominal wire
+  capacitance at every corner, where sign-off scales it by 1.12 at slow and 0.88 at fast. Its fast model gave
+  ``w_rate_word[22]`` a clock-to-output 38 ps longer than sign-off's fast corner, which can hide hold misses at the
+  chip.
+- Release 1.1 (tag ``v1.1``, df16f0b, run r15) is superseded by release 1.2 and stays buildable: ``make signoff``
+  rebuilds it byte for byte before the ECO.
+- Release 1.2 (tag ``v1.2``, run r18) is ECO 1 on the release 1.1 database.
+
+Closed after the first full pass (r5, r6), up to release 1.1:
+
+- Idle power went from 26.3% to 5.6% of full load with a clock gate for every register group that has no idle work
+  (specification, section Idle power). The gating plan was reviewed before the RTL (design review, G1 to G15).
+- The scan-enable tree and the reset recovery and removal through the test bypass are timed in shift, and layout
+  repair sees the shift paths.
+- The ECO stage no longer routes a net by name. Neither the router's own checker nor the KLayout deck found a fault
+  at the r5 marker, and the sign-off routing check reported no marker on runs r6, r10, r11 and r12 (run r7).
+- Buffers and inverters are counted by cause; no setting recovered area or power (run r8), and the specification's
+  planned size is the measured one.
+- Since release 1.0, each corner's timing model and SPEF take sign-off's capacitance scaling, and the static drop is
+  fed at the vias of the chip's TopMetal2 grid instead of along the whole TopMetal1 straps (runs r13 and r14).
