@@ -191,7 +191,7 @@ table give the paths, the diagnosis and the fix.
      - 44,823 routed (25 added)
      - 892,413 routed
    * - r18
-     - release commit (r17 build), release 1.2
+     - 55df067 (r17 build), release 1.2
      - whole sign-off of the ECO configuration with the release bars: SIGNOFF PASS
      - +1.040
      - 0
@@ -218,7 +218,7 @@ Releases
   chip.
 - Release 1.1 (tag ``v1.1``, df16f0b, run r15) is superseded by release 1.2 and stays buildable: ``make signoff``
   rebuilds it byte for byte before the ECO.
-- Release 1.2 (tag ``v1.2``, run r18) is ECO 1 on the release 1.1 database.
+- Release 1.2 (tag ``v1.2``, 55df067, run r18) is ECO 1 on the release 1.1 database.
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 
