@@ -344,3 +344,78 @@ findings were checked against the plan, the patched RTL and the routed release 1
      - wording
      - Added to the plan (sections Memories in scan test and ECO 1).
      - ``make check-port`` on the patched RTL's sky130 netlist; frozen check of the ECO configuration
+
+Power recovery
+--------------
+
+The power-recovery plan of release 2.0 (plan, sections Power and Power recovery) was reviewed from the requirements
+and that plan alone, before the RTL changes were committed. The reviewer worked cases through the new gates at slot
+edges, window closes, field boundaries, loop updates, resets of either domain, BIST entry and exit, sample intervals
+of 4, 5 and 6 cycles, scan and hold, and rechecked the predicted savings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The plan said that about 1,000 enable multiplexers go away. A register without its multiplexer loads in every
+       cycle that its gate is open, which is wrong wherever the gate's enable is wider than the load condition: the
+       running peak would load each sum (h41 at 7,000 replacing h40 at 12,000), not only a higher last sub-block.
+     - serious
+     - No multiplexer goes away. Every register behind a new gate keeps its load condition and its next value exactly
+       as in release 1.2, and the gate's enable is that condition (or the OR of the group's conditions). The plan's
+       text was wrong, not the RTL.
+     - ``make equiv-release12`` (2.0 netlist against the release 1.2 RTL); locked bench on RTL and netlists
+   * - V2
+     - The cell count does not change little. The 640 hold multiplexers of P6 add about 1,300 cells, so the size
+       check at 1% fails against the release 1.2 count.
+     - minor
+     - The planned size is taken again from the 2.0 synthesis and placement and stated with its run (section Size),
+       and the size check holds the design to it.
+     - ``make check-cells`` on the 2.0 layout
+   * - V3
+     - If the root sample or the running peak also loaded on a flush, a drop or a span start, a gate opened only by
+       the sample tick or the sum valid bit would keep a stale value into the next span.
+     - none
+     - In the RTL the root registers load only with the correlated sample tick, ``head_ref`` and the group registers
+       only with the root's valid bit, and the running peak only with a sum. The enables equal those conditions.
+     - ``make equiv-release12``; ``acquire``, ``loss`` and ``bist_span`` runs
+   * - V4
+     - None of the new gates was open during reset. With ``rst_n`` low from time zero a two-state simulator makes no
+       reset edge, and a register behind a closed gate keeps its start value, for example the span counter's end
+       (reset value 1,151) or the latched result's offsets.
+     - serious
+     - Every new gate is also open while the core reset is asserted, as the group gates of release 1.1 are.
+     - every bench run starts with ``rst_n`` low from time zero; gate-level runs from random starts in sign-off
+   * - V5
+     - The hold multiplexer of P6 is redundant behind its gate: a mutant that holds its select at 1 changes no
+       output, and the matching stuck-at fault cannot be detected by scan.
+     - minor
+     - Stated as a redundancy of the power change. The sign-off command's mutant proof replaces such a mutant as
+       equivalent, and a survivor would be listed with this reason.
+     - mutants in sign-off
+   * - V6
+     - The P1 group was given as 421 flops, which is every flop of the derotator. The stage data and flags behind
+       the new gates are 385; the other 36 are S1, the valid bits and the overrun counter.
+     - minor
+     - Recounted from the r17 netlist: 385 flops, about 1.85 mW, predicted saving 1.4 mW.
+     - power breakdown of the 2.0 layout
+   * - V7
+     - The span-target copies in the sync state machine were left ungated for a wrong reason: ``config_written`` is
+       set out of reset, so gating them by it would reproduce release 1.2.
+     - none
+     - The reason is corrected. The copies would equal release 1.2 only as a sequence (a copy changes one cycle
+       after its field, whatever the gate), which a register-by-register proof can't show, and the saving (about
+       0.25 mW) is not needed for the goal, so they stay as they are.
+     - specification only
+   * - V8
+     - P6 puts a multiplexer between each lane's adder and the 40 closed-sum D pins, on the one-cycle accumulate path
+       that the requirements name as a risk.
+     - note
+     - The slack of the lane adder to closed-sum paths is read from the first 2.0 layout and recorded with its run.
+     - slack in sign-off; run record of the first 2.0 layout

@@ -726,6 +726,251 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
      - 173
      - 8,114 flops, 155 gates
 
+Power
+-----
+
+The sign-off power of release 1.2 is 28.98 mW: the whole block, macros included, at the typical corner, with the
+extracted parasitics of the routed layout and the activity of the ``workload`` bench run from reset to its end
+(run r17). The table below groups the sign-off command's per-instance figures of that run by the project's own script
+(``make power-breakdown``), which attributes each generic cell of the flat netlist to the unit whose registers its
+output reaches.
+
+.. list-table:: Workload power of release 1.2 by group (run r17, typical corner)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+     - share
+   * - clock network above the clock gates
+     - 59
+     - 0.977
+     - 3.4%
+   * - clock gates
+     - 173
+     - 0.483
+     - 1.7%
+   * - clock network below the clock gates
+     - 1,531
+     - 5.741
+     - 19.8%
+   * - flops
+     - 8,411
+     - 17.046
+     - 58.8%
+   * - combinational logic
+     - 21,755
+     - 3.065
+     - 10.6%
+   * - buffers and inverters on data nets: placement timing repair
+     - 4,389
+     - 0.974
+     - 3.4%
+   * - buffers and inverters on data nets: synthesis, fanout and slew repair, broadcast, ports, hold
+     - 5,177
+     - 0.590
+     - 2.0%
+   * - buffers on the reset and scan-enable trees (static in the workload)
+     - 3,029
+     - 0.000
+     - 0.0%
+   * - SRAM macros
+     - 9
+     - 0.103
+     - 0.4%
+   * - total (leakage 0.013 mW, within the groups)
+     - 44,533
+     - 28.979
+     - 100%
+
+.. list-table:: Workload power of release 1.2 by unit (run r17, typical corner)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - mW
+     - share
+     - flops
+     - flop mW
+   * - correlator lanes
+     - 17,675
+     - 17.064
+     - 58.9%
+     - 5,312
+     - 9.924
+   * - sample and reference broadcast
+     - 911
+     - 0.838
+     - 2.9%
+     - 167
+     - 0.651
+   * - derotator, NCO and sine table
+     - 7,186
+     - 3.411
+     - 11.8%
+     - 470
+     - 1.992
+   * - capture wrappers and controller
+     - 3,275
+     - 1.189
+     - 4.1%
+     - 453
+     - 0.572
+   * - profile memory, peak search and sync state machine
+     - 2,955
+     - 2.789
+     - 9.6%
+     - 495
+     - 2.223
+   * - re-estimator
+     - 5,168
+     - 2.262
+     - 7.8%
+     - 498
+     - 1.395
+   * - timing and carrier loops
+     - 2,356
+     - 0.085
+     - 0.3%
+     - 160
+     - 0.041
+   * - field timer
+     - 730
+     - 0.192
+     - 0.7%
+     - 87
+     - 0.096
+   * - ring interface and register file
+     - 2,938
+     - 0.119
+     - 0.4%
+     - 534
+     - 0.105
+   * - BIST port
+     - 1,274
+     - 0.038
+     - 0.1%
+     - 232
+     - 0.032
+   * - clock tree above the unit gates
+     - 59
+     - 0.977
+     - 3.4%
+     - 0
+     - 
+   * - reset synchronizer and run control
+     - 6
+     - 0.016
+     - 0.1%
+     - 3
+     - 0.016
+
+A unit's figure includes its share of the clock tree below its gates and the generic cells that the script gives it.
+The lanes' 17.1 mW is the slot accumulators (3,200 flops, 7.21 mW), the closed-sum registers (640 flops, 1.18 mW),
+the slot sequence and reference taps (0.96 mW), the lanes' clock tree below the correlator's unit gate and the slot
+gates, and the shared adders.
+
+Three causes account for most of it:
+
+- **Clock edges on registers that hold.** A ``sg13g2_sdfrbpq_1`` costs about 4.5 to 5 uW at the typical corner when
+  it is clocked in every cycle, whether or not its value changes, and about 0.9 uW when it is clocked once a sample.
+  About 950 data registers outside the correlator lanes load once a sample or less through an enable, but sit on a
+  unit clock that runs in every cycle while the unit works: the derotator's S2 to S7 data and flags (385 flops, about 1.85 mW), the
+  broadcast root and group registers (132 flops, 0.58 mW), the profile pipeline, memory port and sum registers
+  (179 flops, 0.83 mW), the peak search (79 flops, 0.36 mW) and the sync state machine's result, period and span
+  registers (about 125 of its 204 flops, 1.02 mW in all). Their share of the clock tree toggles in every cycle too.
+- **Data inputs that toggle without a load.** A transition at a scan flop's D pin costs about as much internal energy
+  as a clock edge (0.02 pJ in the library). Each lane's five slot accumulators and its closed-sum register take their
+  D inputs from the lane's one shared adder, whose output changes in every slot. The 640 closed-sum flops load about
+  once a sub-block and still draw 1.18 mW, nearly all of it at D. The 3,200 accumulator flops draw 7.2 mW, about 0.9
+  uW each for their one clock edge a sample and the rest at D.
+- **Clock tree cells.** The tree has 1,569 buffers and draws 6.68 mW, of which the tree below the correlator's unit
+  gate alone is 114 buffers and 2.0 mW. It is built from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the most part.
+
+The derotator's multipliers do not glitch between samples, because S1 loads only with a sample and the NCO's sine and
+cosine registers change once a sample. Combinational logic draws 3.4 mW and the buffers and inverters on data nets
+1.5 mW. Leakage is 0.013 mW, and the nine macros draw 0.10 mW, since each is clocked only for an access.
+
+Power recovery
+--------------
+
+Release 2.0 takes out at least 10% of the workload power without changing what the block does. Every change below
+adds a clock gate or a load condition to registers that already had one, so a register loads the same values in the
+same cycles as in release 1.2, and the bench, the model cases and the ports see no difference. Each new gate is a
+``clock_gate`` with SCE on ``scan_en``, like every other gate of the design, so scan shifts through it, and both
+kits get the same gates. Valid bits, strobes and every register that a strobe check watches stay on the clock they
+had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers
+     - gates added
+     - predicted saving
+   * - P1 stage gates in the derotator, each enabled by the valid bit of the stage before (S1 send bit, S2 to S6
+       valid), below the stream gate
+     - S2 to S7 data and stage flags, 385 flops
+     - 6
+     - 1.4 mW
+   * - P2 broadcast gates, the root enabled by the correlated sample tick and the group registers by the root's valid
+       bit
+     - ``root_i``, ``root_q``, ``root_ref``, ``head_ref`` and the four group registers, 132 flops
+     - 2
+     - 0.45 mW
+   * - P3 profile pipeline gates: each stage by the valid bit before it, the memory address by a write or read, and
+       the write data and the sum to the peak search by the last stage's valid bit
+     - 179 flops
+     - 5
+     - 0.6 mW
+   * - P4 peak search gates: the running peak by the sum valid bit, the result by the span's last hypothesis
+     - 78 flops (``result_valid`` stays on the unit clock)
+     - 2
+     - 0.3 mW
+   * - P5 sync state machine gates below ``u_cg_state``: the latched result, the three search periods and the span
+       counter, each by exactly the condition under which it can change
+     - about 125 flops
+     - 3
+     - 0.5 mW
+   * - P6 the closed-sum register of each lane keeps its load condition (``close``) as an enable behind its gate, so
+       its D inputs hold between closes
+     - 640 flops, with a hold multiplexer each
+     - 0
+     - 0.9 mW
+   * - clock tree below the new gates, whose leaf buffers toggle once a sample instead of in every cycle
+     - 
+     - 
+     - 0.5 mW
+
+Every register behind a new gate keeps its load condition and next value exactly as in release 1.2, so its enable
+multiplexer stays, and each gate's enable is that condition or the OR of its group's conditions. Each new gate is
+also open while the core reset is asserted, as the group gates are, because a reset held low from time zero makes
+no edge in a two-state simulator. The changes add 18 clock gates and 640 hold multiplexers, about 1,300 cells. The
+predicted total is about 4.6 mW, which would bring the workload power to about 24.4 mW against the goal of 26.0 mW.
+The flow's settings are changed only where the first layout of the new RTL shows a cause in the breakdown (clock
+tree cell choice, sizing on paths with slack), and each is recorded with its run.
+
+Not changed, and why:
+
+- The slot accumulators load once a sample each, which is their work. Holding their D inputs as in P6 would take
+  3,200 multiplexers (about 35,000 um2, 4% more cell area) for a predicted 1.5 mW. It is the second attempt if the goal
+  is missed.
+- The re-estimator's registers change in nearly every cycle of a re-estimate and are stopped by their unit gate
+  otherwise.
+- The span-target copies in the sync state machine reload from the register file in every cycle of ``state_clk``.
+  Gating them by ``config_written``, which is set out of reset, would keep their values, but they would equal release
+  1.2 only as a sequence, which a register-by-register proof can't show, for about 0.25 mW that the goal does not
+  need.
+- The macro clocks in scan shift. The macro gates open with ``scan_en`` like every gate of the design, so each macro
+  is clocked in shift while its enables are held low (1.15 mW of the 30.50 mW of shift power in run r17). Holding
+  them closed while ``test_mode`` is 1 would need a gate whose test pin does not follow ``scan_en`` and the read
+  tracking flop moved off the macro clock, for a saving that the static drop in shift does not need (it is measured
+  by its own check, with a limit of 3%). They stay as they are.
+
+Each change is checked by the locked bench and cases on the RTL, on the IHP netlist and on the sky130 netlist at gate
+level, by the equivalence of the 2.0 netlist with the release 1.2 RTL, and by the scan shift check, in which every
+new gate must pass the shifted data.
+
 Test
 ----
 
