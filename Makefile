@@ -11,8 +11,13 @@ include flow/pnr.mk
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/handoff.mk
-include flow/eco1.mk
-include flow/eco1_layout.mk
+
+# NETLIST OF A CLEAN CHECKOUT
+# The layout reads the netlist by name. Where there is none yet, the layout waits for synthesis, so that a clean
+# build (or make -n) runs in order. An existing netlist is left as the layout's input and starts no synthesis.
+ifeq ($(wildcard $(PNR_NETLIST)),)
+$(PNR_NETLIST): $(SYNTH_DIR)/synth.done ;
+endif
 
 # TOOLS
 .PHONY: tools-check
@@ -38,45 +43,100 @@ test:
 early: $(PLACED_DEF)
 	signoff run signoff/bicske_sync.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# Every result from a clean checkout: release 1.1 to GDS and its hand-off views, then ECO 1 on its routed
-# database, then the sign-off command on both configurations, recorded, beside the project's own checks on the ECO
-# layout. Thread counts are pinned so that a rebuild repeats. Each own check is reported by name and any failure
-# fails the target. The exceptions report judges nothing, so it is listed as written, and it fails the target only
-# when it can't be made.
-SIGNOFF_THREADS := 5
-ECO1_SIGNOFF_THREADS := 6
-SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-scan-release11 \
-  check-idle-power check-port shift-power intake-check eco1-equiv-release11 eco1-equiv-layout-release11 eco1-paths
-SIGNOFF_REPORTS := exceptions-report
-SIGNOFF_CHECKS_VARS := CHECKS_PNR_DIR=$(ECO1_DIR)/pnr CHECKS_DIR=$(BUILD)/checks_eco1
-SIGNOFF_LOGS := $(BUILD)/checks_eco1/logs
+# Every result from a clean checkout: synthesis for both kits, the layout to GDS with its hand-off views in both
+# modes, then the sign-off command, recorded, beside the project's own checks. Thread counts are pinned so that a
+# rebuild repeats. Each own check is reported by name and any failure fails the target. The reports judge nothing,
+# so they are listed as written, and each fails the target only when it can't be made.
+SIGNOFF_THREADS := 8
+SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power \
+  check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken
+SIGNOFF_REPORTS := exceptions-report power-breakdown fill-timing
+SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 
-.PHONY: signoff signoff-command eco1-signoff-command signoff-checks
+# These read the report or the record of the sign-off run, so they start when the run has ended, passed or not.
+SIGNOFF_AFTER_RUN := shift-power power-breakdown
+
+# $(1): own checks, $(2): reports
+define signoff_targets
+	@mkdir -p $(SIGNOFF_LOGS); status=0; failed=; \
+	for check in $(1); do \
+	  $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "own check $$check: PASS" \
+	    || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
+	done; \
+	for report in $(2); do \
+	  $(MAKE) $$report > $(SIGNOFF_LOGS)/$$report.log 2>&1 && echo "report $$report: written" \
+	    || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
+	done; \
+	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(SIGNOFF_LOGS))"; }; exit $$status
+endef
+
+.PHONY: signoff signoff-command signoff-checks signoff-after-run
 signoff:
-	$(MAKE) synth synth-sky130 pnr-final pnr-gds handoff
-	$(MAKE) eco1-rtl eco1-synth eco1-synth-sky130 eco1-layout eco1-views
-	$(MAKE) -j 3 signoff-command eco1-signoff-command signoff-checks
+	$(MAKE) synth synth-sky130 pnr-final pnr-gds handoff shift-views
+	@status=0; $(MAKE) -k -j 2 signoff-command signoff-checks || status=1; \
+	$(MAKE) signoff-after-run || status=1; exit $$status
 
 signoff-command:
 	signoff run signoff/bicske_sync.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/bicske_sync 2>&1 \
 	  | tee $(BUILD)/signoff.log > /dev/null; status=$${PIPESTATUS[0]}; tail -3 $(BUILD)/signoff.log; exit $$status
 
-eco1-signoff-command:
-	signoff run signoff/bicske_sync_eco1.toml -j $(ECO1_SIGNOFF_THREADS) --record --out $(BUILD)/signoff/bicske_sync_eco1 \
-	  2>&1 | tee $(BUILD)/signoff_eco1.log > /dev/null; status=$${PIPESTATUS[0]}; tail -3 $(BUILD)/signoff_eco1.log; \
-	  exit $$status
-
 signoff-checks:
-	@mkdir -p $(SIGNOFF_LOGS); status=0; failed=; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check $(SIGNOFF_CHECKS_VARS) > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "own check $$check: PASS" \
-	    || { echo "own check $$check: FAIL"; failed="$$failed $$check"; status=1; }; \
-	done; \
-	for report in $(SIGNOFF_REPORTS); do \
-	  $(MAKE) $$report $(SIGNOFF_CHECKS_VARS) > $(SIGNOFF_LOGS)/$$report.log 2>&1 && echo "report $$report: written" \
-	    || { echo "report $$report: FAIL"; failed="$$failed $$report"; status=1; }; \
-	done; \
-	[ $$status = 0 ] || { echo "failed:$$failed (logs in $(SIGNOFF_LOGS))"; }; exit $$status
+	$(call signoff_targets,$(filter-out $(SIGNOFF_AFTER_RUN),$(SIGNOFF_CHECKS)),$(filter-out $(SIGNOFF_AFTER_RUN),$(SIGNOFF_REPORTS)))
+
+signoff-after-run:
+	$(call signoff_targets,$(filter $(SIGNOFF_AFTER_RUN),$(SIGNOFF_CHECKS)),$(filter $(SIGNOFF_AFTER_RUN),$(SIGNOFF_REPORTS)))
+
+# EQUIVALENCE WITH RELEASE 1.2
+# Release 1.2's function is the RTL of commit 0dc92a3, taken from git into the build folder. The 2.0 netlist must
+# equal it in functional mode, with test_mode and scan_en held at 0, because the power changes only add clock gates
+# and operand isolation. Only a closed proof passes.
+RELEASE12_COMMIT := 0dc92a3
+RELEASE12_DIR = $(BUILD)/release12
+RELEASE12_RTL = $(RELEASE12_DIR)/rtl/*.sv $(RELEASE12_DIR)/rtl/ihp/*.sv
+RELEASE12_CONSTANTS := test_mode: 0, scan_en: 0
+
+.PHONY: release12-rtl equiv-release12 equiv-release12-broken
+release12-rtl: $(RELEASE12_DIR)/rtl.done
+
+$(RELEASE12_DIR)/rtl.done:
+	@git cat-file -e '$(RELEASE12_COMMIT)^{commit}' 2>/dev/null || \
+	  { echo "release 1.2: commit $(RELEASE12_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE12_DIR)/rtl
+	mkdir -p $(RELEASE12_DIR)
+	git archive $(RELEASE12_COMMIT) rtl | tar -x -C $(RELEASE12_DIR)
+	@touch $@
+
+equiv-release12: $(RELEASE12_DIR)/equiv.done
+
+$(RELEASE12_DIR)/equiv.sha: $(RELEASE12_DIR)/rtl.done $(SYNTH_DIR)/synth.done FORCE
+	$(call content_stamp,$(SYNTH_DIR)/bicske_sync.v $(RELEASE12_RTL) tools/equiv.sh,$(EQUIV) $(RELEASE12_CONSTANTS))
+
+$(RELEASE12_DIR)/equiv.done: $(RELEASE12_DIR)/equiv.sha
+	@rm -f $@
+	EQUIV_CONSTANTS="$(RELEASE12_CONSTANTS)" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk $(SYNTH_DIR)/bicske_sync.v \
+	  $(SYNTH_DIR)/hints $(RELEASE12_DIR)/equiv $(RELEASE12_RTL)
+	@touch $@
+
+# Broken: the first clock gate of a copy of the netlist gets its enable tied low, so the registers behind it never
+# load. This target passes only when that proof ends unequal (exit 1 with a report). An undecided proof or a run
+# that stopped before the proof fails it. Leaving test_mode free is not a broken input, because release 1.2 and 2.0
+# both hold the macro enables low in test mode and are equal there too.
+RELEASE12_BROKEN_DIR = $(RELEASE12_DIR)/broken
+
+equiv-release12-broken: $(RELEASE12_DIR)/rtl.done $(SYNTH_DIR)/synth.done
+	rm -rf $(RELEASE12_BROKEN_DIR)
+	mkdir -p $(RELEASE12_BROKEN_DIR)
+	awk -v cell=$(KIT_CLOCK_GATE) '!done && $$1 == cell { inside = 1 } \
+	  inside && !done && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b0)"); done = 1 } { print } \
+	  END { exit !done }' $(SYNTH_DIR)/bicske_sync.v > $(RELEASE12_BROKEN_DIR)/bicske_sync.v || \
+	  { echo "EQUIV BROKEN FAIL: no $(KIT_CLOCK_GATE) in $(SYNTH_DIR)/bicske_sync.v"; exit 1; }
+	@status=0; EQUIV_CONSTANTS="$(RELEASE12_CONSTANTS)" $(EQUIV_CMD) $(SYNTH_DIR)/kit/kit.mk \
+	  $(RELEASE12_BROKEN_DIR)/bicske_sync.v $(SYNTH_DIR)/hints $(RELEASE12_BROKEN_DIR)/equiv $(RELEASE12_RTL) || status=$$?; \
+	if [ $$status = 1 ] && [ -s $(RELEASE12_BROKEN_DIR)/equiv/report.json ]; then \
+	  echo "EQUIV BROKEN: the copy with a closed clock gate is unequal to release 1.2, as expected"; \
+	else \
+	  echo "EQUIV BROKEN FAIL: the proof on the broken copy did not end unequal (exit $$status)"; exit 1; \
+	fi
 
 # EQUIVALENCE OF THE PLACED NETLIST AND THE RTL
 # The last netlist of the placement flow, scan chains stitched, against the RTL in functional mode.

@@ -12,17 +12,12 @@ ifndef KIT_NAME
 endif
 
 # INPUTS
-# Every check reads the layout in CHECKS_PNR_DIR and writes into CHECKS_DIR. The synthesis folders and the RTL
-# follow the layout: build/synth, build/synth_sky130 and rtl/ go with build/pnr, and build/eco1/synth,
-# build/eco1/synth_sky130 and the patched copy in build/eco1/rtl go with build/eco1/pnr. The kit set-up is
-# release 1.1's in both cases.
+# Every check reads the layout in CHECKS_PNR_DIR, the netlists of both kits and the RTL, and writes into CHECKS_DIR.
 CHECKS_PNR_DIR ?= build/pnr
 CHECKS_DIR ?= build/checks
-CHECKS_BUILD_DIR = $(patsubst %/,%,$(dir $(CHECKS_PNR_DIR)))
-CHECKS_SYNTH_DIR ?= $(CHECKS_BUILD_DIR)/synth
-CHECKS_SKY130_DIR ?= $(CHECKS_BUILD_DIR)/synth_sky130
-CHECKS_RTL_DIR ?= $(if $(filter build/pnr,$(CHECKS_PNR_DIR)),rtl,$(CHECKS_BUILD_DIR)/rtl)
-CHECKS_RTL ?= $(patsubst rtl/%,$(CHECKS_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv)))
+CHECKS_SYNTH_DIR ?= build/synth
+CHECKS_SKY130_DIR ?= build/synth_sky130
+CHECKS_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/ihp/*.sv))
 CHECKS_NETLIST ?= $(CHECKS_PNR_DIR)/final.v
 CHECKS_CHAINS ?= $(CHECKS_PNR_DIR)/scan_chains.txt
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,7 +36,7 @@ define checks_need_simulator
 	@test -n '$(SIM_VERILATE)' || { echo "$(1) FAIL: SIM_VERILATE is not set by tools/tools.mk"; exit 1; }
 endef
 
-.PHONY: checks check-scan check-scan-broken check-scan-broken-reset check-scan-release11 check-xreset \
+.PHONY: checks check-scan check-scan-broken check-scan-broken-reset check-xreset \
   check-xreset-broken check-cells check-idle-power check-port shift-power
 
 checks: check-cells check-clocks exceptions-report check-xreset check-scan check-idle-power check-port
@@ -72,30 +67,11 @@ check-scan-broken-reset:
 	  --break-reset 0 --work $(CHECKS_DIR)/scan_shift_broken_reset 2>&1 \
 	  | tee $(CHECKS_DIR)/scan_shift_broken_reset.log; exit $${PIPESTATUS[0]}
 
-# Release 1.1 lets the macros take whatever accesses the shifted registers present, so the check must fail on its
-# routed netlist, and on the macros alone. This target passes only when it does.
-SCAN_RELEASE11_DIR ?= build/pnr
-SCAN_RELEASE11_LOG = $(CHECKS_DIR)/scan_shift_release11.log
-
-check-scan-release11:
-	$(call checks_need_kit,$(CHECKS_KIT),SCAN SHIFT)
-	$(call checks_need_simulator,SCAN SHIFT)
-	@status=0; $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_RELEASE11_DIR)/final.v \
-	  --chains $(SCAN_RELEASE11_DIR)/scan_chains.txt $(SCAN_OPTIONS) --work $(CHECKS_DIR)/scan_shift_release11 \
-	  > $(SCAN_RELEASE11_LOG) 2>&1 || status=$$?; \
-	grep -E '^(MACRO|CASE|SCAN SHIFT)' $(SCAN_RELEASE11_LOG); \
-	if [ $$status = 1 ] && [ $$(grep -c '^MACRO FAIL' $(SCAN_RELEASE11_LOG)) = $(CHECKS_MACROS) ] && \
-	  grep -q '^SCAN SHIFT FAIL: .*, 0 structure faults (failing: macro [^;]*)$$' $(SCAN_RELEASE11_LOG); then \
-	  echo "SCAN SHIFT RELEASE 1.1: fails as expected, on all $(CHECKS_MACROS) macros and nothing else"; \
-	else \
-	  echo "SCAN SHIFT RELEASE 1.1 FAIL: the check did not fail on the macros alone (exit $$status)"; exit 1; \
-	fi
-
 # FOUR-STATE RESET CHECK
 # SIM_FOUR_STATE comes from the tools include, with {files}, {top} and {seed} in place of
 # the file list, the top module and the seed.
 define checks_need_rtl
-	@for file in $(CHECKS_RTL); do test -f $$file || { echo "XCHECK FAIL: missing $$file (make eco1-rtl for the ECO)"; exit 1; }; done
+	@for file in $(CHECKS_RTL); do test -f $$file || { echo "XCHECK FAIL: missing $$file"; exit 1; }; done
 endef
 
 check-xreset:
@@ -118,8 +94,7 @@ check-xreset-broken:
 
 # CELL COUNT AND UTILIZATION
 # The requirements count cells as placed, so the placed DEF is read, before the clock tree and repair add their
-# buffers. The ECO places nothing of its own and adds its gates after routing, so the count always comes from the
-# release 1.1 placement, whatever layout the other checks read.
+# buffers.
 CELLS_DEF ?= build/pnr/5_place.def
 CELLS_SETTINGS ?= flow/settings.tcl
 
@@ -220,7 +195,7 @@ idle-power-estimate:
 # clock (every chain loaded with random values, a capture cycle after each load), beside the workload power of
 # the sign-off record, at which the static drop is signed off. This is a report with no limit. It fails when a
 # layout is missing, a run fails or too few pins are annotated.
-SHIFT_POWER_LAYOUTS ?= release11=build/pnr eco1=build/eco1/pnr
+SHIFT_POWER_LAYOUTS ?= release20=$(CHECKS_PNR_DIR)
 SHIFT_POWER_RECORD ?= runs/signoff.csv
 
 SHIFT_POWER_OPTIONS = --lef $(CHECKS_LEF) --liberty $(KIT_LIB_TYPICAL) \
@@ -253,7 +228,7 @@ CHECKS_SKY130_SRAMS = $(shell sed -n 's/^KIT_MACRO_VERILOG := //p' $(CHECKS_SKY1
 
 PORT_OPTIONS = --netlist $(CHECKS_SKY130_DIR)/bicske_sync.v --cell-liberty $(CHECKS_SKY130_LIB) \
   --macro-verilog $(CHECKS_SKY130_SRAMS) --compare $(CHECKS_SYNTH_DIR) $(CHECKS_SKY130_DIR) \
-  --kits $(dir $(CHECKS_KIT)) $(dir $(CHECKS_SKY130_KIT)) --simulator '$(SIM_VERILATE)' --threads $(CHECKS_THREADS)
+  --simulator '$(SIM_VERILATE)' --threads $(CHECKS_THREADS)
 
 .PHONY: check-port-broken
 check-port:
@@ -296,3 +271,88 @@ exceptions-report-broken:
 	  --mode flow=constraints/flow.sdc $(EXCEPTIONS_OPTIONS) --work $(EXCEPTIONS_BROKEN_DIR)/work \
 	  --out $(EXCEPTIONS_BROKEN_DIR)/exceptions.txt 2>&1 | tee $(EXCEPTIONS_BROKEN_DIR)/exceptions.log; \
 	  exit $${PIPESTATUS[0]}
+
+# POWER BREAKDOWN
+# The per-instance power table of a sign-off run, grouped by kind of cell and by unit on the layout that the run
+# judged. This is a report with no limit. It fails when the table's sum misses the run's power_mw by more than
+# 0.1%, or when a cell of the table is missing from the netlist or falls in no group or unit.
+POWER_SIGNOFF_DIR ?= build/signoff/bicske_sync
+POWER_PNR_DIR ?= build/pnr
+POWER_TABLE ?= $(POWER_SIGNOFF_DIR)/power/instances.tsv
+POWER_OPTIONS = --report $(POWER_SIGNOFF_DIR)/report.json --netlist $(POWER_PNR_DIR)/final.v \
+  --def $(POWER_PNR_DIR)/final.def --liberty $(KIT_LIB_TYPICAL) --macro-liberty $(KIT_MACRO_LIB_TYPICAL)
+
+.PHONY: power-breakdown power-breakdown-broken
+power-breakdown:
+	$(call checks_need_kit,$(CHECKS_KIT),POWER BREAKDOWN)
+	$(PYTHON) scripts/power_breakdown.py $(POWER_OPTIONS) --table $(POWER_TABLE) \
+	  --out $(CHECKS_DIR)/power_breakdown.txt --json $(CHECKS_DIR)/power_breakdown.json 2>&1 \
+	  | tee $(CHECKS_DIR)/power_breakdown.log; exit $${PIPESTATUS[0]}
+
+# Broken: the 200 rows of most power are taken out of a copy of the table, so its sum misses power_mw. The
+# target passes only when the report fails on that sum.
+POWER_BROKEN_DIR = $(CHECKS_DIR)/power_breakdown_broken
+POWER_BROKEN_LOG = $(POWER_BROKEN_DIR)/power_breakdown.log
+
+power-breakdown-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),POWER BREAKDOWN)
+	@test -f $(POWER_TABLE) || { echo "POWER BREAKDOWN BROKEN FAIL: missing $(POWER_TABLE)"; exit 1; }
+	mkdir -p $(POWER_BROKEN_DIR)
+	awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "total_w") column = i; next } \
+	  column { print $$column "\t" $$1 }' $(POWER_TABLE) | sort -g -r | head -200 | cut -f2 \
+	  > $(POWER_BROKEN_DIR)/removed.txt
+	awk -F'\t' 'NR == FNR { removed[$$1]; next } FNR == 1 || !($$1 in removed)' $(POWER_BROKEN_DIR)/removed.txt \
+	  $(POWER_TABLE) > $(POWER_BROKEN_DIR)/instances.tsv
+	@removed=$$(( $$(wc -l < $(POWER_TABLE)) - $$(wc -l < $(POWER_BROKEN_DIR)/instances.tsv) )); \
+	test $$removed = 200 || { echo "POWER BREAKDOWN BROKEN FAIL: $$removed rows taken out, not 200"; exit 1; }
+	@status=0; $(PYTHON) scripts/power_breakdown.py $(POWER_OPTIONS) --table $(POWER_BROKEN_DIR)/instances.tsv \
+	  --out $(POWER_BROKEN_DIR)/power_breakdown.txt --json $(POWER_BROKEN_DIR)/power_breakdown.json \
+	  > $(POWER_BROKEN_LOG) 2>&1 || status=$$?; \
+	grep -E '^(CHECK|POWER BREAKDOWN)' $(POWER_BROKEN_LOG); \
+	if [ $$status = 1 ] && grep -q '^POWER BREAKDOWN FAIL: table sum .* misses power_mw' $(POWER_BROKEN_LOG); then \
+	  echo "POWER BREAKDOWN BROKEN: fails as expected on the table sum"; \
+	else \
+	  echo "POWER BREAKDOWN BROKEN FAIL: the report did not fail on the table sum (exit $$status)"; exit 1; \
+	fi
+
+# STATIC IR DROP IN SCAN SHIFT
+# The static drop of each rail on the routed database, with the activity of the shift simulation and the feed points
+# of sign-off, against the drop limit of the locked limits. The whole workload run gives the same figures beside it,
+# since sign-off judges the drop at the workload's power and shift draws more.
+IR_SHIFT_FEEDS ?= signoff/bicske_sync.feeds.toml
+IR_SHIFT_LIMITS ?= signoff/bicske_sync.limits.toml
+IR_SHIFT_ACTIVITIES ?= shift workload
+IR_SHIFT_DIR = $(CHECKS_DIR)/ir_shift
+IR_SHIFT_OPTIONS = --layout $(CHECKS_PNR_DIR) --limits $(IR_SHIFT_LIMITS) --liberty $(KIT_LIB_TYPICAL) \
+  --power-liberty $(KIT_LIB_TYPICAL) $(KIT_MACRO_LIB_TYPICAL) --macro-verilog $(CHECKS_SRAM_MODELS) \
+  --simulator '$(SIM_VERILATE)' --trace '$(SIM_SAIF)' --layout-tool '$(PNR) -exit -no_splash -threads $(CHECKS_THREADS)' \
+  --threads $(CHECKS_THREADS) --sim-work $(IR_SHIFT_DIR)/sim
+
+.PHONY: ir-shift-check ir-shift-check-broken
+ir-shift-check:
+	$(call checks_need_kit,$(CHECKS_KIT),IR SHIFT)
+	$(call checks_need_simulator,IR SHIFT)
+	$(PYTHON) scripts/ir_shift.py $(IR_SHIFT_OPTIONS) --feeds $(IR_SHIFT_FEEDS) --activity $(IR_SHIFT_ACTIVITIES) \
+	  --work $(IR_SHIFT_DIR)/run --out $(CHECKS_DIR)/ir_shift.txt 2>&1 | tee $(CHECKS_DIR)/ir_shift.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Broken: a copy of the feed file keeps only the first point of each rail, as if the chip's grid met the block at a
+# single via per net. The check must fail on the drop of both rails, and this target passes only when it does.
+IR_SHIFT_BROKEN_LOG = $(CHECKS_DIR)/ir_shift_broken.log
+
+ir-shift-check-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),IR SHIFT)
+	$(call checks_need_simulator,IR SHIFT)
+	mkdir -p $(IR_SHIFT_DIR)
+	awk '/^sources\./ { first = 1; print; next } /^ *\[/ { if (first) print; first = 0; next } { print }' \
+	  $(IR_SHIFT_FEEDS) > $(IR_SHIFT_DIR)/broken_feeds.toml
+	@status=0; $(PYTHON) scripts/ir_shift.py $(IR_SHIFT_OPTIONS) --feeds $(IR_SHIFT_DIR)/broken_feeds.toml \
+	  --activity shift --work $(IR_SHIFT_DIR)/broken --out $(CHECKS_DIR)/ir_shift_broken.txt \
+	  > $(IR_SHIFT_BROKEN_LOG) 2>&1 || status=$$?; \
+	grep -E '^(# (fed|shift)|FIGURE|IR SHIFT)' $(IR_SHIFT_BROKEN_LOG); \
+	if [ $$status = 1 ] && grep -q '^IR SHIFT FAIL: VDD drops .* over the limit' $(IR_SHIFT_BROKEN_LOG) && \
+	  grep -q '^IR SHIFT FAIL: VSS drops .* over the limit' $(IR_SHIFT_BROKEN_LOG); then \
+	  echo "IR SHIFT BROKEN: fails as expected, on the drop of both rails fed at one point each"; \
+	else \
+	  echo "IR SHIFT BROKEN FAIL: the check did not fail on the drop of both rails (exit $$status)"; exit 1; \
+	fi

@@ -4,27 +4,16 @@ endif
 include flow/views_shift.mk
 
 # COMMITTED VIEWS
-# handoff/ holds the views of the current release, ECO 1, and
-# handoff/release_1.1/ those that release 1.1 handed off. Sign-off checks
-# that a fresh build of each layout still equals its own set.
+# handoff/ holds the LEF and the func and shift models of every corner of
+# the current release. Sign-off checks that a fresh build of the layout
+# still equals them.
 HANDOFF_DIR := handoff
-HANDOFF_RELEASE11_DIR := $(HANDOFF_DIR)/release_1.1
-HANDOFF_RELEASE11_FILES := bicske_sync.lef $(notdir $(VIEW_LIBS))
+HANDOFF_VIEWS = $(VIEWS_DIR)/bicske_sync.lef $(VIEW_LIBS) $(call shift_view_libs,$(PNR_DIR))
 
-ECO1_HANDOFF_LAYOUT := build/eco1/pnr
-ECO1_HANDOFF_VIEWS := $(addprefix $(ECO1_HANDOFF_LAYOUT)/views/,bicske_sync.lef $(notdir $(VIEW_LIBS))) \
-  $(ECO1_SHIFT_VIEWS)
+.PHONY: handoff-update intake-check intake-check-broken-pin intake-check-broken-liberty \
+  intake-check-broken-shift-liberty intake-check-broken-feeds ir-sources
 
-.PHONY: handoff-update eco1-handoff-update intake-check intake-check-release11 intake-check-broken-pin \
-  intake-check-broken-liberty intake-check-broken-shift-liberty intake-check-broken-feeds ir-sources
-
-handoff-update: pnr-views
-	mkdir -p $(HANDOFF_RELEASE11_DIR)
-	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_RELEASE11_FILES)) $(HANDOFF_RELEASE11_DIR)/
-
-# The ECO's views come from its own layout folder: the LEF, the func models
-# and the shift models of every corner.
-eco1-handoff-update: $(ECO1_HANDOFF_VIEWS)
+handoff-update: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $^ $(HANDOFF_DIR)/
 
@@ -33,9 +22,9 @@ eco1-handoff-update: $(ECO1_HANDOFF_VIEWS)
 # layout, are taken in as the chip takes them: the block is placed in a
 # larger die, joined to a TopMetal2 grid and routed to, and its models are
 # timed against the routed block in each mode at each corner. By default
-# the ECO layout is checked with the views in handoff/. Func is always
+# the main layout is checked with the views in handoff/. Func is always
 # compared, and shift where INTAKE_MODES names it.
-INTAKE_LAYOUT ?= $(ECO1_HANDOFF_LAYOUT)
+INTAKE_LAYOUT ?= $(PNR_DIR)
 INTAKE_VIEWS ?= $(HANDOFF_DIR)
 INTAKE_MODES ?= func shift
 INTAKE_DIR ?= $(INTAKE_LAYOUT)/intake
@@ -65,10 +54,6 @@ endef
 intake-check:
 	$(call intake_need_kit)
 	$(INTAKE_RUN) --work $(INTAKE_DIR)/check 2>&1 | tee $(INTAKE_DIR)/check.log; exit $${PIPESTATUS[0]}
-
-# Release 1.1 handed off func models alone, and is checked on its own layout.
-intake-check-release11:
-	$(MAKE) --no-print-directory intake-check INTAKE_LAYOUT=$(PNR_DIR) INTAKE_VIEWS=$(HANDOFF_RELEASE11_DIR) INTAKE_MODES=func
 
 # The sign-off command feeds the static drop at the vias of the intake check's
 # chip grid. This writes them from a fresh chip session into the committed file,

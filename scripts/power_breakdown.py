@@ -261,7 +261,12 @@ class UnitMap:
             for name, (key, part) in settled.items():
                 self.assign(name, key, 'drivers', part)
                 del pending[name]
-        self.unresolved = sorted(pending)
+        # A cell whose endpoints and drivers still tie goes to the first of its leading units by name, so that
+        # the table stays complete and repeatable. The count is printed with the method.
+        self.tied = sorted(name for name, leaders in pending.items() if leaders)
+        for name in self.tied:
+            self.assign(name, pending[name][0], 'tie')
+        self.unresolved = sorted(name for name, leaders in pending.items() if not leaders)
 
     def assign(self, name, key, how, part=None):
         self.unit[name] = key
@@ -509,11 +514,13 @@ def main():
         'above or below the first clock gate. Data-net buffers are sorted by cause as scripts/buffer_count.py does.',
         'Units follow the instance name where it holds the unit scope. Another cell takes the unit of most of the',
         'registers, clock gates and macros that its output reaches through logic and buffers, and on a tie the',
-        'unit of the drivers of its inputs. Clock buffers take the unit of the nearest clock gate above them,',
+        'unit of the drivers of its inputs, and where those tie too the first of the leading units by name.',
+        'Clock buffers take the unit of the nearest clock gate above them,',
         'and a clock gate outside every unit scope takes the unit of most registers it clocks. Broadcast-net',
         'buffers go to the broadcast.',
         f'units by name {how["name"]}, by endpoints {how["endpoints"]}, by input drivers {how["drivers"]}, '
-        f'by clock gate {how["clock"]}, broadcast buffers {how["broadcast"]}, fill and tie {how["physical"]}',
+        f'by name order on a tie {how["tie"]}, by clock gate {how["clock"]}, broadcast buffers {how["broadcast"]}, '
+        f'fill and tie cells {how["physical"]}',
     ]
     outside = sorted(name for name, how in units.how.items()
                      if how == 'clock' and layout.category[name] == 'gate')
