@@ -276,11 +276,15 @@ set route_setup_gate 0.02             ;# largest setup miss at global route, sha
 # ECO
 set eco_nudge_sites 2                 ;# move of a cell beside a routing marker
 set eco_marker_reach 1.0              ;# um from a marker to the wire of its net
-set eco_always 0                      ;# 1 repairs and routes again even when all is met
+# The stage reads the router's nominal extraction, but sign-off's slow corner
+# has 12% more capacitance, so a pin that passes here can fail there (run r19:
+# a profile read register at 318 fF against 300). The routed layout is
+# therefore always repaired once more with the slew and load margins.
+set eco_always 1                      ;# 0 repairs only when a limit or slack fails here
 
 # SIZE
-# Planned size of the specification, placed cells of the group-gated RTL (run r10).
-set size_placed_cells 42412
+# Planned size of the specification, placed cells of the release 2.0 RTL (run r19).
+set size_placed_cells 44310
 # Placement seeds spread the count by up to 0.4% (run r8). The tolerance
 # covers that spread and stays under half a lane (about 895 cells),
 # so a change of LANES fails the check until the planned size is revised.
