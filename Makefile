@@ -50,7 +50,7 @@ early: $(PLACED_DEF)
 SIGNOFF_THREADS := 8
 SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power \
   check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken
-SIGNOFF_REPORTS := exceptions-report power-breakdown fill-timing
+SIGNOFF_REPORTS := exceptions-report power-breakdown
 SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 
 # These read the report or the record of the sign-off run, so they start when the run has ended, passed or not.

@@ -344,7 +344,7 @@ ir-shift-check-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),IR SHIFT)
 	$(call checks_need_simulator,IR SHIFT)
 	mkdir -p $(IR_SHIFT_DIR)
-	awk '/^sources\./ { first = 1; print; next } /^ *\[/ { if (first) print; first = 0; next } { print }' \
+	awk '/^sources\./ { first = 1; print; next } /^ *\[ *"/ { if (first) print; first = 0; next } { print }' \
 	  $(IR_SHIFT_FEEDS) > $(IR_SHIFT_DIR)/broken_feeds.toml
 	@status=0; $(PYTHON) scripts/ir_shift.py $(IR_SHIFT_OPTIONS) --feeds $(IR_SHIFT_DIR)/broken_feeds.toml \
 	  --activity shift --work $(IR_SHIFT_DIR)/broken --out $(CHECKS_DIR)/ir_shift_broken.txt \
