@@ -356,3 +356,39 @@ ir-shift-check-broken:
 	else \
 	  echo "IR SHIFT BROKEN FAIL: the check did not fail on the drop of both rails (exit $$status)"; exit 1; \
 	fi
+
+# METAL FILL TIMING
+# The chip fills Metal1 to TopMetal1 over the block with the kit's script and keeps the density rules. This target
+# fills a copy of the block's GDS the same way, bounds the capacitance that the fill adds on each layer by
+# extraction with the fill grounded, and times setup at the slow corner and hold at the fast one with and without
+# it. It is an estimate and a report, and fails only when a step can't run or its output can't be read.
+FILL_PNR_DIR ?= build/pnr
+FILL_OUT ?= $(CHECKS_DIR)/fill_timing
+FILL_DATABASE ?= $(firstword $(wildcard $(FILL_PNR_DIR)/9_final.odb) $(FILL_PNR_DIR)/final.def)
+FILL_SPEF ?= $(FILL_PNR_DIR)/9_final.spef
+FILL_LIBS_SLOW ?= $(KIT_LIB_SLOW) $(KIT_MACRO_LIB_SLOW)
+FILL_LIBS_FAST ?= $(KIT_LIB_FAST) $(KIT_MACRO_LIB_FAST)
+# The densest fill the kit's Metal distances allow is bounded too, for about 10 minutes more.
+FILL_DENSEST ?= 1
+FILL_OPTIONS = --gds $(FILL_PNR_DIR)/final.gds --def $(FILL_PNR_DIR)/final.def --database $(FILL_DATABASE) \
+  --lef $(CHECKS_LEF) --macros $(KIT_MACROS) --slow-libs $(FILL_LIBS_SLOW) --fast-libs $(FILL_LIBS_FAST) \
+  --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc --rc-rules $(CHECKS_PLATFORM)/rcx_patterns.rules \
+  --timer '$(PNR)' --threads $(CHECKS_THREADS)
+
+.PHONY: fill-timing fill-timing-broken
+fill-timing:
+	$(call checks_need_kit,$(CHECKS_KIT),FILL TIMING)
+	@mkdir -p $(FILL_OUT)
+	$(PYTHON) scripts/fill_timing.py $(FILL_OPTIONS) --spef $(FILL_SPEF) $(if $(filter 1,$(FILL_DENSEST)),--densest) \
+	  --work $(FILL_OUT) 2>&1 | tee $(FILL_OUT).log; exit $${PIPESTATUS[0]}
+
+# Broken: the parasitics lose their second half in a copy, so routed nets of the layout have none.
+FILL_BROKEN_DIR = $(CHECKS_DIR)/fill_timing_broken
+
+fill-timing-broken:
+	$(call checks_need_kit,$(CHECKS_KIT),FILL TIMING)
+	rm -rf $(FILL_BROKEN_DIR)
+	mkdir -p $(FILL_BROKEN_DIR)
+	head -n $$(( $$(wc -l < $(FILL_SPEF)) / 2 )) $(FILL_SPEF) > $(FILL_BROKEN_DIR)/cut.spef
+	$(PYTHON) scripts/fill_timing.py $(FILL_OPTIONS) --spef $(FILL_BROKEN_DIR)/cut.spef \
+	  --work $(FILL_BROKEN_DIR)/work 2>&1 | tee $(FILL_BROKEN_DIR).log; exit $${PIPESTATUS[0]}
