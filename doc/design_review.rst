@@ -249,7 +249,9 @@ Memories in scan test
 
 The change of ECO 1 (plan, sections Memories in scan test and ECO 1) alters the block's test architecture, so the
 plan was read again from the requirements and the plan alone, with the aim of breaking it with concrete cases. The
-findings were checked against the plan, the patched RTL and the routed release 1.1 database.
+findings were checked against the plan, the patched RTL and the routed release 1.1 database. The ``eco1-*``
+targets named below belong to release 1.2 and are run from its tag (``v1.2``). In release 2.0 the change is part of
+the RTL, and the scan shift check and ``make equiv-release12`` cover it.
 
 .. list-table::
    :header-rows: 1

@@ -971,6 +971,96 @@ Each change is checked by the locked bench and cases on the RTL, on the IHP netl
 level, by the equivalence of the 2.0 netlist with the release 1.2 RTL, and by the scan shift check, in which every
 new gate must pass the shifted data.
 
+Result
+~~~~~~
+
+The clean rebuild of release 2.0 (run r22) draws 22.82 mW in the workload, 21% under release 1.2 and 3.18 mW under
+the goal, with the flow of release 1.2 and one closure change in its ECO stage (runs r19 to r21). The savings came
+out larger than predicted, because the clock tree below the new gates shrank more than the estimate allowed.
+
+.. list-table:: Workload power by group, release 1.2 (run r17) and release 2.0 (run r22), typical corner
+   :header-rows: 1
+
+   * - group
+     - 1.2, mW
+     - 2.0, mW
+   * - clock network above the clock gates
+     - 0.977
+     - 0.890
+   * - clock gates
+     - 0.483
+     - 0.543
+   * - clock network below the clock gates
+     - 5.741
+     - 4.244
+   * - flops
+     - 17.046
+     - 12.426
+   * - combinational logic
+     - 3.065
+     - 3.073
+   * - buffers and inverters on data nets
+     - 1.564
+     - 1.546
+   * - SRAM macros
+     - 0.103
+     - 0.103
+   * - total
+     - 28.979
+     - 22.823
+
+.. list-table:: Workload power by unit, release 1.2 (run r17) and release 2.0 (run r22)
+   :header-rows: 1
+
+   * - unit
+     - 1.2, mW
+     - 2.0, mW
+   * - correlator lanes
+     - 17.064
+     - 15.223
+   * - sample and reference broadcast
+     - 0.838
+     - 0.491
+   * - derotator, NCO and sine table
+     - 3.411
+     - 1.508
+   * - capture wrappers and controller
+     - 1.189
+     - 1.149
+   * - profile memory, peak search and sync state machine
+     - 2.789
+     - 1.005
+   * - re-estimator
+     - 2.262
+     - 2.122
+   * - timing and carrier loops
+     - 0.085
+     - 0.082
+   * - field timer
+     - 0.192
+     - 0.181
+   * - ring interface and register file
+     - 0.119
+     - 0.119
+   * - BIST port
+     - 0.038
+     - 0.038
+   * - clock tree above the unit gates
+     - 0.977
+     - 0.890
+   * - reset synchronizer and run control
+     - 0.016
+     - 0.016
+
+The closed-sum registers fell from 1.18 to 0.25 mW (P6), and the accumulators, which were left as they are, still
+draw 7.2 mW. Idle power is 6.7% of full load (1.70 of 25.49 mW of standard cells), against 5.6% in release 1.2,
+because full load fell and idle did not. Shift power is unchanged at 30.52 mW (run r22), since every gate is open in
+shift.
+
+The hold arms of the load conditions that P1 to P6 keep behind gates with the same enable are never reached, because
+their gate gives no edge without the condition. They show as uncovered branches, so branch coverage by the design's
+own bench fell from 97.0% (run r17) to 94.5%, against the limit of 90%.
+
 Test
 ----
 
@@ -985,8 +1075,8 @@ Memories in scan test
 
 From release 1.2 every macro is held off while ``test_mode`` is 1. Each IHP wrapper ANDs A_MEN and A_BIST_MEN with
 ``!test_mode``, after the guard, and the sky130 wrapper holds both chip selects high. The top level passes
-``test_mode`` to the nine wrappers. Release 1.1 is frozen, so the change is an ECO on its routed layout (section
-ECO 1) with the RTL change as a patch in ``eco/``.
+``test_mode`` to the nine wrappers. Release 1.2 made the change as an ECO on the routed release 1.1 layout (section
+ECO 1). From release 2.0 it is part of the RTL and of every layout.
 
 .. list-table::
    :header-rows: 1
@@ -1249,6 +1339,21 @@ cells). That RTL differs from the frozen one mainly in the re-estimator, which t
      - 44,798
      -
      -
+   * - release 2.0 power changes, commit b2d86c5 and later, synthesized (run r22)
+     - 16
+     - 38,169
+     - 31,357
+     - 8,411
+   * - release 2.0, placed (run r22)
+     - 16
+     - 44,310
+     - 31,654
+     - 8,411
+   * - release 2.0, routed (run r22, without 118,220 fill cells)
+     - 16
+     - 47,239
+     -
+     -
 
 The RTL with its register-group gates synthesizes to 679,346 um2 of standard cells and 173 clock gates (run r11).
 Placement adds 6,083 cells (17%), nearly all of them buffers and inverters for the reset, the scan enable and timing
@@ -1273,6 +1378,11 @@ design. LANES stays at 16, the bound nearest the estimate. The planned size is t
 its register-group clock gates: 36,329 synthesized and 42,412 placed cells (run r10, which a clean checkout rebuilds
 exactly). ``make check-cells`` holds the placed count to it within 1%, which covers the spread of placement seeds
 (0.2% on the frozen RTL, 0.4% on this one) and stays under half a lane.
+
+Release 2.0 adds 18 clock gates and the hold multiplexers of the closed-sum registers (section Power recovery). It
+synthesizes to 38,169 cells (695,836 um2, 191 clock gates) and places at 44,310, so the planned size is now the
+measured one of release 2.0: 38,169 synthesized and 44,310 placed cells (run r22, which rebuilt the working layout
+of run r21 byte for byte).
 
 Buffers and inverters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1372,6 +1482,9 @@ run r6).
 
 ECO 1
 -----
+
+This section describes release 1.2, which is rebuilt from its tag (``v1.2``) by its own ``make signoff``. Release 2.0
+has the same change in its RTL and a layout of its own, so none of this applies to its build.
 
 ECO 1 makes release 1.2 from the routed and filled release 1.1 database, which ``make signoff`` rebuilds byte for
 byte from the release 1.1 RTL and flow scripts. The scripted stage edits that database in place of a new layout:

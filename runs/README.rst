@@ -200,14 +200,58 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r17
      - as r17
+   * - r19
+     - 202366f, working build, 2.0 RTL
+     - first 2.0 layout, whole sign-off without a record: 29 passed, electrical (one load of 318 fF at slow) and
+       record failed
+     - +1.038
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 44,310 placed
+     - 906,980 routed
+   * - r20
+     - 202366f, trial working tree
+     - flow trial: clock tree without ``sg13g2_buf_16``, power recovery at global route; power, slack, electrical and
+       clocks only; not taken
+     - pass (flow +0.427)
+     - 0
+     - pass
+     - not reported
+     - not run
+     - as r19
+     - not reported
+   * - r21
+     - 41c9316, working build
+     - ECO stage repairs with margins in every build; electrical, slack, clocks and power passed
+     - +1.034
+     - 0
+     - +0.107
+     - 0
+     - not run
+     - 44,310 placed
+     - 909,488 routed
+   * - r22
+     - 2f15171, clean checkout, ``make signoff``
+     - release 2.0 to GDS and views, recorded: SIGNOFF PASS, every own check PASS
+     - +1.034
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 47,239 routed (44,310 placed)
+     - 909,488 routed
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
 ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
-``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``.
-``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command: release 1.1's
-from r11 (r14 and r17 wrote the same figures again) and ECO 1's from r17. For ECO 1 the cell and area columns count
-the routed ECO layout.
+``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
+``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22).
+``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
+``bicske_sync`` are release 2.0's from r22, which replaced release 1.1's (from r11, written again by r14 and r17).
+The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the
+repository and runs from tag ``v1.2``.
 
 Releases
 --------
@@ -216,9 +260,11 @@ Releases
   capacitance at every corner, where sign-off scales it by 1.12 at slow and 0.88 at fast. Its fast model gave
   ``w_rate_word[22]`` a clock-to-output 38 ps longer than sign-off's fast corner, which can hide hold misses at the
   chip.
-- Release 1.1 (tag ``v1.1``, df16f0b, run r15) is superseded by release 1.2 and stays buildable: ``make signoff``
-  rebuilds it byte for byte before the ECO.
+- Release 1.1 (tag ``v1.1``, df16f0b, run r15) is superseded by release 1.2.
+- Release 1.1 and 1.2 are rebuilt from their tags, each by its own ``make signoff`` (release 1.2's rebuilds release
+  1.1 byte for byte before the ECO).
 - Release 1.2 (tag ``v1.2``, 55df067, run r18) is ECO 1 on the release 1.1 database.
+- Release 2.0 is a new layout of the RTL with the power changes, built from the head of the repository (run r22).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 
