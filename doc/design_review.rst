@@ -419,5 +419,7 @@ of 4, 5 and 6 cycles, scan and hold, and rechecked the predicted savings.
      - P6 puts a multiplexer between each lane's adder and the 40 closed-sum D pins, on the one-cycle accumulate path
        that the requirements name as a risk.
      - note
-     - The slack of the lane adder to closed-sum paths is read from the first 2.0 layout and recorded with its run.
-     - slack in sign-off; run record of the first 2.0 layout
+     - The slack of the lane adder to closed-sum paths was read on the r22 layout: +0.90 ns in the flow's timing at
+       the slow corner (nominal extraction), against +1.06 ns to the accumulators and +0.82 ns for the worst path of
+       the block there. Sign-off's five worst setup paths of ``clk`` end at the rate word (+1.034 ns).
+     - slack in sign-off (run r22)

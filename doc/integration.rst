@@ -6,17 +6,33 @@ the equalizer its east edge. The register ring and the chip's memory test contro
 and the clock, resets, time slot and scan ports enter on the south edge. What the ports do, cycle by cycle, is in the
 interface specification.
 
-Release 1.2 is ECO 1 on the routed layout of release 1.1: 25 cells added at free sites, no cell of release 1.1
-moved, and the pins, outline, clock tree, TopMetal1 and TopMetal2 unchanged, so a chip floorplan made for release
-1.1 holds. Figures come from layout r10 unless a table names another run. It is the RTL with its register-group clock
-gates, placed and routed on the outline that was frozen with the RTL. The clean rebuilds r11, r14 and r17 give the
-same release 1.1 layout byte for byte, apart from the creation dates in the GDS. The ECO changes no figure of the
-tables below, except where a table names run r17. Section Status says what is signed off.
+Release 2.0 does what release 1.2 does, at a lower workload power. Its RTL adds 18 clock gates and hold
+multiplexers on the closed-sum registers, and every register loads the same values in the same cycles as before
+(specification, section Power recovery). The block was built again from that RTL through the whole flow, on the
+outline that was frozen with release 1.1. The floorplan, pin and power grid scripts and their settings are those of
+release 1.2, so the outline, the macro placement, the supply straps and the side, layer rules and bus order of every
+pin stay as they were. The pin placer puts each pin on its edge by the netlist, though, so 181 of the 227 signal
+pins sit on other tracks of their edge than in release 1.2 (section Hand-off lists them). A chip floorplan made for
+release 1.2 keeps the block's place and supply, and its routes to the block's pins must be redone from the 2.0 LEF.
+The standard cells, the clock tree, the routing and the timing models are new.
+
+Figures of release 2.0 come from run r22, its ``make signoff`` from a clean clone of commit 2f15171, unless a table
+names another run. A figure of an earlier release is labelled with that release and its run. Section Status says
+what is signed off.
+
+Release history
+---------------
+
+Release 1.2 (tag ``v1.2``, commit 55df067) is ECO 1 on the routed layout of release 1.1 (tag ``v1.1``). A scripted
+stage added 25 cells that hold every SRAM macro's A_MEN and A_BIST_MEN low while ``test_mode`` is 1, and the timing
+models came in mode shift as well as func. Release 2.0 holds the same change in its RTL. Release 1.2 is rebuilt by
+checking out its tag and running its own ``make signoff``, which rebuilds release 1.1 byte for byte, makes the ECO on
+it and runs the sign-off command on both (runs r17 and r18). Its views are in ``handoff/`` of that tag.
 
 Placement
 ---------
 
-.. list-table:: Outline (r10)
+.. list-table:: Outline (frozen with release 1.1)
    :header-rows: 1
    :widths: 40 60
 
@@ -28,8 +44,8 @@ Placement
      - 2,180.64 x 1,364.58 um
    * - margin from the die edge to the block's own cells and macros
      - 3.84 um west and east, 3.78 um north and south
-   * - routed utilization, cells and macros over the core
-     - 53.1%
+   * - routed utilization of release 2.0, cells and macros over the core
+     - 53.7% (run r22)
 
 - The block is placed unrotated (orientation N). Mirroring it would swap the resampler and equalizer sides or the
   north and south edges, and a rotation would put its pins across their routing direction.
@@ -52,15 +68,226 @@ Fill and density
 ~~~~~~~~~~~~~~~~
 
 The block's GDS holds filler cells in every free site of its rows, but no Activ, GatPoly or metal fill. The kit's
-fill scripts work inside the chip's seal ring, so the chip fills over the block together with its own area. The
-block's timing was signed off without fill. The fill adds capacitance to data and clock wires alike, and its effect
-on the block's setup slack (+1.040 ns worst, slow corner) and hold slack (+0.101 ns worst, fast corner) has not been
-analysed.
+fill scripts work inside the chip's seal ring, so the chip fills over the block together with its own area.
 
-The kit's density rules were run once on the block alone (run r13) and fail there, as expected without fill: the
-global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves empty), and the
-800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The other rules of the main
-deck found nothing. The chip must meet the density rules after its fill.
+The block's timing is signed off without fill. In release 2.0 the worst setup slack is +1.034 ns (mode func, slow
+corner) and the worst hold slack +0.107 ns (fast corner), both from the sign-off command in run r22. The fill adds
+capacitance to data and clock wires alike. We estimated its effect with ``make fill-timing`` on the r22 layout
+(commit 89cba18). Setup slack stays positive with either fill, and hold slack moves by less than 2 ps. By the
+per-layer bound the worst func setup slack drops by 0.169 ns with the kit's fill and by 0.439 ns with the densest
+fill, and the worst shift setup slack by 0.277 ns and 0.67 ns. It is an estimate, not a sign-off figure.
+
+The estimate is made on a sealed copy of the block's GDS with the kit's own fill script, in these steps:
+
+- A copy of the block's GDS gets a seal ring 60 um outside the die (the kit's ``sealring.py``), and the kit's
+  ``filler.py`` fills it with ``no_activ``. Activ and GatPoly fill loads no wire of the block, and it is by far the
+  slowest step. The kit's TopMetal2 fill (29,526 shapes on the r22 layout) is dropped from the copy, because that
+  layer is the chip's.
+- We measure each layer inside the die: density, the least space from fill to drawn metal, and the share of the
+  block's own wire edges (macro insides left out) that have fill within 0.5, 1 and 2 um.
+- The fill shapes are added to the routed database as one grounded net, and the block is extracted with the flow's
+  rules with and without them. Grounded fill takes at least as much charge from a wire as floating fill does, so the
+  increase is an upper bound for the real, floating fill. Without fill, this extraction is within 1% of the layout's
+  own parasitics on all 47,650 routed nets.
+- The capacitance factor of a layer is the 95th percentile of the extracted ratio over the nets that run at least
+  70% on that layer (20 um of wire or more). Every net of the layout's parasitics is scaled by the mean of its
+  layers' factors, weighted by its wire length on each (from the DEF), on top of sign-off's corner scaling (1.12 at
+  slow, 0.88 at fast). Setup is then timed at the slow corner and hold at the fast corner, in func and shift.
+- A second timing scales each net by its own extracted ratio instead. It shows how far the per-layer bound overstates
+  the fill on the paths that matter.
+
+In batch mode the kit's script spaces Metal1 to Metal5 fill 1.5 to 2.0 um apart. That leaves the block's Metal1 to
+Metal5 at 22 to 27%, below the global minimum of 35% (M1.j, Mn.j), so the chip may have to fill denser over the
+block. We therefore also ran the same script with fill shapes 0.42 um apart, the least its own dialog accepts
+("densest" below). Even that leaves Metal1 at 33.8%.
+
+Fill stays at least 0.42 um from the block's own drawn metal on Metal1 to Metal5 (the kit's MFil.c) and more than
+3.2 um on TopMetal1 in both runs. Metal1 and TopMetal1 carry no signal wires, so they get no factor of their own,
+and their fill acts through the factors of Metal2 and Metal5.
+
+.. list-table:: Density inside the die and capacitance bound, release 2.0 (make fill-timing on the r22 layout)
+   :header-rows: 1
+   :widths: 14 12 12 14 16 12 20
+
+   * - layer
+     - drawn (%)
+     - kit fill, total (%)
+     - wire edges with kit fill within 1 um
+     - kit fill, capacitance bound
+     - densest, total (%)
+     - densest, capacitance bound
+   * - Metal1
+     - 26.7
+     - 27.3
+     - no signal wires
+     - no signal wires
+     - 33.8
+     - no signal wires
+   * - Metal2
+     - 13.4
+     - 23.7
+     - 2.15%
+     - 1.037
+     - 35.7
+     - 1.150
+   * - Metal3
+     - 17.2
+     - 24.9
+     - 0.61%
+     - 1.049
+     - 36.4
+     - 1.195
+   * - Metal4
+     - 16.8
+     - 23.9
+     - 1.56%
+     - 1.121
+     - 40.1
+     - 1.320
+   * - Metal5
+     - 10.7
+     - 21.9
+     - 2.27%
+     - 1.142
+     - 45.0
+     - 1.277
+   * - TopMetal1
+     - 8.6
+     - 37.4
+     - no signal wires
+     - no signal wires
+     - 37.4
+     - no signal wires
+
+With the kit's fill the extracted capacitance of the whole block grows by a factor of 1.0315, and that of the median
+net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
+
+.. list-table:: Worst slack in ns, release 2.0 (make fill-timing on the r22 layout), kit Liberty
+   :header-rows: 1
+   :widths: 12 12 12 12 13 13 13 13
+
+   * - mode
+     - check
+     - no fill
+     - kit fill, layer bound
+     - kit fill, per net
+     - densest, layer bound
+     - densest, per net
+     - stays >= 0
+   * - func
+     - setup, slow
+     - 0.7079
+     - 0.5388
+     - 0.6550
+     - 0.2692
+     - 0.5931
+     - yes
+   * - func
+     - hold, fast
+     - 0.0961
+     - 0.0965
+     - 0.0959
+     - 0.0973
+     - 0.0965
+     - yes
+   * - shift
+     - setup, slow
+     - 2.7472
+     - 2.4701
+     - 2.6898
+     - 2.0747
+     - 2.6364
+     - yes
+   * - shift
+     - hold, fast
+     - 0.0961
+     - 0.0965
+     - 0.0959
+     - 0.0973
+     - 0.0965
+     - yes
+
+.. list-table:: Five worst setup paths at the slow corner in ns, per-layer bound (make fill-timing on the r22 layout)
+   :header-rows: 1
+   :widths: 8 44 12 18 18
+
+   * - mode
+     - endpoint
+     - no fill
+     - kit fill (change)
+     - densest (change)
+   * - func
+     - ``u_timing_loop.rate_word[23]``
+     - 0.7079
+     - 0.6501 (-0.0578)
+     - 0.5002 (-0.2077)
+   * - func
+     - ``u_corr_bank.g_lane[14].u_lane.closed_q[19]``
+     - 0.7138
+     - 0.5388 (-0.1750)
+     - 0.2692 (-0.4446)
+   * - func
+     - ``u_timing_loop.rate_word[14]``
+     - 0.7199
+     - 0.6630 (-0.0569)
+     - 0.5205 (-0.1994)
+   * - func
+     - ``u_timing_loop.rate_word[1]``
+     - 0.7491
+     - 0.6944 (-0.0547)
+     - 0.5566 (-0.1925)
+   * - func
+     - ``u_reestimator.e_i[28]``
+     - 0.7569
+     - 0.6345 (-0.1224)
+     - 0.4033 (-0.3536)
+   * - shift
+     - ``u_ring_if.read_hold[0]``
+     - 2.7472
+     - 2.4701 (-0.2771)
+     - 2.0747 (-0.6725)
+   * - shift
+     - ``u_ring_if.read_hold[1]``
+     - 2.8164
+     - 2.5636 (-0.2528)
+     - 2.1670 (-0.6494)
+   * - shift
+     - ``u_ring_if.read_hold[3]``
+     - 2.8427
+     - 2.5836 (-0.2591)
+     - 2.2021 (-0.6406)
+   * - shift
+     - ``u_ring_if.read_hold[2]``
+     - 3.0298
+     - 2.8005 (-0.2293)
+     - 2.4600 (-0.5698)
+   * - shift
+     - ``u_ring_if.read_hold[18]``
+     - 3.2484
+     - 3.0337 (-0.2147)
+     - 2.7354 (-0.5130)
+
+With either fill the worst func setup path is a lane's closed-sum register
+(``u_corr_bank.g_lane[14].u_lane.closed_q[19]``), which loses 0.445 ns to the densest fill by the bound and still
+keeps 0.269 ns. When each net takes its own extracted increase, the kit's fill costs 53 ps of func setup slack and
+the densest 115 ps. The shift paths with the least slack end at the ring interface's read-hold registers, which
+lose up to 0.67 ns and keep more than 2 ns. Hold moves by +0.4 ps with the kit's fill and +1.2 ps with the densest
+by the bound, and by -0.2 ps and +0.4 ps per net.
+
+Note that the flow's timing for this estimate reads the Liberty that the block's kit set-up names, the kit's
+``libs.ref`` copy (revision 0.1.4). Sign-off reads the flow platform's copy (revision 0.1.3), whose cells are
+faster. Without fill the estimate therefore gives 0.708 ns of func setup slack and 0.096 ns of hold slack, against
+sign-off's 1.034 ns and 0.107 ns in run r22. The change with fill is the result, not the absolute slack.
+
+What was not done: the fill was not checked against the kit's density deck, and no timing was signed off with fill
+in the layout. The extraction rules are the flow's pattern rules, which were not calibrated against wide floating
+shapes, and the chip's own fill outside the block and over its edge was not modelled.
+
+The kit's density rules were run once on the block alone (run r13, release 1.1 layout) and fail there, as expected
+without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block
+leaves empty), and the 800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The
+other rules of the main deck found nothing. Release 2.0 has no fill either. The chip must meet the density rules
+after its fill.
 
 Pins
 ----
@@ -68,7 +295,7 @@ Pins
 Pins lie on the block edge. Bits of a bus stay together and in order. The north and south pins sit in the channels
 between the macros, because the macro rows block Metal1 to Metal4 everywhere else along those edges.
 
-.. list-table:: Pins (r10 LEF, coordinates from the block origin)
+.. list-table:: Pins (LEF of releases 1.1 and 1.2, run r10, coordinates from the block origin)
    :header-rows: 1
    :widths: 8 44 7 15 26
 
@@ -99,7 +326,8 @@ between the macros, because the macro rows block Metal1 to Metal4 everywhere els
      - x = 843.74 to 873.70 um (channel C2)
 
 The west and east pins are placed in a 240 um band centred between the macro rows, where the stream runs through
-the core. The pin placement is in ``flow/pins.tcl``, and the sides and layers in ``flow/settings.tcl``.
+the core. The pin placement is in ``flow/pins.tcl``, and the sides and layers in ``flow/settings.tcl``. The pin script
+and the pin settings have not changed since release 1.1, and section Hand-off compares the 2.0 LEF with these pins.
 
 Supply
 ------
@@ -110,8 +338,41 @@ all. Inside the block the Metal1 rails are dropped to TopMetal1 by via stacks, a
 macro join its Metal4 supply stripes to TopMetal1.
 
 The chip joins its own TopMetal2 grid to these straps with TopVia2. The intake check uses horizontal TopMetal2
-straps 10 um wide at an 80 um pitch, which join all 48 shapes with 2 to 18 vias each. The sign-off power of the
-workload run is 29.0 mW (r10), about 24 mA at 1.2 V.
+straps 10 um wide at an 80 um pitch, which join all 48 shapes with 2 to 18 vias each.
+
+The power below is that of the whole block, macros included, at the typical corner with the extracted parasitics of
+the routed layout. The workload figure is the sign-off power of the ``workload`` bench run, from reset to its end.
+The shift figure comes from a shift simulation at 40 ns on both clocks, with every chain loaded with random values
+and a capture cycle after each load (``make shift-power``). The goal of release 2.0 is a workload power of at most
+26.0 mW (specification, section Power recovery).
+
+.. list-table:: Power at the typical corner (release 2.0: run r22)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - activity
+     - release 2.0 (mW)
+     - of which macros (mW)
+     - release 2.0 at 1.2 V (mA)
+     - release 1.2, run r17 (mW)
+   * - func workload, ``clk`` at 8.447 ns
+     - 22.82
+     - 0.10
+     - 19.0
+     - 28.98
+   * - scan shift, both clocks at 40 ns
+     - 30.52
+     - 1.12
+     - 25.4
+     - 30.50
+
+The workload power is the sign-off command's ``power_mw`` with its macro share, 3.18 mW under the goal and 21% under
+release 1.2. The shift power comes from ``make shift-power``, which takes the shift simulation's activity through
+the same command's power engine. It is about that of release 1.2, because every clock gate, the 18 new ones
+included, is open in shift. The macros take 1.12 mW of it. Their clocks keep running in shift while A_MEN and
+A_BIST_MEN are held low, and release 2.0 leaves them so, because holding them closed while ``test_mode`` is 1 would
+need a gate whose test pin does not follow ``scan_en`` (specification, section Power recovery). The currents are
+the power divided by 1.2 V.
 
 IR drop
 ~~~~~~~
@@ -124,22 +385,42 @@ the block's. A chip grid at that pitch or finer keeps it, and a coarser one must
 from its supply down to the TopVia2 points adds to the block's, and the two together must stay within 3% per rail
 (36 mV at 1.2 V).
 
-.. list-table:: Static IR drop (workload activity, feed points of the chip grid; run r14)
+The sign-off command takes the drop with the workload activity. Scan shift draws a different current, so
+``make ir-shift-check`` takes the drop again with the activity of the shift simulation and the same feed points,
+against the same 3% limit.
+
+.. list-table:: Static IR drop at the feed points of the chip grid (release 2.0: run r22)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 10 22 22 24 22
 
    * - rail
-     - block, from the chip grid's TopVia2 points
+     - release 2.0, workload
+     - release 2.0, scan shift
      - left for the chip, down to those points
+     - release 1.2, workload (run r17)
    * - VDD
+     - 0.039% (0.471 mV)
+     - 0.199% (2.387 mV)
+     - 2.778% (33.34 mV)
      - 0.038% (0.455 mV)
-     - 2.96% (35.5 mV)
    * - VSS
+     - 0.045% (0.542 mV)
+     - 0.103% (1.235 mV)
+     - 2.713% (32.56 mV)
      - 0.056% (0.672 mV)
-     - 2.94% (35.3 mV)
 
-With the whole TopMetal1 straps as sources (runs r10 and r11) the figures were 0.036% and 0.055%, so nearly all of
-the block's drop lies below TopMetal1.
+Both release 2.0 columns are from run r22, fed at the same 825 points. The workload column is the sign-off
+command's drop, with the command's own power engine at the 22.82 mW of section Supply. The scan shift column comes
+from ``make ir-shift-check``, which takes the drop with the layout tool's own power engine. That engine gives
+24.45 mW for the shift activity, less than the 30.52 mW that ``make shift-power`` finds with the sign-off command's
+engine. The same check also takes the drop with the workload activity, at 17.80 mW by its engine, and finds 0.222%
+(2.659 mV) on VDD and 0.287% (3.441 mV) on VSS, several times the sign-off command's drop for that activity, and
+the difference between the two analyses has not been traced. The column left for the chip is therefore 3% less this
+check's workload drop, the largest of each rail. Taken the same way, the shift drop is 0.90 times the workload drop
+on VDD and 0.36 times on VSS.
+
+With the whole TopMetal1 straps as sources (release 1.1, runs r10 and r11) the figures were 0.036% and 0.055%, so
+nearly all of the block's drop lay below TopMetal1.
 
 Clocks
 ------
@@ -164,9 +445,9 @@ Clocks
 The table below gives the insertion delay from each clock pin to the block's registers. The insertion delay and the
 skew of the balanced tree come from the clock report (``make check-clocks``), and the figures at the port registers
 from the sign-off command's port check. The skew over all ``clk`` registers is wider than that of the balanced tree,
-because the nine SRAM branches lead the tree on purpose (0.471 to 0.701 ns at the slow corner).
+because the nine SRAM branches lead the tree on purpose, by 0.538 to 0.698 ns at the slow corner (run r22).
 
-.. list-table:: Insertion delay and skew (r10, ns)
+.. list-table:: Insertion delay and skew of release 2.0 (run r22, ns)
    :header-rows: 1
    :widths: 12 10 28 16 18 16
 
@@ -178,52 +459,53 @@ because the nine SRAM branches lead the tree on purpose (0.471 to 0.701 ns at th
      - skew of the port registers
    * - ``clk``
      - slow
-     - 1.037, 1.722, 1.792
-     - 0.200
-     - 1.824
-     - 0.127
+     - 1.141, 1.826, 1.945
+     - 0.348
+     - 1.940
+     - 0.242
    * - ``clk``
      - typical
-     - 0.667, 1.119, 1.172
-     - 0.143
-     - 1.180
-     - 0.083
+     - 0.730, 1.185, 1.243
+     - 0.225
+     - 1.252
+     - 0.185
    * - ``clk``
      - fast
-     - 0.458, 0.761, 0.799
-     - 0.095
-     - 0.804
-     - 0.054
+     - 0.488, 0.803, 0.842
+     - 0.153
+     - 0.848
+     - 0.134
    * - ``ring_clk``
      - slow
-     - 0.810, 0.823, 0.838
-     - 0.027
-     - 0.860
-     - 0.014
+     - 0.821, 0.836, 0.847
+     - 0.026
+     - 0.876
+     - 0.018
    * - ``ring_clk``
      - typical
-     - 0.519, 0.533, 0.544
-     - 0.025
-     - 0.554
-     - 0.016
+     - 0.535, 0.544, 0.552
+     - 0.017
+     - 0.569
+     - 0.009
    * - ``ring_clk``
      - fast
-     - 0.354, 0.363, 0.372
-     - 0.018
-     - 0.376
-     - 0.013
+     - 0.368, 0.373, 0.378
+     - 0.010
+     - 0.389
+     - 0.006
 
-The sign-off command reports a clock latency of 1.824 ns and a clock skew of 0.816 ns for r10 at the slow corner. In
-mode func it holds the port registers within 0.5 ns of their mean arrival on ``clk`` and 1.5 ns on ``ring_clk``. In
-mode shift ``scan_en`` reaches every flop, so all 8,332 ``clk`` registers count as port registers there. Their skew
-is 0.739 ns at the slow corner, within the 1.2 ns that the command allows in shift.
+The sign-off command reports a clock latency of 1.940 ns and a clock skew of 0.847 ns at the slow corner in run
+r22. In mode func it holds the port registers within 0.5 ns of their mean arrival on ``clk`` and 1.5 ns on
+``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk`` register counts as a port register
+there. Their skew at the slow corner is 0.754 ns in run r22, within the 1.2 ns that the command allows in shift.
 
 Every port budget below counts from the mean clock arrival at the block's port registers. The chip's clock tree must
-therefore deliver ``clk`` to the block's pin earlier than to the neighbours' registers by that mean (1.824 ns at the
-slow corner), and ``ring_clk`` likewise (0.860 ns). The Liberty models carry both as minimum and maximum clock tree
-path arcs, so a tree builder that reads them can balance the block's pins. Whatever the chip leaves unbalanced comes
-out of the budgets. A late block clock costs output budget and input hold margin, and an early one costs input
-budget.
+therefore deliver ``clk`` to the block's pin earlier than to the neighbours' registers by that mean (table above,
+slow corner), and ``ring_clk`` likewise. The Liberty models carry both as minimum and maximum clock tree path arcs,
+so a tree builder that reads them can balance the block's pins. Whatever the chip leaves unbalanced comes out of the
+budgets. A late block clock costs output budget and input hold margin, and an early one costs input budget.
+Release 2.0 has a new clock tree, so a chip tree balanced for release 1.2 must be balanced again with the 2.0
+models.
 
 Port budgets
 ------------
@@ -332,20 +614,20 @@ and is released through a two-flop synchronizer in its own domain.
 Scan
 ----
 
-Full scan uses ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` flops, and every clock gate takes ``scan_en`` on its
-test enable. In shift, ``test_mode`` and ``scan_en`` are 1, the reset synchronizers are bypassed and every clock gate
-is open. Capture is timed in mode func. No chain crosses a clock domain, so the block holds no lockup latch. The
-scan shift check shifts each clock's chains on their own clock, and shifting both clocks together was not
-simulated.
+Full scan uses ``sg13g2_sdfrbpq_1`` flops, which layout repair may size up to ``sg13g2_sdfrbpq_2``, and every clock
+gate takes ``scan_en`` on its test enable, the 18 gates added in release 2.0 included. In shift, ``test_mode`` and
+``scan_en`` are 1, the reset synchronizers are bypassed and every clock gate is open. Capture is timed in mode func.
+No chain crosses a clock domain, so the block holds no lockup latch. The scan shift check shifts each clock's chains
+on their own clock, and shifting both clocks together was not simulated.
 
-From release 1.2 the macros take no access while ``test_mode`` is 1: A_MEN and A_BIST_MEN are held low in shift and
-capture, and A_BIST_EN may change at any edge, since both enables are low around it. The chip must raise
-``test_mode`` at least one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` is low, and
-must run memory test with ``test_mode`` at 0 (interface specification, section Scan test). The macro outputs hold
-the last word read before ``test_mode`` rose, so pattern generation treats the macros as black boxes. Release 1.1
-let the macros take whatever accesses the shifted registers presented.
+The macros take no access while ``test_mode`` is 1. A_MEN and A_BIST_MEN are held low in shift and capture, and
+A_BIST_EN may change at any edge, since both enables are low around it. The chip must raise ``test_mode`` at least
+one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` is low, and must run memory test with
+``test_mode`` at 0 (interface specification, section Scan test). The macro outputs hold the last word read before
+``test_mode`` rose, so pattern generation treats the macros as black boxes. This has held since release 1.2. Release
+1.1 let the macros take whatever accesses the shifted registers presented.
 
-.. list-table:: Scan chains (r10)
+.. list-table:: Scan chains of release 2.0 (run r22)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -353,54 +635,26 @@ let the macros take whatever accesses the shifted registers presented.
      - clock
      - ports
      - flops each
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,190
-   * - 3, 6
-     - ``clk``
-     - ``scan_in[n]``, ``scan_out[n]``
-     - 1,191
+     - 1,190 (chains 0, 1, 2, 4 and 5), 1,191 (chains 3 and 6)
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 79
 
-The chains are stitched by location after the first placement, so only the routed netlist holds them, and ECO 1
-leaves them as they are. On the ECO layout (run r17) the scan shift check passes every chain, 8,411 flops in all, and
-finds no macro enable high and no macro output changed in 5,306 shift and 4 capture cycles (``make check-scan``). On
-the release 1.1 netlist it fails at all nine macros. The scan chains file lists, for each
-chain, a line ``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by
-instance name.
+The chains are stitched by location after the first placement, so only the routed netlist holds them, and the chip
+takes them from the 2.0 views. The scan chains file lists, for each chain, a line
+``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by instance name.
+The scan shift check (``make check-scan``) shifts a pattern through every chain of the routed netlist and captures,
+and fails on any macro enable high, any macro output change or an unguarded A_BIST_EN change in scan test. It also
+runs a read in flight, ``n_bist_en`` in shift and capture, and ``rst_n`` pulses in shift and capture. Its result on
+release 2.0 is in section Status.
 
-Scan shift power, at a 40 ns clock on both clocks with random fill, at the typical corner and with the macros
-included (``make shift-power``, run r17), is above the func workload power at which the static drop was signed off:
-
-.. list-table:: Power in scan shift and in the workload (run r17)
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - activity
-     - block (mW)
-     - macros (mW)
-     - against the workload
-   * - func workload, 8.447 ns (sign-off power)
-     - 28.98
-     - 0.10
-     - 100%
-   * - scan shift, release 1.2
-     - 30.50
-     - 1.15
-     - 105%
-   * - scan shift, release 1.1
-     - 34.62
-     - 5.28
-     - 119%
-
-The chip must allow for 30.5 mW in scan test at this shift clock, and for more at a faster one, since nearly all of
-it is switching in the flops and the open clock gates. Scaled linearly from the signed-off 0.056%, the block's
-own static drop in shift would be about 0.059% per rail. That is an estimate, since no drop analysis was run with the
-shift activity. The chip's grid and supplies must carry the higher current.
+The chip must allow for the shift power of section Supply in scan test at the 40 ns shift clock, and for more at a
+faster one, since nearly all of it is switching in the flops and the open clock gates. Its static drop in shift is in
+section IR drop. The chip's grid and supplies must carry the higher of the workload and shift currents.
 
 Memory BIST
 -----------
@@ -446,44 +700,91 @@ the north edge.
 Hand-off
 --------
 
-``make eco1-layout eco1-views`` builds the views of release 1.2 from the ECO's database. The GDS is written to
-``build/eco1/pnr/final.gds`` and the other views to ``build/eco1/pnr/views/``. The LEF and the six Liberty models
-are also kept in ``handoff/``, where they were generated from the ECO layout and equal the r17 build. Release 1.1's
-LEF and func models stay in ``handoff/release_1.1/``. The LEF of release 1.2 equals that of release 1.1.
+``make handoff`` builds the views of release 2.0 from the routed layout in ``build/pnr``, and ``make shift-views``
+adds the timing models in mode shift. The LEF and the six Liberty models are also committed in ``handoff/``, copied
+there by ``make handoff-update``, and the sign-off command checks that a fresh build equals them (it did in run
+r22). Release 1.2's views are in ``handoff/`` of tag ``v1.2``.
 
-.. list-table:: Hand-off views
+Against the LEF of release 1.2, the 2.0 LEF (run r22) has the same outline of 2,188.32 x 1,372.14 um, the same 227
+signal pins with the same names, directions and sides, the same VDD and VSS straps on TopMetal1 (24 shapes each)
+and the same obstructions. The signal pins have moved, though. 181 of the 227 lie elsewhere along their edge, 11 of
+them on the other layer of their edge, and the antenna areas of 194 pins have changed. Every pin is still centred on
+a track, and each bus stays together and in order. A chip floorplan or route made for the pins of release 1.2 must
+be updated at the moved pins.
+
+.. list-table:: Signal pins of release 2.0 against release 1.2 (LEF of run r22 against tag ``v1.2``)
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 8 10 16 16 50
+
+   * - side
+     - moved
+     - span, 1.2
+     - span, 2.0
+     - changes
+   * - west
+     - 26 of 50
+     - y = 487.10 to 708.22 um
+     - y = 487.10 to 726.70 um
+     - ``w_rate_word`` 16.80 um north, ``w_rate_valid`` 56.28 um north (now above the word), ``w_smp_tvalid``
+       15.96 um south (now next to the data), ``w_smp_tdata`` unchanged
+   * - east
+     - 37 of 37
+     - y = 505.58 to 544.42 um
+     - y = 550.10 to 589.78 um
+     - ``e_out_tdata`` 55.44 um north, ``e_out_tuser`` 9.24 um north (now below the data), ``e_out_tvalid``
+       45.36 um north (now above the data)
+   * - north
+     - 115 of 119
+     - x = 844.70 to 924.58 um
+     - unchanged
+     - the buses are reordered within channel C1: ``n_bist_dout`` 1.92 um east, ``n_bist_din`` 11.52 um west,
+       ``n_bist_bm`` 14.40 um east, ``n_bist_addr`` 9.60 um east and from Metal2 to Metal4, ``n_bist_en``,
+       ``n_bist_men``, ``n_bist_ren`` and ``n_bist_wen`` 8.64 um west, and the six ring pins packed into
+       x = 844.70 to 847.78 um (844.70 to 849.70 um before), with ``n_ring_din`` and ``n_ring_frame_in`` moved from
+       Metal4 to Metal2. Only ``n_bist_sel`` stays.
+   * - south
+     - 3 of 21
+     - x = 843.74 to 873.70 um
+     - unchanged
+     - ``clk`` 1.92 um east, ``rst_n`` 2.88 um west and ``slot_active`` 0.96 um east, which swaps their tracks
+
+.. list-table:: Hand-off views of release 2.0
+   :header-rows: 1
+   :widths: 14 34 52
 
    * - view
      - file
      - contents
    * - GDS
-     - ``final.gds``
-     - the block with the kit's cell and SRAM layouts merged in, filler cells in the rows, no Activ or metal fill
+     - ``build/pnr/final.gds``
+     - the block with the kit's cell and SRAM layouts merged in, top cell ``bicske_sync``, filler cells in the rows,
+       no Activ or metal fill
    * - LEF
-     - ``bicske_sync.lef``
+     - ``handoff/bicske_sync.lef`` (committed, generated)
      - outline, 227 signal pins with their antenna areas (gate area on inputs, diffusion area on outputs, partial
        metal and cut areas), VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
    * - Liberty, func
-     - ``bicske_sync_slow.lib``, ``bicske_sync_typical.lib``, ``bicske_sync_fast.lib``
+     - ``handoff/bicske_sync_{slow,typical,fast}.lib`` (committed, generated)
      - timing model per corner in mode func, with the clock tree path arcs
    * - Liberty, shift
-     - ``bicske_sync_shift_slow.lib``, ``bicske_sync_shift_typical.lib``, ``bicske_sync_shift_fast.lib``
+     - ``handoff/bicske_sync_shift_{slow,typical,fast}.lib`` (committed, generated)
      - timing model per corner in mode shift: scan ports, ``scan_en`` and the resets through the bypass, against both
        clocks at 40 ns
    * - netlist
-     - ``bicske_sync.v``
+     - ``build/pnr/views/bicske_sync.v``
      - routed Verilog with the scan chains stitched
    * - SPEF
-     - ``bicske_sync_slow.spef``, ``bicske_sync_typical.spef``, ``bicske_sync_fast.spef``
-     - parasitics of the routed block
+     - ``build/pnr/views/bicske_sync_{slow,typical,fast}.spef``
+     - parasitics of the routed block per corner
    * - SDC
-     - ``bicske_sync_func.sdc``, ``bicske_sync_shift.sdc``
+     - ``build/pnr/views/bicske_sync_{func,shift}.sdc``
      - the block's constraints per mode, as the timer writes them
    * - scan chains
-     - ``scan_chains.txt``
-     - chain order by instance name
+     - ``build/pnr/views/scan_chains.txt``
+     - chain, ports, clock and length, then the chain order by instance name
+
+The build writes the LEF and the Liberty models into ``build/pnr/views/`` too, and those are the files that the
+sign-off command compares with ``handoff/``.
 
 - The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The SRAM's fast views are
   characterized at -55 C, and the block's fast model is built from them.
@@ -516,64 +817,288 @@ points:
 - The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
   configuration's static drop.
 
-On the ECO layout and its views (run r17) it passed, with the models within 1.4 ps of the block at every port, corner
-and mode (the worst is the early output slack of ``w_rate_word[22]`` at the slow corner, 1.33 ps in both modes).
-``make intake-check-release11`` takes release 1.1's views in the same way, in mode func. Four broken inputs must fail
-the check. A slow shift model written with the port driver counted in (``make intake-check-broken-shift-liberty``)
-fails at 447 port figures, on the release 1.1 layout and on the ECO layout (run r16). The other three have a pin
-moved along its edge (``make intake-check-broken-pin``), a slow func model written with the port driver counted in
-(``make intake-check-broken-liberty``), and a feed file with one point left out (``make intake-check-broken-feeds``),
-and fail as they should (run r13): the moved pin fails three comparisons of pin shapes and labels, the slow model with
-the driver fails at all 444 port figures, and the missing point is named.
+Its result on release 2.0 is in section Status. Four broken inputs must fail the check:
+
+- a pin moved along its edge in a copy of the LEF (``make intake-check-broken-pin``),
+- a slow func model written with the port driver counted in (``make intake-check-broken-liberty``),
+- a slow shift model written the same way (``make intake-check-broken-shift-liberty``),
+- a feed file with one point left out (``make intake-check-broken-feeds``).
+
+Each failed as it should on release 1.1 or release 1.2 (runs r13 and r16). The moved pin failed three comparisons of
+pin shapes and labels, the slow models with the driver failed at every port figure (444 in func, 447 in shift), and
+the missing point was named.
 
 Status
 ------
 
-Release 1.2 is signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22), which
-rebuilt release 1.1 byte for byte and made ECO 1 on it. The sign-off command gave SIGNOFF PASS on both
-configurations, and every own check of the target passed on the ECO layout:
+Release 2.0 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
+command on the 2.0 layout beside every own check. Run r22 (from a clean clone of commit 2f15171) gave SIGNOFF PASS
+with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
+``power_mw`` of 22.823 mW passes the goal of 26.0 mW. The run was not made with the release bars.
 
-.. list-table:: Own checks on the ECO layout, r17
+.. list-table:: Own checks and reports on release 2.0 (run r22)
    :header-rows: 1
    :widths: 30 70
 
    * - check
      - result
    * - placed size (``make check-cells``)
-     - 42,412 placed cells of release 1.1 against the planned 42,412 (1% allowed), 51.8% utilization after placement;
-       the ECO adds 25 after routing
+     - PASS: 44,310 placed cells against the planned 44,310 (1% allowed), utilization 52.2% after placement
+       (53 +- 2%)
    * - clock report (``make check-clocks``)
-     - passes at the slow, typical and fast corners, with the SRAM clock lead at 0.471 ns and more (slow)
+     - PASS at slow, typical and fast, with the least SRAM clock lead 0.538 ns at slow (``g_cap[0]``), within 0 to
+       0.800 ns
    * - idle power (``make check-idle-power``)
-     - 5.6% of full load against the 15% limit
+     - PASS: 6.7% (1.70 of 25.49 mW of standard cells) against the 15% limit
    * - scan shift (``make check-scan``)
-     - 8 chains, 8,411 flops, every pattern out after its chain length; no macro enable high, no macro output changed
-       and A_BIST_EN always inside the guard in scan test; a read in flight, ``n_bist_en`` in shift and capture, and
-       ``rst_n`` pulses in shift and capture pass
-   * - scan shift on release 1.1 (``make check-scan-release11``)
-     - fails at all nine macros and nothing else, as it must
+     - PASS: 8 of 8 chains, 8,411 flops, every pattern out after its chain length. No macro enable high, no access
+       and no output change at any of the nine macros in 5,306 shift and 4 capture cycles, and 4 of 4 cases (read
+       in flight, ``n_bist_en`` in shift and capture, ``rst_n`` in shift and in capture)
    * - shift power (``make shift-power``)
-     - 30.50 mW (release 1.1: 34.62 mW) against the workload's 28.98 mW (section Scan)
+     - section Supply
+   * - static drop in shift (``make ir-shift-check``)
+     - section IR drop, against the 3% limit
    * - reset check (``make check-xreset``)
-     - no control output unknown after reset in 1,916 core cycles, on the patched RTL
+     - PASS: no control output unknown after reset in 1,916 core cycles (and 321 ring cycles)
    * - port check (``make check-port``)
-     - the sky130 netlist of the patched RTL passes 12 of 12 gate-level runs, and both kits hold 8,114 flops and 155
-       clock gates outside the memory wrappers
+     - PASS: 12 of 12 sky130 gate-level runs, and 8,114 flops and 172 clock gates outside the memory wrappers in
+       both netlists
    * - intake check (``make intake-check``)
-     - passes at the three corners in both modes (section Intake), with the 825 feed points equal to the chip
-       grid's vias
-   * - equivalence with release 1.1 (``make eco1-equiv-release11``, ``make eco1-equiv-layout-release11``)
-     - the patched RTL and the release 1.1 netlist, and the ECO's routed netlist and the release 1.1 RTL, are
-       equivalent with ``test_mode`` at 0
-   * - enable paths (``make eco1-paths``)
-     - least setup slack +2.694 ns (slow), least hold slack +0.269 ns (fast) over the 18 macro enable pins
+     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 2.76 ps
+       (typical, func, input setup of ``slot_active``), against 5 ps, and the 825 vias of the chip grid (393 on
+       VDD, 432 on VSS) are the sign-off feed points
+   * - equivalence with release 1.2 (``make equiv-release12``)
+     - PASS: equivalent, with a closed proof (certificate accepted), ``test_mode`` and ``scan_en`` at 0 and the nine
+       macros compared at their pins
    * - ``make lanes-check``, ``make cases-check``
-     - LANES of 16 and 25 elaborate and 26 stops; the committed cases are what the model writes
+     - both PASS (LANES of 16 and 25 elaborate, 26 stops)
+   * - power breakdown (``make power-breakdown``, report)
+     - written, sum exact: clock network 5.677 mW (0.890 above the gates, 0.543 in them, 4.244 below), flops
+       12.426 mW, combinational logic 3.073 mW, buffers on data nets 1.546 mW, macros 0.103 mW, 22.823 mW in all,
+       against release 1.2's in the specification, section Power
+   * - timing exceptions (``make exceptions-report``, report)
+     - written: 18 exceptions on 14 lines (8 in func, 5 in shift, 5 in the layout flow's file), covering 42,514
+       endpoints summed over the modes
 
-``make exceptions-report`` wrote every exception of each mode with the endpoints it covers. Each own check has been
-seen to fail on a broken copy of its input (runs r13 and r16). The release run of the ECO configuration passed with
-the release bars on the r17 build (run r18). Release 1.1 (tag ``v1.1``) is superseded, and its views stay in
-``handoff/release_1.1/``.
+Every own check has a twin on a broken copy of its input, which must fail (section Make targets). The twins of the
+checks that release 1.2 had were seen to fail on release 1.1 or release 1.2 (runs r13 and r16). The twins of the
+equivalence with release 1.2, the power breakdown and the static drop in shift are new, and ``make signoff`` runs
+the first and the last beside the checks. On release 2.0 (run r22) the equivalence found the copy with a closed clock
+gate unequal to release 1.2, and the static drop in shift failed at one feed point per rail (17.82% on VDD, 19.03% on
+VSS), both as expected. ``make power-breakdown-broken`` and the twins of the older checks were not run in run
+r22.
 
-The block places at 42,412 cells against the requirements' estimate of about 32,000, with the correlator at its
-smallest allowed size. The frozen outline already holds it.
+
+Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),
+which rebuilt release 1.1 byte for byte, made ECO 1 on it and gave SIGNOFF PASS on both configurations, with every
+own check passing on the ECO layout. Its release run passed on that build (run r18). Release 2.0 supersedes it, and
+it stays buildable from its tag.
+
+The placed count of release 2.0 (table above) stands against the requirements' estimate of about 32,000 cells,
+with the correlator at its smallest allowed size (specification, section Size).
+
+Make targets
+------------
+
+Every target builds into ``build/``, which may be a link to a folder elsewhere. A clean checkout builds into a plain
+folder. The layout goes into ``build/pnr``, the views into ``build/pnr/views`` and the own checks into
+``build/checks``. Thread counts are pinned (4 for synthesis, the layout stages, the views and the own checks, 8 for
+detailed routing and the sign-off command), so that a rebuild repeats. CI runs ``make tools-check``,
+``make lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
+
+.. list-table:: Bench and cases
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make test``
+     - the bench on the RTL through the sign-off command, with coverage and mutants (the test command)
+   * - ``make bench``
+     - lock, design and bench through the sign-off command, without coverage and mutants
+   * - ``make cases``
+     - the bench cases in ``tests/cases``, written by the reference model
+   * - ``make cases-check``
+     - the committed cases against what the model writes into a clean copy, and the model's bit-accurate loop check
+   * - ``make lanes-check``
+     - LANES of 16 and 25 elaborate and 26 is stopped by the guard
+   * - ``make tools-check``
+     - the synthesis, layout, simulation and equivalence tools named in ``tools/`` are installed
+
+.. list-table:: Synthesis and equivalence
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make kit-setup``
+     - the IHP and sky130 set-up written from the installed kits into ``build/synth/kit`` and
+       ``build/synth_sky130/kit``
+   * - ``make synth``, ``make synth-sky130``
+     - the IHP and sky130 netlists in ``build/synth`` and ``build/synth_sky130``, each with its ``summary.txt``
+   * - ``make synth-timing``, ``make synth-report``
+     - timing of the IHP netlist before layout, and the summaries of both syntheses and of that timing
+   * - ``make synth-compare``
+     - the same flops and clock gates outside the memory wrappers in both netlists
+   * - ``make equiv``
+     - the IHP netlist proved equal to the RTL
+   * - ``make release12-rtl``
+     - release 1.2's RTL (commit 0dc92a3) taken from git into ``build/release12/rtl``
+   * - ``make equiv-release12``
+     - the 2.0 IHP netlist proved equal to release 1.2's RTL with ``test_mode`` and ``scan_en`` held at 0. Only a
+       closed proof passes.
+
+.. list-table:: Layout
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make pnr-floorplan``
+     - floorplan and pins, scan flops swapped in, power grid
+   * - ``make pnr-global``, ``make pnr-place``
+     - global placement with the scan chains stitched by location, then detailed placement (``5_place.def``)
+   * - ``make pnr-check``, ``make pnr-picture``
+     - the placed design held to the floorplan and scan targets, and a picture of the placement
+   * - ``make log-check``
+     - no constraint in the placement logs that matches nothing
+   * - ``make early``, ``make equiv-placed``
+     - the sign-off command's early check on the placed DEF, and the placed, scan-stitched netlist proved equal to
+       the RTL in functional mode
+   * - ``make ci-flow``
+     - synthesis, placement, ``log-check``, ``pnr-check``, ``pnr-picture``, ``early`` and ``equiv-placed``
+   * - ``make pnr-cts``, ``make pnr-grt``, ``make pnr-route``
+     - clock tree, global routing and detailed routing
+   * - ``make pnr-congestion``
+     - a picture of the routing demand after global routing
+   * - ``make pnr-eco``
+     - repair on the routed database where timing or the electrical limits fail (``ECO_PARASITICS``,
+       ``ECO_NETS_FILE`` and ``ECO_ALWAYS`` widen it)
+   * - ``make pnr-final``, ``make pnr-gds``
+     - filler cells, the final DEF and netlist, then the GDS with the kit's layouts merged in and the layout picture
+
+.. list-table:: Hand-off
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make handoff`` (``make pnr-views``)
+     - the GDS and the views of ``build/pnr`` in mode func: LEF, Liberty and SPEF per corner, netlist, SDC per mode
+       and scan chains
+   * - ``make shift-views``
+     - the Liberty models in mode shift, one per corner, of the layout that ``SHIFT_VIEWS_LAYOUT`` names
+       (``build/pnr`` by default)
+   * - ``make handoff-update``
+     - copies the LEF and the func and shift models of ``build/pnr`` into ``handoff/``
+   * - ``make intake-check``
+     - the views taken in as the chip will (section Intake), in modes func and shift
+   * - ``make ir-sources``
+     - the TopVia2 points of the intake check's chip grid, written into ``signoff/bicske_sync.feeds.toml`` as the
+       sign-off command's power sources
+
+.. list-table:: Own checks and reports
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make checks``
+     - ``check-cells``, ``check-clocks``, ``exceptions-report``, ``check-xreset``, ``check-scan``,
+       ``check-idle-power`` and ``check-port`` on the layout that ``CHECKS_PNR_DIR`` names (``build/pnr`` by
+       default)
+   * - ``make check-cells``
+     - the placed cell count and utilization against the planned size, 1% allowed
+   * - ``make check-clocks``
+     - insertion delay, skew and the SRAM clock lead on the routed database at the slow, typical and fast corners
+   * - ``make check-xreset``
+     - a four-state simulation of the RTL in which no control output is unknown after reset
+   * - ``make check-scan``
+     - shift and capture through every chain of the routed netlist, failing on any macro access in scan test
+   * - ``make check-idle-power``
+     - idle standard-cell power at most 15% of full load, on the routed layout with its parasitics
+   * - ``make idle-power-estimate``
+     - the same figure on the synthesized netlist, as an estimate before layout (not an own check)
+   * - ``make check-port``
+     - the sky130 netlist in the top testbench at gate level, and the flop and clock gate comparison of both kits
+   * - ``make shift-power``
+     - the power of the routed layout in scan shift, macros included, beside the workload power of the sign-off
+       record (a report with no limit)
+   * - ``make ir-shift-check``
+     - the static drop of each rail with the shift activity and the sign-off feed points, against the 3% limit,
+       with the workload's drop beside it
+   * - ``make exceptions-report``
+     - every timing exception of each mode with the endpoints it covers and its reason (a report)
+   * - ``make power-breakdown``
+     - the sign-off command's per-instance workload power grouped by kind of cell and by unit (a report that fails
+       when its sum misses power_mw by more than 0.1%, or a cell is missing from the netlist or falls in no group)
+   * - ``make NAME-broken``
+     - an own check on a broken copy of its input, which must fail, for NAME ``cases-check``, ``check-cells``,
+       ``check-clocks``, ``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``,
+       ``exceptions-report`` and ``shift-power``, and likewise ``make check-scan-broken-reset`` and
+       ``make intake-check-broken-pin``, ``-liberty``, ``-shift-liberty`` and ``-feeds``
+   * - ``make equiv-release12-broken``, ``make power-breakdown-broken``, ``make ir-shift-check-broken``
+     - the same for the equivalence (a clock gate's enable tied low), the power breakdown (the 200 rows of most
+       power removed) and the static drop in shift (one feed point per rail), but these pass only when the check
+       fails in the expected way, so that ``make signoff`` can run them beside the checks
+   * - ``make fill-timing``, ``make fill-timing-broken``
+     - the estimate of what the chip's metal fill does to the block's timing (section Fill and density), a report
+       of about 17 minutes that ``make signoff`` leaves out; the broken twin cuts the SPEF in half and must fail
+
+.. list-table:: Sign-off
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - builds or checks
+   * - ``make signoff``
+     - from a clean checkout: both syntheses, the layout to GDS, the views in modes func and shift, then the
+       sign-off command (recorded, into ``build/signoff/bicske_sync``) beside the own checks, each reported by name
+       with its log in ``build/checks/logs``
+   * - ``make signoff-command``, ``make signoff-checks``
+     - the sign-off command alone, or the own checks and reports that do not wait for it, on the present build
+
+``make signoff`` runs these own checks: ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``,
+``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``, ``shift-power``, ``intake-check``,
+``equiv-release12`` and its broken twin, and ``ir-shift-check`` and its broken twin. It writes the reports
+``exceptions-report`` and ``power-breakdown``. The shift power and the power breakdown read the sign-off run's record
+and report, so they start when that run has ended. Any check that fails, or any report that can't be written, fails
+the target.
+
+Release 1.2 has no targets in this tree. It is rebuilt by checking out tag ``v1.2`` and running its own
+``make signoff`` there.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - folder
+     - contents
+   * - ``doc/``
+     - the specification, the interface specification, the design review, these integration notes, the port note
+       and the layout picture
+   * - ``rtl/``
+     - SystemVerilog of release 2.0, one module per file, with the kit wrappers in ``rtl/ihp`` and ``rtl/sky130``
+   * - ``model/``
+     - the bit-accurate reference model, which writes the bench cases
+   * - ``tests/cases/``
+     - the bench cases that the model writes
+   * - ``tb/``
+     - the self-checking top-level testbench, the bound strobe checks and the bench notes
+   * - ``constraints/``
+     - SDC for the modes ``func`` and ``shift``, and the layout flow's own file with the test pins free
+   * - ``flow/``, ``scripts/``
+     - kit set-up, floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database,
+       hand-off views and the project's own checks
+   * - ``handoff/``
+     - the generated LEF and the func and shift Liberty models of release 2.0
+   * - ``tools/``
+     - everything that names the synthesis, layout, simulation and equivalence tools
+   * - ``signoff/``
+     - the sign-off configuration of release 2.0 with its feed points, the locked limits of the block and of
+       ECO 1, and the pending list
+   * - ``runs/``
+     - the run table, the sign-off record and a record of each run that decided something
