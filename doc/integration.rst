@@ -885,8 +885,14 @@ checks that release 1.2 had were seen to fail on release 1.1 or release 1.2 (run
 equivalence with release 1.2, the power breakdown and the static drop in shift are new, and ``make signoff`` runs
 the first and the last beside the checks. On release 2.0 (run r22) the equivalence found the copy with a closed clock
 gate unequal to release 1.2, and the static drop in shift failed at one feed point per rail (17.82% on VDD, 19.03% on
-VSS), both as expected. ``make power-breakdown-broken`` and the twins of the older checks were not run in run
-r22.
+VSS), both as expected. The other twins were run on the r22 build afterwards, from commit 9b1eada, and each failed
+on its broken input: the cases (one expected word changed), the cell count (500 cells out), the clock report (one
+SRAM clock pin 1 ns late), the reset check (78 unknown outputs), the scan shift check (chain 1 broken, and a flop on
+the synchronized reset), the exceptions report (a misspelled option), the intake check (a moved pin, a Liberty with
+the driving cell counted in, a bad shift model, a feed point left out), the shift power (too few pins annotated),
+the idle power (every clock gate held open, which fails the bench on the netlist first), the port check (one flop
+removed from the sky130 netlist: 3 of 12 runs pass), the power breakdown (200 rows removed) and the fill estimate (a
+cut SPEF).
 
 
 Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),

@@ -242,12 +242,22 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 47,239 routed (44,310 placed)
      - 909,488 routed
+   * - r23
+     - 9b1eada (r22 build)
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +1.034
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - as r22
+     - as r22
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
 ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
-``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22).
+``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23 and r24).
 ``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
 ``bicske_sync`` are release 2.0's from r22, which replaced release 1.1's (from r11, written again by r14 and r17).
 The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the
