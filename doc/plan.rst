@@ -725,6 +725,19 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
      - 9,453
      - 173
      - 8,114 flops, 155 gates
+   * - IHP, release 2.0 (run r22)
+     - 38,169
+     - 8,411
+     - 191
+     - 8,114 flops, 172 gated groups
+   * - sky130, release 2.0 (run r22)
+     - 37,752
+     - 9,453
+     - 191
+     - 8,114 flops, 172 gated groups
+
+In release 2.0 the port check counts the clock gates that clock flops of their own. The stream gate now drives only
+the six stage gates of the derotator, so 173 gates outside the wrappers make 172 such groups in both kits.
 
 Power
 -----
@@ -1133,7 +1146,8 @@ Cases in scan test:
   A_BIST_EN returns to 0.
 - With ``test_mode`` at 0 the patched RTL is the RTL of release 1.1 whatever ``scan_en`` does, proved by equivalence
   of the patched RTL with the release 1.1 netlist, and of the ECO's routed netlist with the release 1.1 RTL, with
-  ``test_mode`` alone held at 0.
+  ``test_mode`` alone held at 0 (release 1.2). Release 2.0's netlist is proved equal to release 1.2's RTL with
+  ``test_mode`` and ``scan_en`` at 0 (``make equiv-release12``, run r22).
 
 Timing. ``test_mode`` is a constant in both sign-off modes (0 in func, 1 in shift), so the new gates are timed only on
 the functional paths from the enable registers and the guard, which pass one gate more than in release 1.1. That gate
