@@ -252,6 +252,16 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r22
      - as r22
+   * - r24
+     - 91d5c98 (r22 build), release 2.0
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +1.034
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - as r22
+     - as r22
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
@@ -274,7 +284,8 @@ Releases
 - Release 1.1 and 1.2 are rebuilt from their tags, each by its own ``make signoff`` (release 1.2's rebuilds release
   1.1 byte for byte before the ECO).
 - Release 1.2 (tag ``v1.2``, 55df067, run r18) is ECO 1 on the release 1.1 database.
-- Release 2.0 is a new layout of the RTL with the power changes, built from the head of the repository (run r22).
+- Release 2.0 (tag ``v2.0``, 91d5c98, run r24) is a new layout of the RTL with the power changes, built by
+  ``make signoff`` from a clean checkout (run r22).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 

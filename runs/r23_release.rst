@@ -16,3 +16,11 @@ of the project's own (control mutant 100), which the release bars do not judge.
 After r23 the README was corrected: the pins keep their sides and bus order, but most of them sit on other tracks of
 their edge than in release 1.2. The twins of the own checks were run on the r22 build from the same commit, and each
 failed on its broken input (integration notes, section Status).
+
+Run r24 repeated the release run on commit 91d5c98, which holds the corrected documents and is tagged ``v2.0``, on
+the same build, in 16 minutes::
+
+    signoff run signoff/bicske_sync.toml --release -j 8 --out build/signoff/release_r24
+    SIGNOFF PASS bicske_sync: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal those of r22 and r23.
