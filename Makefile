@@ -154,7 +154,7 @@ $(PNR_DIR)/equiv.done: $(PNR_DIR)/equiv.sha
 # Synthesis to a placed design, held to the floorplan and scan targets, the constraints checked early in every
 # mode, and the placed netlist proved equal to the RTL.
 .PHONY: ci-flow cases-check log-check
-ci-flow: synth pnr-place log-check pnr-check pnr-picture early equiv-placed
+ci-flow: synth pnr-place log-check pnr-check pnr-check-broken pnr-picture early equiv-placed
 
 log-check: $(PNR_DIR)/5_place.odb
 	$(LOG_CHECK) $(PNR_DIR)/logs/*.log

@@ -40,18 +40,19 @@ PNR_ENV = NUM_CORES=$(PNR_THREADS) \
 PNR_RUN = env $(PNR_ENV) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 PNR_SETTINGS = flow/settings.tcl
 
-.PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-check
+.PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-check pnr-ports
 
 pnr-floorplan: $(PNR_DIR)/3_pdn.odb
 pnr-global: $(PNR_DIR)/4_global.odb
 pnr-place: $(PNR_DIR)/5_place.odb
 pnr-picture: $(PNR_DIR)/bicske_sync.png
 pnr-check: $(PNR_DIR)/reports/check_floorplan.txt
+pnr-ports: $(PNR_DIR)/reports/5_place_ports.rpt
 
 # FLOORPLAN, SCAN FLOPS, POWER GRID
 # Each stage starts from the database of the stage before, so a change
 # reruns the flow from the first stage that it touches.
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_KIT) flow/floorplan.tcl flow/pins.tcl $(PNR_SETTINGS)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_KIT) flow/floorplan.tcl flow/pins.tcl flow/pin_plan.tsv $(PNR_SETTINGS)
 	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
@@ -68,15 +69,36 @@ $(PNR_DIR)/4_global.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_pdn.odb flow/
 $(PNR_DIR)/5_place.odb $(PNR_DIR)/5_place.def &: $(PNR_DIR)/4_global.odb flow/place.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
 	PLACE_STAGE=detail $(PNR_RUN) -log $(PNR_DIR)/logs/5_place.log flow/place.tcl
 
+# PORT PATHS AT PLACEMENT
+$(PNR_DIR)/reports/5_place_ports.rpt: $(PNR_DIR)/5_place.odb flow/port_paths.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/5_place_ports.log flow/port_paths.tcl
+	cat $@
+
 # PICTURE AND CHECK
 $(PNR_DIR)/bicske_sync.png: $(PNR_DIR)/5_place.def flow/picture.tcl
 	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/logs/picture.log flow/picture.tcl
 	test -s $@
 
-$(PNR_DIR)/reports/check_floorplan.txt: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt $(PNR_SETTINGS) scripts/check_floorplan.py
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/5_place.def --settings $(PNR_SETTINGS) \
-	  --lef $(PNR_CELL_LEF) $(KIT_MACRO_LEF) --limits $(PNR_LIMITS) \
-	  --chains $(PNR_DIR)/scan_chains.txt --require-scan > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+PIN_PLAN := flow/pin_plan.tsv
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(PNR_SETTINGS) \
+  --lef $(PNR_CELL_LEF) $(KIT_MACRO_LEF) --limits $(PNR_LIMITS) \
+  --chains $(PNR_DIR)/scan_chains.txt --require-scan --pin-plan $(PIN_PLAN)
+
+$(PNR_DIR)/reports/check_floorplan.txt: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt $(PNR_SETTINGS) $(PIN_PLAN) \
+    scripts/check_floorplan.py
+	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/5_place.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# Broken: a copy of the placed DEF with clk moved one Metal4 track (0.48 um) east must fail the pin plan.
+.PHONY: pnr-check-broken
+pnr-check-broken: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt
+	mkdir -p $(PNR_DIR)/broken
+	sed '/^    - clk + NET clk /,/;$$/s/+ FIXED ( 844800 360 )/+ FIXED ( 845280 360 )/' $(PNR_DIR)/5_place.def \
+	  > $(PNR_DIR)/broken/5_place_pin_moved.def
+	! cmp -s $(PNR_DIR)/5_place.def $(PNR_DIR)/broken/5_place_pin_moved.def || { echo "broken copy: clk not moved"; exit 1; }
+	if $(CHECK_FLOORPLAN) --def $(PNR_DIR)/broken/5_place_pin_moved.def > $(PNR_DIR)/broken/check_floorplan.txt; then \
+	  echo "BROKEN CHECK PASSED: the floorplan check missed a pin moved by one track"; exit 1; fi
+	grep '^FAIL pin plan' -A2 $(PNR_DIR)/broken/check_floorplan.txt
+	@echo "pnr-check-broken: the floorplan check fails on a pin moved by one track, as it must"

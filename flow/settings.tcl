@@ -79,8 +79,6 @@ set pin_sides {
 }
 set pin_hor_layers {Metal3}
 set pin_ver_layers {Metal2 Metal4}
-set pin_channel_margin 4.8            ;# pins keep clear of the channel walls
-set pin_band_height 240.0             ;# west and east pins, centred between the rows
 set route_signal_layers Metal2-Metal5 ;# Metal1 stays within the cells
 set route_signal_top Metal5
 

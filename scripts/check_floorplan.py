@@ -14,6 +14,7 @@ ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_TARGET = {"clk": 7, "ring_clk": 1}
 EDGE_TOLERANCE = 0.01  # um, two manufacturing grid steps
+PLAN_TOLERANCE = 0.0005  # um, under one database unit
 
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)\w*$")
@@ -423,6 +424,53 @@ def check_pins(report, settings, design, macros, allowed_layers):
         print("     " + fault)
 
 
+def pin_box(pin):
+    x, y, orient = pin["location"]
+    corners = [oriented(orient, rect_x, rect_y) for rect_x in pin["rect"][0::2] for rect_y in pin["rect"][1::2]]
+    return (x + min(corner[0] for corner in corners), y + min(corner[1] for corner in corners),
+            x + max(corner[0] for corner in corners), y + max(corner[1] for corner in corners))
+
+
+# PIN PLAN
+# Each signal pin must have exactly the plan's layer and rectangle, and the plan no pin that the design lacks.
+def check_pin_plan(report, settings, design, plan_file):
+    supplies = (settings["pdn_power_net"], settings["pdn_ground_net"])
+    plan = {}
+    with open(plan_file) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                report.check(False, f"pin plan: line {number} unreadable")
+                return
+            name, side, layer, x, y, width, height = fields
+            x, y, width, height = (float(value) for value in (x, y, width, height))
+            plan[name] = (layer, (x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+    pins = {name: pin for name, pin in design["pins"].items()
+            if name not in supplies and pin["net"] not in supplies}
+    faults = [f"{name} has no plan entry" for name in sorted(set(pins) - set(plan))]
+    faults += [f"{name} is planned but not in the design" for name in sorted(set(plan) - set(pins))]
+    for name in sorted(set(pins) & set(plan)):
+        pin = pins[name]
+        if pin["location"] is None or pin["rect"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        if pin["status"] != "FIXED":
+            faults.append(f"{name} is {pin['status']}, not FIXED")
+        layer, rect = plan[name]
+        box = pin_box(pin)
+        if pin["layer"] != layer:
+            faults.append(f"{name} on {pin['layer']}, planned {layer}")
+        if any(abs(got - want) > PLAN_TOLERANCE for got, want in zip(box, rect)):
+            faults.append(f"{name} at ({box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}), planned "
+                          f"({rect[0]:.3f} {rect[1]:.3f} {rect[2]:.3f} {rect[3]:.3f})")
+    report.check(not faults and plan, f"pin plan: {len(pins)} signal pins against {len(plan)} plan entries "
+                 f"({len(faults)} faults)")
+    for fault in faults[:20]:
+        print("     " + fault)
+
+
 def check_wires(report, design, allowed_layers):
     layers = design["wire_layers"]
     if not layers:
@@ -592,6 +640,7 @@ def main():
     parser.add_argument("--limits", help="sign-off limits file, for the top signal layer")
     parser.add_argument("--chains", help="chain order written by the flow")
     parser.add_argument("--require-scan", action="store_true")
+    parser.add_argument("--pin-plan", help="pin plan that every signal pin must follow")
     arguments = parser.parse_args()
 
     report = Report()
@@ -622,6 +671,8 @@ def main():
     check_keepouts(report, settings, design, lef, macros)
     check_utilization(report, settings, design, lef, core)
     check_pins(report, settings, design, macros, allowed)
+    if arguments.pin_plan:
+        check_pin_plan(report, settings, design, arguments.pin_plan)
     check_wires(report, design, allowed)
     check_scan(report, settings, design, lef, arguments.require_scan, arguments.chains)
 
