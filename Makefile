@@ -49,7 +49,8 @@ early: $(PLACED_DEF)
 # so they are listed as written, and each fails the target only when it can't be made.
 SIGNOFF_THREADS := 8
 SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power \
-  check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken
+  check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken \
+  lef-pin-check lef-pin-check-broken
 SIGNOFF_REPORTS := exceptions-report power-breakdown
 SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 

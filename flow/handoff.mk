@@ -11,11 +11,31 @@ HANDOFF_DIR := handoff
 HANDOFF_VIEWS = $(VIEWS_DIR)/bicske_sync.lef $(VIEW_LIBS) $(call shift_view_libs,$(PNR_DIR))
 
 .PHONY: handoff-update intake-check intake-check-broken-pin intake-check-broken-liberty \
-  intake-check-broken-shift-liberty intake-check-broken-feeds ir-sources
+  intake-check-broken-shift-liberty intake-check-broken-feeds ir-sources lef-pin-check lef-pin-check-broken
 
 handoff-update: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $^ $(HANDOFF_DIR)/
+
+# PINS AGAINST RELEASE 1.2
+# The chip floorplan is built on release 1.2's LEF, so the built LEF must have its outline, obstructions and pins
+# exactly: name, direction, use, layer and rectangle of every signal pin, and every supply strap.
+LEF_REFERENCE_COMMIT := 55df067
+LEF_PIN_CHECK = $(PYTHON) scripts/lef_pin_check.py --commit $(LEF_REFERENCE_COMMIT) --reference handoff/bicske_sync.lef
+LEF_PIN_DIR = $(CHECKS_DIR)/lef_pins
+
+lef-pin-check: $(VIEWS_DIR)/bicske_sync.lef
+	$(LEF_PIN_CHECK) --lef $<
+
+# Broken: a copy of the built LEF with clk moved one Metal4 track (0.48 um) east must fail.
+lef-pin-check-broken: $(VIEWS_DIR)/bicske_sync.lef
+	mkdir -p $(LEF_PIN_DIR)
+	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  844.7 0 844.9 0.72 ;/RECT  845.18 0 845.38 0.72 ;/' $< \
+	  > $(LEF_PIN_DIR)/clk_moved.lef
+	! cmp -s $< $(LEF_PIN_DIR)/clk_moved.lef || { echo "broken copy: clk not moved"; exit 1; }
+	if $(LEF_PIN_CHECK) --lef $(LEF_PIN_DIR)/clk_moved.lef; then \
+	  echo "BROKEN CHECK PASSED: the LEF pin check missed a pin moved by one track"; exit 1; fi
+	@echo "lef-pin-check-broken: the LEF pin check fails on a pin moved by one track, as it must"
 
 # INTAKE CHECK
 # The committed LEF and Liberty views, with the GDS and netlist of their
