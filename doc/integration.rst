@@ -292,42 +292,60 @@ after its fill.
 Pins
 ----
 
-Pins lie on the block edge. Bits of a bus stay together and in order. The north and south pins sit in the channels
-between the macros, because the macro rows block Metal1 to Metal4 everywhere else along those edges.
+The block's signal pins are fixed. Every pin has the side, layer, centre and size that it has in the LEF of release
+1.2 (commit 55df067), and releases 1.0 and 1.1 have the same pins. The pin plan ``flow/pin_plan.tsv`` holds them. It
+was written once by ``scripts/pin_plan.py`` from that LEF, taken from git history, and the pin script places every
+pin from it with the layout tool's own pin command. The placer chooses no pin track, so a new netlist moves no pin.
+The floorplan check in CI holds the placed pins to the plan, and ``make lef-pin-check`` in ``make signoff`` holds
+the built LEF's signal pins, supply straps, obstructions and outline to release 1.2's LEF.
 
-.. list-table:: Pins (LEF of releases 1.1 and 1.2, run r10, coordinates from the block origin)
-   :header-rows: 1
-   :widths: 8 44 7 15 26
+A pin can only move with a new plan and a note to the chip, because the chip floorplan and its routes to the block
+are built on these positions. The LEF pin check then keeps failing until its reference is changed with the plan.
 
-   * - side
-     - ports
-     - pins
-     - layers
-     - span
-   * - west
-     - ``w_smp_tdata``, ``w_smp_tvalid``, ``w_rate_word``, ``w_rate_valid``
-     - 50
-     - Metal3
-     - y = 487.10 to 708.22 um
-   * - east
-     - ``e_out_tdata``, ``e_out_tuser``, ``e_out_tvalid``
-     - 37
-     - Metal3
-     - y = 505.58 to 544.42 um
-   * - north
-     - ``n_ring_*``, ``ring_clk``, ``ring_rst_n``, ``n_bist_*``
-     - 119
-     - Metal2, Metal4
-     - x = 844.70 to 924.58 um (channel C1)
-   * - south
-     - ``clk``, ``rst_n``, ``slot_active``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 21
-     - Metal2, Metal4
-     - x = 843.74 to 873.70 um (channel C2)
+The north and south pins sit in the channels between the macros, because the macro rows block Metal1 to Metal4
+everywhere else along those edges. The west and east pins lie in a band between the macro rows, where the stream
+runs through the core. Bits of a bus stay together and in order. Positions below are pin centres along the edge,
+from the block origin: y on the west and east sides, x on the north and south sides.
 
-The west and east pins are placed in a 240 um band centred between the macro rows, where the stream runs through
-the core. The pin placement is in ``flow/pins.tcl``, and the sides and layers in ``flow/settings.tcl``. The pin script
-and the pin settings have not changed since release 1.1, and section Hand-off compares the 2.0 LEF with these pins.
+.. BEGIN GENERATED PIN TABLE
+
+.. Written by scripts/pin_plan.py --table from flow/pin_plan.tsv; do not edit.
+
+================= ===== ====== ==== ========== ========= ==========
+Port or bus       Side  Layer  Pins First (um) Last (um) Pitch (um)
+================= ===== ====== ==== ========== ========= ==========
+w_smp_tdata[23:0] west  Metal3 24   487.20     506.52    0.84
+w_smp_tvalid      west  Metal3 1    523.32     -         -
+w_rate_valid      west  Metal3 1    670.32     -         -
+w_rate_word[23:0] west  Metal3 24   688.80     708.12    0.84
+e_out_tdata[31:0] east  Metal3 32   505.68     531.72    0.84
+e_out_tuser[3:0]  east  Metal3 4    540.96     543.48    0.84
+e_out_tvalid      east  Metal3 1    544.32     -         -
+n_bist_dout[31:0] north Metal2 32   844.80     874.56    0.96
+n_ring_din        north Metal4 1    844.80     -         -
+n_ring_dout       north Metal4 1    845.76     -         -
+n_ring_frame_in   north Metal4 1    846.72     -         -
+n_ring_frame_out  north Metal4 1    847.68     -         -
+ring_rst_n        north Metal4 1    848.64     -         -
+ring_clk          north Metal4 1    849.60     -         -
+n_bist_bm[31:0]   north Metal2 32   876.48     906.24    0.96
+n_bist_din[31:0]  north Metal4 32   888.00     917.76    0.96
+n_bist_addr[8:0]  north Metal2 9    907.20     914.88    0.96
+n_bist_sel[3:0]   north Metal2 4    921.60     924.48    0.96
+n_bist_wen        north Metal4 1    921.60     -         -
+n_bist_ren        north Metal4 1    922.56     -         -
+n_bist_men        north Metal4 1    923.52     -         -
+n_bist_en         north Metal4 1    924.48     -         -
+scan_in[7:0]      south Metal2 8    843.84     850.56    0.96
+slot_active       south Metal4 1    843.84     -         -
+clk               south Metal4 1    844.80     -         -
+test_mode         south Metal4 1    845.76     -         -
+rst_n             south Metal4 1    846.72     -         -
+scan_out[7:0]     south Metal2 8    866.88     873.60    0.96
+scan_en           south Metal4 1    873.60     -         -
+================= ===== ====== ==== ========== ========= ==========
+
+.. END GENERATED PIN TABLE
 
 Supply
 ------

@@ -96,18 +96,27 @@ def along(row):
     return row["y"] if row["side"] in ("west", "east") else row["x"]
 
 
+BEGIN = ".. BEGIN GENERATED PIN TABLE"
+END = ".. END GENERATED PIN TABLE"
+
+
 def write_table(lines, path, plan):
+    """Put the bus table between the markers of a document."""
     header = ("Port or bus", "Side", "Layer", "Pins", "First (um)", "Last (um)", "Pitch (um)")
     widths = [max(len(header[column]), *(len(line[column]) for line in lines)) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
+    table = [f".. Written by scripts/pin_plan.py --table from {plan}; do not edit.", "", rule,
+             " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    table += [" ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in lines]
+    table += [rule]
+    with open(path) as handle:
+        text = handle.read()
+    if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
+        raise LefError(f"{path} needs one '{BEGIN}' and one '{END}' line")
+    head, rest = text.split(BEGIN, 1)
+    _, tail = rest.split(END, 1)
     with open(path, "w") as handle:
-        handle.write(f".. Written by scripts/pin_plan.py --table from {plan}; do not edit.\n\n")
-        handle.write(rule + "\n")
-        handle.write(" ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
-        handle.write(rule + "\n")
-        for line in lines:
-            handle.write(" ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() + "\n")
-        handle.write(rule + "\n")
+        handle.write(head + BEGIN + "\n\n" + "\n".join(table) + "\n\n" + END + tail)
 
 
 def main():
@@ -115,7 +124,7 @@ def main():
     parser.add_argument("--commit", default=REFERENCE_COMMIT)
     parser.add_argument("--lef", default=REFERENCE_LEF, help="LEF path in that commit")
     parser.add_argument("--out", default="flow/pin_plan.tsv")
-    parser.add_argument("--table", help="also write the bus table (reStructuredText) to this file")
+    parser.add_argument("--table", help="also put the bus table into this document, between its markers")
     arguments = parser.parse_args()
     try:
         block = read_block(git_text(arguments.commit, arguments.lef))
@@ -123,7 +132,7 @@ def main():
         write_plan(rows, arguments.out, arguments.commit, arguments.lef)
         if arguments.table:
             write_table(bus_table(read_plan(arguments.out)), arguments.table, arguments.out)
-    except LefError as error:
+    except (OSError, LefError) as error:
         sys.exit(f"pin plan: {error}")
     print(f"pin plan: {len(rows)} signal pins from {arguments.lef} at {arguments.commit} to {arguments.out}")
     return 0
