@@ -39,6 +39,7 @@ PNR_ENV = NUM_CORES=$(PNR_THREADS) \
 
 PNR_RUN = env $(PNR_ENV) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 PNR_SETTINGS = flow/settings.tcl
+PIN_PLAN := flow/pin_plan.tsv
 
 .PHONY: pnr-floorplan pnr-global pnr-place pnr-picture pnr-check pnr-ports
 
@@ -49,44 +50,58 @@ pnr-picture: $(PNR_DIR)/bicske_sync.png
 pnr-check: $(PNR_DIR)/reports/check_floorplan.txt
 pnr-ports: $(PNR_DIR)/reports/5_place_ports.rpt
 
+# STAGE STAMPS
+# Each stage's own scripts, settings and constraints are stamped by their content, so that a stage reruns when one
+# of them changes and not when a checkout or a rewrite only touches a date.
+PNR_STAMPS = $(PNR_DIR)/stamps
+STAGE_INPUTS_1_floorplan = flow/floorplan.tcl flow/pins.tcl $(PIN_PLAN) $(PNR_SDC_FILES) $(PNR_SETTINGS)
+STAGE_INPUTS_2_scan = flow/scan_swap.tcl $(PNR_SETTINGS)
+STAGE_INPUTS_3_pdn = flow/pdn.tcl $(PNR_SETTINGS)
+STAGE_INPUTS_4_global = flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+STAGE_INPUTS_5_place = flow/place.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+STAGE_INPUTS_5_place_ports = flow/port_paths.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+STAGE_INPUTS_picture = flow/picture.tcl
+STAGE_INPUTS_check_floorplan = scripts/check_floorplan.py $(PIN_PLAN) $(PNR_SETTINGS) $(PNR_LIMITS)
+
+$(PNR_STAMPS)/%.sha: FORCE
+	$(call content_stamp,$(STAGE_INPUTS_$*),$*)
+
 # FLOORPLAN, SCAN FLOPS, POWER GRID
 # Each stage starts from the database of the stage before, so a change
 # reruns the flow from the first stage that it touches.
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_KIT) flow/floorplan.tcl flow/pins.tcl flow/pin_plan.tsv $(PNR_SETTINGS)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_KIT) $(PNR_STAMPS)/1_floorplan.sha
 	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl $(PNR_SETTINGS)
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_STAMPS)/2_scan.sha
 	$(PNR_RUN) -log $(PNR_DIR)/logs/2_scan.log flow/scan_swap.tcl
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb flow/pdn.tcl $(PNR_SETTINGS)
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb $(PNR_STAMPS)/3_pdn.sha
 	$(PNR_RUN) -log $(PNR_DIR)/logs/3_pdn.log flow/pdn.tcl
 
 # PLACEMENT
-$(PNR_DIR)/4_global.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+$(PNR_DIR)/4_global.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_pdn.odb $(PNR_STAMPS)/4_global.sha
 	PLACE_STAGE=global $(PNR_RUN) -log $(PNR_DIR)/logs/4_global.log flow/place.tcl
 
-$(PNR_DIR)/5_place.odb $(PNR_DIR)/5_place.def &: $(PNR_DIR)/4_global.odb flow/place.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+$(PNR_DIR)/5_place.odb $(PNR_DIR)/5_place.def &: $(PNR_DIR)/4_global.odb $(PNR_STAMPS)/5_place.sha
 	PLACE_STAGE=detail $(PNR_RUN) -log $(PNR_DIR)/logs/5_place.log flow/place.tcl
 
 # PORT PATHS AT PLACEMENT
-$(PNR_DIR)/reports/5_place_ports.rpt: $(PNR_DIR)/5_place.odb flow/port_paths.tcl $(PNR_SDC_FILES) $(PNR_SETTINGS)
+$(PNR_DIR)/reports/5_place_ports.rpt: $(PNR_DIR)/5_place.odb $(PNR_STAMPS)/5_place_ports.sha
 	$(PNR_RUN) -log $(PNR_DIR)/logs/5_place_ports.log flow/port_paths.tcl
 	cat $@
 
 # PICTURE AND CHECK
-$(PNR_DIR)/bicske_sync.png: $(PNR_DIR)/5_place.def flow/picture.tcl
+$(PNR_DIR)/bicske_sync.png: $(PNR_DIR)/5_place.def $(PNR_STAMPS)/picture.sha
 	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/logs/picture.log flow/picture.tcl
 	test -s $@
 
-PIN_PLAN := flow/pin_plan.tsv
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(PNR_SETTINGS) \
   --lef $(PNR_CELL_LEF) $(KIT_MACRO_LEF) --limits $(PNR_LIMITS) \
   --chains $(PNR_DIR)/scan_chains.txt --require-scan --pin-plan $(PIN_PLAN)
 
-$(PNR_DIR)/reports/check_floorplan.txt: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt $(PNR_SETTINGS) $(PIN_PLAN) \
-    scripts/check_floorplan.py
+$(PNR_DIR)/reports/check_floorplan.txt: $(PNR_DIR)/5_place.def $(PNR_DIR)/scan_chains.txt $(PNR_STAMPS)/check_floorplan.sha
 	$(CHECK_FLOORPLAN) --def $(PNR_DIR)/5_place.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@

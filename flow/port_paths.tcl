@@ -1,16 +1,29 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(NUM_CORES)
 
+# STAGE
+# The placed design is timed with ideal clocks and estimated wires. A routed
+# one is timed with its extracted parasitics and propagated clocks, for the
+# corner whose libraries and SPEF are given.
+set stage [expr {[info exists ::env(PORT_STAGE)] ? $::env(PORT_STAGE) : "5_place"}]
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
-read_db $::env(RESULTS_DIR)/5_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {[info exists ::env(PORT_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $route_signal_layers
-estimate_parasitics -placement
+if {[info exists ::env(PORT_SPEF)]} {
+  read_spef $::env(PORT_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # PORT GROUPS
-# Worst setup and hold slack at the slow corner, with ideal clocks, of the
-# paths from each group's inputs and to its outputs.
+# Worst setup and hold slack of the paths from each group's inputs and to
+# its outputs.
 set groups {
   "west sample"  {w_smp_*}
   "west rate"    {w_rate_*}
@@ -18,6 +31,7 @@ set groups {
   "slot_active"  {slot_active}
   "ring"         {n_ring_*}
   "memory test"  {n_bist_*}
+  "scan"         {scan_in* scan_out*}
 }
 
 proc worst {direction ports delay} {
@@ -27,7 +41,7 @@ proc worst {direction ports delay} {
   return [format "%.3f" [get_property [lindex $paths 0] slack]]
 }
 
-set report [open $::env(REPORTS_DIR)/5_place_ports.rpt w]
+set report [open [expr {[info exists ::env(PORT_REPORT)] ? $::env(PORT_REPORT) : "$::env(REPORTS_DIR)/${stage}_ports.rpt"}] w]
 puts $report [format "%-12s %6s %6s %9s %9s %9s %9s" group inputs outputs "in setup" "in hold" "out setup" "out hold"]
 foreach {name patterns} $groups {
   set inputs {}

@@ -40,15 +40,26 @@ pnr-views: $(VIEW_LIBS) $(VIEW_LIBS:.lib=.spef) $(addprefix $(VIEWS_DIR)/bicske_
   $(VIEWS_DIR)/scan_chains.txt
 handoff: $(FINAL_GDS) pnr-views
 
+# STAGE STAMPS
+STAGE_INPUTS_6_cts = flow/cts.tcl $(PNR_SDC_FILES) $(ROUTE_SETTINGS)
+STAGE_INPUTS_7_grt = flow/route.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_8_route = flow/route.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_8_eco = flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
+STAGE_INPUTS_9_final = flow/finish.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_gds = flow/gds.py
+STAGE_INPUTS_congestion = flow/congestion.tcl
+STAGE_INPUTS_views = flow/views.tcl $(VIEW_CONSTRAINTS) $(ROUTE_SETTINGS)
+STAGE_INPUTS_port_slacks = flow/port_paths.tcl $(PNR_SDC_FILES) $(ROUTE_SETTINGS)
+
 # CLOCK TREE
-$(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_place.odb flow/cts.tcl $(PNR_SDC_FILES) $(ROUTE_SETTINGS)
+$(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(PNR_DIR)/5_place.odb $(PNR_STAMPS)/6_cts.sha
 	$(ROUTE_RUN) -log $(PNR_DIR)/logs/6_cts.log flow/cts.tcl
 
 # ROUTING
-$(PNR_DIR)/7_grt.odb $(PNR_DIR)/7_grt.def &: $(PNR_DIR)/6_cts.odb flow/route.tcl $(ROUTE_SETTINGS)
+$(PNR_DIR)/7_grt.odb $(PNR_DIR)/7_grt.def &: $(PNR_DIR)/6_cts.odb $(PNR_STAMPS)/7_grt.sha
 	ROUTE_STAGE=global $(ROUTE_RUN) -log $(PNR_DIR)/logs/7_grt.log flow/route.tcl
 
-$(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.def &: $(PNR_DIR)/7_grt.odb flow/route.tcl $(ROUTE_SETTINGS)
+$(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.def &: $(PNR_DIR)/7_grt.odb $(PNR_STAMPS)/8_route.sha
 	ROUTE_STAGE=detail $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_route.log flow/route.tcl
 
 # ECO ON THE ROUTED DATABASE
@@ -58,17 +69,17 @@ $(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.def &: $(PNR_DIR)/7_grt.odb flow/route
 # when nothing fails. Without them the layout changes only where timing or
 # the electrical limits fail.
 ECO_INPUTS := $(wildcard $(ECO_NETS_FILE))
-$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/8_route.odb flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
+$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/8_route.odb $(PNR_STAMPS)/8_eco.sha
 	ECO_PARASITICS=$(ECO_PARASITICS) ECO_NETS_FILE=$(ECO_NETS_FILE) ECO_ALWAYS=$(ECO_ALWAYS) \
 	  $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_eco.log flow/eco.tcl
 
 # FILL AND FINAL FILES
-$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
+$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/9_final.sha
 	$(ROUTE_RUN) -log $(PNR_DIR)/logs/9_final.log flow/finish.tcl
 
 # GDS AND PICTURE
 # The kit's own layouts of the cells and macros replace their LEF views.
-$(FINAL_GDS) $(LAYOUT_PICTURE) &: $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS) $(LAYOUT_PICTURE) &: $(FINAL_DEF) $(PNR_STAMPS)/gds.sha
 	$(KLAYOUT) -zz -r flow/gds.py \
 	  -rd def_file=$(FINAL_DEF) -rd out=$(FINAL_GDS) -rd top=bicske_sync \
 	  -rd lyt=$(PNR_PLATFORM)/sg13g2.lyt \
@@ -81,7 +92,7 @@ $(FINAL_GDS) $(LAYOUT_PICTURE) &: $(FINAL_DEF) flow/gds.py
 .PHONY: pnr-congestion
 pnr-congestion: $(PNR_DIR)/congestion.png
 
-$(PNR_DIR)/congestion.png: $(PNR_DIR)/7_grt.def flow/congestion.tcl
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/7_grt.def $(PNR_STAMPS)/congestion.sha
 	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
 	  -log $(PNR_DIR)/logs/congestion.log flow/congestion.tcl
 	test -s $@
@@ -94,7 +105,7 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/7_grt.def flow/congestion.tcl
 VIEW_SDC_DIR := constraints
 VIEW_CONSTRAINTS := $(wildcard $(VIEW_SDC_DIR)/*.sdc)
 
-$(VIEWS_DIR)/bicske_sync_%.lib $(VIEWS_DIR)/bicske_sync_%.spef: $(PNR_DIR)/9_final.odb flow/views.tcl $(VIEW_CONSTRAINTS) $(ROUTE_SETTINGS)
+$(VIEWS_DIR)/bicske_sync_%.lib $(VIEWS_DIR)/bicske_sync_%.spef: $(PNR_DIR)/9_final.odb $(PNR_STAMPS)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_SDC_DIR=$(VIEW_SDC_DIR) $(ROUTE_RUN) -log $(PNR_DIR)/logs/views_$*.log flow/views.tcl
 
@@ -104,3 +115,22 @@ $(addprefix $(VIEWS_DIR)/bicske_sync,.lef .v _func.sdc _shift.sdc): $(VIEWS_DIR)
 $(VIEWS_DIR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# PORT SLACKS OF THE ROUTED BLOCK
+# Each mode at the slow corner for setup and at the fast corner for hold, one corner a session, on the views' SPEF.
+PORT_SLACK_DIR = $(PNR_DIR)/reports/ports
+PORT_SLACK_LIBS_slow = $(KIT_LIB_SLOW) $(KIT_MACRO_LIB_SLOW)
+PORT_SLACK_LIBS_fast = $(KIT_LIB_FAST) $(KIT_MACRO_LIB_FAST)
+PORT_SLACK_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(PORT_SLACK_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: pnr-port-slacks
+pnr-port-slacks: $(PORT_SLACK_REPORTS)
+	@for report in $^; do echo "== $$report"; cat $$report; done
+
+$(PORT_SLACK_DIR)/%.rpt: $(PNR_DIR)/9_final.odb $(VIEW_LIBS) $(PNR_STAMPS)/port_slacks.sha
+	mkdir -p $(PORT_SLACK_DIR)
+	$(eval mode := $(word 1,$(subst _, ,$*)))
+	$(eval corner := $(word 2,$(subst _, ,$*)))
+	env $(ROUTE_ENV) NUM_CORES=$(ROUTE_THREADS) LIB_FILES="$(PORT_SLACK_LIBS_$(corner))" SDC_FILE=constraints/$(mode).sdc \
+	  PORT_STAGE=9_final PORT_SPEF=$(VIEWS_DIR)/bicske_sync_$(corner).spef PORT_REPORT=$@ \
+	  $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(PORT_SLACK_DIR)/$*.log flow/port_paths.tcl
