@@ -1560,6 +1560,6 @@ Verification
 A bit-accurate Python model (``model/``) writes the stimulus and the expected outputs of each bench run into
 ``tests/cases``. The self-checking top-level testbench (``tb/``) plays them and checks every east transfer, every
 rate word and the status registers against the model, and checks the interface rules of the interface specification
-in runs of its own. The twelve runs are listed in the Top-level testbench document (section Runs), and every run
+in runs of its own. The thirteen runs are listed in the Top-level testbench document (section Runs), and every run
 stays under 50,000 cycles. The model also checks the timing loop law over gaps of one to eight 313-segment fields
 (``model/check_loops.py``), which is where the gap scaling and the fraction bits of R were settled.
