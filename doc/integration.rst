@@ -6,17 +6,17 @@ the equalizer its east edge. The register ring and the chip's memory test contro
 and the clock, resets, time slot and scan ports enter on the south edge. What the ports do, cycle by cycle, is in the
 interface specification.
 
-Release 2.0 does what release 1.2 does, at a lower workload power. Its RTL adds 18 clock gates and hold
-multiplexers on the closed-sum registers, and every register loads the same values in the same cycles as before
-(specification, section Power recovery). The block was built again from that RTL through the whole flow, on the
-outline that was frozen with release 1.1. The floorplan, pin and power grid scripts and their settings are those of
-release 1.2, so the outline, the macro placement, the supply straps and the side, layer rules and bus order of every
-pin stay as they were. The pin placer puts each pin on its edge by the netlist, though, so 181 of the 227 signal
-pins sit on other tracks of their edge than in release 1.2 (section Hand-off lists them). A chip floorplan made for
-release 1.2 keeps the block's place and supply, and its routes to the block's pins must be redone from the 2.0 LEF.
-The standard cells, the clock tree, the routing and the timing models are new.
+Release 2.1 has the RTL, the function and the synthesized netlist of release 2.0, with every signal pin back where
+releases 1.0 to 1.2 had it. Release 2.0 lowered the workload power by 21% with 18 more clock gates and hold
+multiplexers on the closed-sum registers (specification, section Power recovery), but its pin script let the placer
+choose the pin tracks for the new netlist, and 181 of its 227 signal pins moved. In release 2.1 every pin is placed
+from a fixed plan (section Pins), so the LEF's pins, supply straps, outline and obstructions equal release 1.2's. A
+chip floorplan made for release 1.2 takes release 2.1 with its routes to the block unchanged. The block was built
+again from the RTL through the whole flow, on the outline, macro placement, power grid, scan architecture and
+constraints of release 2.0. The standard cells, the clock tree, the routing and the timing models are new, so the
+chip must time the block with the 2.1 models and balance its clock tree again.
 
-Figures of release 2.0 come from run r22, its ``make signoff`` from a clean clone of commit 2f15171, unless a table
+Figures of release 2.1 come from run r25, ``make signoff`` on the working build of commit 9c9cc8b, unless a table
 names another run. A figure of an earlier release is labelled with that release and its run. Section Status says
 what is signed off.
 
@@ -28,6 +28,10 @@ stage added 25 cells that hold every SRAM macro's A_MEN and A_BIST_MEN low while
 models came in mode shift as well as func. Release 2.0 holds the same change in its RTL. Release 1.2 is rebuilt by
 checking out its tag and running its own ``make signoff``, which rebuilds release 1.1 byte for byte, makes the ECO on
 it and runs the sign-off command on both (runs r17 and r18). Its views are in ``handoff/`` of that tag.
+
+Release 2.0 (tag ``v2.0``, commit 91d5c98, runs r22 and r24) is a new layout of the RTL with the power changes.
+Its LEF is superseded by release 2.1's and must not be used for the chip floorplan, because 181 of its pins lie on
+other tracks. Its timing models describe its own layout only.
 
 Placement
 ---------
@@ -44,8 +48,8 @@ Placement
      - 2,180.64 x 1,364.58 um
    * - margin from the die edge to the block's own cells and macros
      - 3.84 um west and east, 3.78 um north and south
-   * - routed utilization of release 2.0, cells and macros over the core
-     - 53.7% (run r22)
+   * - routed utilization of release 2.1, cells and macros over the core
+     - 53.6% (run r25; release 2.0: 53.7%)
 
 - The block is placed unrotated (orientation N). Mirroring it would swap the resampler and equalizer sides or the
   north and south edges, and a rotation would put its pins across their routing direction.
@@ -70,12 +74,13 @@ Fill and density
 The block's GDS holds filler cells in every free site of its rows, but no Activ, GatPoly or metal fill. The kit's
 fill scripts work inside the chip's seal ring, so the chip fills over the block together with its own area.
 
-The block's timing is signed off without fill. In release 2.0 the worst setup slack is +1.034 ns (mode func, slow
-corner) and the worst hold slack +0.107 ns (fast corner), both from the sign-off command in run r22. The fill adds
-capacitance to data and clock wires alike. We estimated its effect with ``make fill-timing`` on the r22 layout
-(commit 89cba18). Setup slack stays positive with either fill, and hold slack moves by less than 2 ps. By the
-per-layer bound the worst func setup slack drops by 0.169 ns with the kit's fill and by 0.439 ns with the densest
-fill, and the worst shift setup slack by 0.277 ns and 0.67 ns. It is an estimate, not a sign-off figure.
+The block's timing is signed off without fill. The fill adds capacitance to data and clock wires alike. We estimated
+its effect with ``make fill-timing`` on the release 2.0 layout of run r22 (commit 89cba18), where the worst setup
+slack is +1.034 ns (mode func, slow corner) and the worst hold slack +0.107 ns (fast corner). The estimate was not
+repeated on the release 2.1 layout, which has the same outline, macros and grid, +1.060 ns and +0.107 ns. Setup slack
+stays positive with either fill, and hold slack moves by less than 2 ps. By the per-layer bound the worst func setup
+slack drops by 0.169 ns with the kit's fill and by 0.439 ns with the densest fill, and the worst shift setup slack by
+0.277 ns and 0.67 ns. It is an estimate, not a sign-off figure.
 
 The estimate is made on a sealed copy of the block's GDS with the kit's own fill script, in these steps:
 
@@ -284,10 +289,10 @@ in the layout. The extraction rules are the flow's pattern rules, which were not
 shapes, and the chip's own fill outside the block and over its edge was not modelled.
 
 The kit's density rules were run once on the block alone (run r13, release 1.1 layout) and fail there, as expected
-without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block
-leaves empty), and the 800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The
-other rules of the main deck found nothing. Release 2.0 has no fill either. The chip must meet the density rules
-after its fill.
+without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves
+empty), and the 800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The other rules
+of the main deck found nothing. Releases 2.0 and 2.1 have no fill either. The chip must meet the density rules after
+its fill.
 
 Pins
 ----
@@ -361,36 +366,39 @@ straps 10 um wide at an 80 um pitch, which join all 48 shapes with 2 to 18 vias 
 The power below is that of the whole block, macros included, at the typical corner with the extracted parasitics of
 the routed layout. The workload figure is the sign-off power of the ``workload`` bench run, from reset to its end.
 The shift figure comes from a shift simulation at 40 ns on both clocks, with every chain loaded with random values
-and a capture cycle after each load (``make shift-power``). The goal of release 2.0 is a workload power of at most
-26.0 mW (specification, section Power recovery).
+and a capture cycle after each load (``make shift-power``). The goal set with release 2.0, and kept for release 2.1,
+is a workload power of at most 26.0 mW (specification, section Power recovery).
 
-.. list-table:: Power at the typical corner (release 2.0: run r22)
+.. list-table:: Power at the typical corner (release 2.1: run r25)
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 14 14 15 15
 
    * - activity
-     - release 2.0 (mW)
+     - release 2.1 (mW)
      - of which macros (mW)
-     - release 2.0 at 1.2 V (mA)
+     - release 2.1 at 1.2 V (mA)
+     - release 2.0, run r22 (mW)
      - release 1.2, run r17 (mW)
    * - func workload, ``clk`` at 8.447 ns
-     - 22.82
+     - 22.77
      - 0.10
      - 19.0
+     - 22.82
      - 28.98
    * - scan shift, both clocks at 40 ns
-     - 30.52
+     - 30.72
      - 1.12
-     - 25.4
+     - 25.6
+     - 30.52
      - 30.50
 
-The workload power is the sign-off command's ``power_mw`` with its macro share, 3.18 mW under the goal and 21% under
-release 1.2. The shift power comes from ``make shift-power``, which takes the shift simulation's activity through
-the same command's power engine. It is about that of release 1.2, because every clock gate, the 18 new ones
-included, is open in shift. The macros take 1.12 mW of it. Their clocks keep running in shift while A_MEN and
-A_BIST_MEN are held low, and release 2.0 leaves them so, because holding them closed while ``test_mode`` is 1 would
-need a gate whose test pin does not follow ``scan_en`` (specification, section Power recovery). The currents are
-the power divided by 1.2 V.
+The workload power is the sign-off command's ``power_mw`` with its macro share, 3.23 mW under the goal and 21% under
+release 1.2. Release 2.1 differs from 2.0 only by its layout, and its power by 0.2%. The shift power comes from ``make
+shift-power``, which takes the shift simulation's activity through the same command's power engine. It is about that
+of release 1.2, because every clock gate, the 18 new ones included, is open in shift. The macros take 1.12 mW of it.
+Their clocks keep running in shift while A_MEN and A_BIST_MEN are held low, and releases 2.0 and 2.1 leave them so,
+because holding them closed while ``test_mode`` is 1 would need a gate whose test pin does not follow ``scan_en``
+(specification, section Power recovery). The currents are the power divided by 1.2 V.
 
 IR drop
 ~~~~~~~
@@ -407,35 +415,38 @@ The sign-off command takes the drop with the workload activity. Scan shift draws
 ``make ir-shift-check`` takes the drop again with the activity of the shift simulation and the same feed points,
 against the same 3% limit.
 
-.. list-table:: Static IR drop at the feed points of the chip grid (release 2.0: run r22)
+.. list-table:: Static IR drop at the feed points of the chip grid (release 2.1: run r25)
    :header-rows: 1
-   :widths: 10 22 22 24 22
+   :widths: 10 18 18 20 17 17
 
    * - rail
-     - release 2.0, workload
-     - release 2.0, scan shift
+     - release 2.1, workload
+     - release 2.1, scan shift
      - left for the chip, down to those points
-     - release 1.2, workload (run r17)
+     - release 2.0, workload (run r22)
+     - release 2.0, scan shift (run r22)
    * - VDD
+     - 0.032% (0.387 mV)
+     - 0.216% (2.593 mV)
+     - 2.733% (32.80 mV)
      - 0.039% (0.471 mV)
      - 0.199% (2.387 mV)
-     - 2.778% (33.34 mV)
-     - 0.038% (0.455 mV)
    * - VSS
+     - 0.040% (0.475 mV)
+     - 0.118% (1.412 mV)
+     - 2.716% (32.59 mV)
      - 0.045% (0.542 mV)
      - 0.103% (1.235 mV)
-     - 2.713% (32.56 mV)
-     - 0.056% (0.672 mV)
 
-Both release 2.0 columns are from run r22, fed at the same 825 points. The workload column is the sign-off
-command's drop, with the command's own power engine at the 22.82 mW of section Supply. The scan shift column comes
-from ``make ir-shift-check``, which takes the drop with the layout tool's own power engine. That engine gives
-24.45 mW for the shift activity, less than the 30.52 mW that ``make shift-power`` finds with the sign-off command's
-engine. The same check also takes the drop with the workload activity, at 17.80 mW by its engine, and finds 0.222%
-(2.659 mV) on VDD and 0.287% (3.441 mV) on VSS, several times the sign-off command's drop for that activity, and
-the difference between the two analyses has not been traced. The column left for the chip is therefore 3% less this
-check's workload drop, the largest of each rail. Taken the same way, the shift drop is 0.90 times the workload drop
-on VDD and 0.36 times on VSS.
+Both release 2.1 columns are from run r25, fed at the same 825 points as release 2.0. The workload column is the
+sign-off command's drop, with the command's own power engine at the 22.77 mW of section Supply. The scan shift
+column comes from ``make ir-shift-check``, which takes the drop with the layout tool's own power engine. That engine
+gives 24.64 mW for the shift activity, less than the 30.72 mW that ``make shift-power`` finds with the sign-off
+command's engine. The same check also takes the drop with the workload activity, at 17.73 mW by its engine, and finds
+0.267% (3.199 mV) on VDD and 0.284% (3.412 mV) on VSS, several times the sign-off command's drop for that activity,
+and the difference between the two analyses has not been traced. The column left for the chip is therefore 3% less
+this check's workload drop, the largest of each rail. Taken the same way, the shift drop is 0.81 times the workload
+drop on VDD and 0.41 times on VSS.
 
 With the whole TopMetal1 straps as sources (release 1.1, runs r10 and r11) the figures were 0.036% and 0.055%, so
 nearly all of the block's drop lay below TopMetal1.
@@ -463,9 +474,9 @@ Clocks
 The table below gives the insertion delay from each clock pin to the block's registers. The insertion delay and the
 skew of the balanced tree come from the clock report (``make check-clocks``), and the figures at the port registers
 from the sign-off command's port check. The skew over all ``clk`` registers is wider than that of the balanced tree,
-because the nine SRAM branches lead the tree on purpose, by 0.538 to 0.698 ns at the slow corner (run r22).
+because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at the slow corner (run r25).
 
-.. list-table:: Insertion delay and skew of release 2.0 (run r22, ns)
+.. list-table:: Insertion delay and skew of release 2.1 (run r25, ns)
    :header-rows: 1
    :widths: 12 10 28 16 18 16
 
@@ -477,53 +488,55 @@ because the nine SRAM branches lead the tree on purpose, by 0.538 to 0.698 ns at
      - skew of the port registers
    * - ``clk``
      - slow
-     - 1.141, 1.826, 1.945
-     - 0.348
-     - 1.940
-     - 0.242
+     - 0.998, 1.675, 1.755
+     - 0.226
+     - 1.765
+     - 0.124
    * - ``clk``
      - typical
-     - 0.730, 1.185, 1.243
-     - 0.225
-     - 1.252
-     - 0.185
+     - 0.641, 1.087, 1.140
+     - 0.157
+     - 1.141
+     - 0.102
    * - ``clk``
      - fast
-     - 0.488, 0.803, 0.842
-     - 0.153
-     - 0.848
-     - 0.134
+     - 0.440, 0.740, 0.776
+     - 0.104
+     - 0.777
+     - 0.071
    * - ``ring_clk``
      - slow
-     - 0.821, 0.836, 0.847
-     - 0.026
-     - 0.876
+     - 0.927, 0.939, 0.946
      - 0.018
+     - 0.973
+     - 0.015
    * - ``ring_clk``
      - typical
-     - 0.535, 0.544, 0.552
-     - 0.017
-     - 0.569
-     - 0.009
+     - 0.596, 0.607, 0.614
+     - 0.019
+     - 0.628
+     - 0.014
    * - ``ring_clk``
      - fast
-     - 0.368, 0.373, 0.378
+     - 0.408, 0.416, 0.422
+     - 0.013
+     - 0.429
      - 0.010
-     - 0.389
-     - 0.006
 
-The sign-off command reports a clock latency of 1.940 ns and a clock skew of 0.847 ns at the slow corner in run
-r22. In mode func it holds the port registers within 0.5 ns of their mean arrival on ``clk`` and 1.5 ns on
-``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk`` register counts as a port register
-there. Their skew at the slow corner is 0.754 ns in run r22, within the 1.2 ns that the command allows in shift.
+The sign-off command reports a clock latency of 1.765 ns and a clock skew of 0.809 ns at the slow corner in run
+r25 (release 2.0: 1.940 ns and 0.847 ns). In mode func it holds the port registers within 0.5 ns of their mean
+arrival on ``clk`` and 1.5 ns on ``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk``
+register counts as a port register there. Their skew at the slow corner is 0.726 ns in run r25, within the 1.2 ns
+that the command allows in shift.
 
 Every port budget below counts from the mean clock arrival at the block's port registers. The chip's clock tree must
 therefore deliver ``clk`` to the block's pin earlier than to the neighbours' registers by that mean (table above,
 slow corner), and ``ring_clk`` likewise. The Liberty models carry both as minimum and maximum clock tree path arcs,
 so a tree builder that reads them can balance the block's pins. Whatever the chip leaves unbalanced comes out of the
 budgets. A late block clock costs output budget and input hold margin, and an early one costs input budget.
-Release 2.0 has a new clock tree, so a chip tree balanced for release 1.2 must be balanced again with the 2.0
-models.
+Release 2.1 has a new clock tree, 0.175 ns earlier at the ``clk`` port registers than release 2.0's and 0.097 ns
+later on ``ring_clk`` (slow corner), so a chip tree balanced for release 1.2 or 2.0 must be balanced again with the
+2.1 models.
 
 Port budgets
 ------------
@@ -645,7 +658,7 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
 ``test_mode`` rose, so pattern generation treats the macros as black boxes. This has held since release 1.2. Release
 1.1 let the macros take whatever accesses the shifted registers presented.
 
-.. list-table:: Scan chains of release 2.0 (run r22)
+.. list-table:: Scan chains of release 2.1 (run r25; the same lengths in release 2.0)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -663,12 +676,12 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
      - 79
 
 The chains are stitched by location after the first placement, so only the routed netlist holds them, and the chip
-takes them from the 2.0 views. The scan chains file lists, for each chain, a line
+takes them from the 2.1 views. The scan chains file lists, for each chain, a line
 ``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by instance name.
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the routed netlist and captures,
 and fails on any macro enable high, any macro output change or an unguarded A_BIST_EN change in scan test. It also
 runs a read in flight, ``n_bist_en`` in shift and capture, and ``rst_n`` pulses in shift and capture. Its result on
-release 2.0 is in section Status.
+release 2.1 is in section Status.
 
 The chip must allow for the shift power of section Supply in scan test at the 40 ns shift clock, and for more at a
 faster one, since nearly all of it is switching in the flops and the open clock gates. Its static drop in shift is in
@@ -718,55 +731,53 @@ the north edge.
 Hand-off
 --------
 
-``make handoff`` builds the views of release 2.0 from the routed layout in ``build/pnr``, and ``make shift-views``
+``make handoff`` builds the views of release 2.1 from the routed layout in ``build/pnr``, and ``make shift-views``
 adds the timing models in mode shift. The LEF and the six Liberty models are also committed in ``handoff/``, copied
 there by ``make handoff-update``, and the sign-off command checks that a fresh build equals them (it did in run
-r22). Release 1.2's views are in ``handoff/`` of tag ``v1.2``.
+r25). The views of releases 1.2 and 2.0 are in ``handoff/`` of tags ``v1.2`` and ``v2.0``.
 
-Against the LEF of release 1.2, the 2.0 LEF (run r22) has the same outline of 2,188.32 x 1,372.14 um, the same 227
-signal pins with the same names, directions and sides, the same VDD and VSS straps on TopMetal1 (24 shapes each)
-and the same obstructions. The signal pins have moved, though. 181 of the 227 lie elsewhere along their edge, 11 of
-them on the other layer of their edge, and the antenna areas of 194 pins have changed. Every pin is still centred on
-a track, and each bus stays together and in order. A chip floorplan or route made for the pins of release 1.2 must
-be updated at the moved pins.
+The 2.1 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
+use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r25). A chip
+floorplan made for release 1.2 therefore takes release 2.1 with its routes to the block unchanged. Only the antenna
+areas of the pins differ (192 of the 229 pins), because they follow the block's own routing. The chip's antenna
+check must read them from the 2.1 LEF. The timing models, netlist, SPEF and scan chains are new and replace those
+of both earlier releases.
 
-.. list-table:: Signal pins of release 2.0 against release 1.2 (LEF of run r22 against tag ``v1.2``)
+.. list-table:: LEF of releases 1.2, 2.0 and 2.1 (tags ``v1.2`` and ``v2.0``, run r25)
    :header-rows: 1
-   :widths: 8 10 16 16 50
+   :widths: 28 24 24 24
 
-   * - side
-     - moved
-     - span, 1.2
-     - span, 2.0
-     - changes
-   * - west
-     - 26 of 50
-     - y = 487.10 to 708.22 um
-     - y = 487.10 to 726.70 um
-     - ``w_rate_word`` 16.80 um north, ``w_rate_valid`` 56.28 um north (now above the word), ``w_smp_tvalid``
-       15.96 um south (now next to the data), ``w_smp_tdata`` unchanged
-   * - east
-     - 37 of 37
-     - y = 505.58 to 544.42 um
-     - y = 550.10 to 589.78 um
-     - ``e_out_tdata`` 55.44 um north, ``e_out_tuser`` 9.24 um north (now below the data), ``e_out_tvalid``
-       45.36 um north (now above the data)
-   * - north
-     - 115 of 119
-     - x = 844.70 to 924.58 um
-     - unchanged
-     - the buses are reordered within channel C1: ``n_bist_dout`` 1.92 um east, ``n_bist_din`` 11.52 um west,
-       ``n_bist_bm`` 14.40 um east, ``n_bist_addr`` 9.60 um east and from Metal2 to Metal4, ``n_bist_en``,
-       ``n_bist_men``, ``n_bist_ren`` and ``n_bist_wen`` 8.64 um west, and the six ring pins packed into
-       x = 844.70 to 847.78 um (844.70 to 849.70 um before), with ``n_ring_din`` and ``n_ring_frame_in`` moved from
-       Metal4 to Metal2. Only ``n_bist_sel`` stays.
-   * - south
-     - 3 of 21
-     - x = 843.74 to 873.70 um
-     - unchanged
-     - ``clk`` 1.92 um east, ``rst_n`` 2.88 um west and ``slot_active`` 0.96 um east, which swaps their tracks
+   * - item
+     - release 1.2
+     - release 2.0, superseded
+     - release 2.1
+   * - outline, obstructions, supply straps
+     - 2,188.32 x 1,372.14 um, Metal1 to TopMetal1 obstructed, 24 VDD and 24 VSS straps on TopMetal1
+     - as release 1.2
+     - as release 1.2
+   * - signal pins: names, directions, sides
+     - 227
+     - as release 1.2
+     - as release 1.2
+   * - signal pins: layer and rectangle
+     - as releases 1.0 and 1.1
+     - 181 of 227 moved along their edge (median 14.4 um, up to 56.3 um), 11 of them to the other layer of their edge
+     - as release 1.2 (fixed by the pin plan)
+   * - antenna areas
+     - of the release 1.1 routing
+     - 194 pins changed
+     - 192 pins changed
+   * - chip floorplan and routes made for release 1.2
+     - fit
+     - must be redone at the moved pins
+     - fit unchanged
 
-.. list-table:: Hand-off views of release 2.0
+Release 2.0's LEF is superseded and must not be used. Its moves were: on the west ``w_rate_word`` 16.80 um north,
+``w_rate_valid`` 56.28 um north and ``w_smp_tvalid`` 15.96 um south; on the east all 37 pins 9.24 to 55.44 um
+north; on the north 115 of 119 pins reordered within channel C1, with ``n_bist_addr``, ``n_ring_din`` and
+``n_ring_frame_in`` on the other layer; on the south ``clk``, ``rst_n`` and ``slot_active`` swapped tracks.
+
+.. list-table:: Hand-off views of release 2.1
    :header-rows: 1
    :widths: 14 34 52
 
@@ -835,7 +846,7 @@ points:
 - The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
   configuration's static drop.
 
-Its result on release 2.0 is in section Status. Four broken inputs must fail the check:
+Its result on release 2.1 is in section Status. Four broken inputs must fail the check:
 
 - a pin moved along its edge in a copy of the LEF (``make intake-check-broken-pin``),
 - a slow func model written with the port driver counted in (``make intake-check-broken-liberty``),
@@ -849,25 +860,28 @@ the missing point was named.
 Status
 ------
 
-Release 2.0 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
-command on the 2.0 layout beside every own check. Run r22 (from a clean clone of commit 2f15171) gave SIGNOFF PASS
+Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
+command on the 2.1 layout beside every own check. Run r25 (on the working build of commit 9c9cc8b) gave SIGNOFF PASS
 with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
-``power_mw`` of 22.823 mW passes the goal of 26.0 mW. The run was not made with the release bars.
+``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The run was not made with the release bars.
 
-.. list-table:: Own checks and reports on release 2.0 (run r22)
+.. list-table:: Own checks and reports on release 2.1 (run r25)
    :header-rows: 1
    :widths: 30 70
 
    * - check
      - result
+   * - LEF pins against release 1.2 (``make lef-pin-check``)
+     - PASS: outline, obstructions, 227 signal pins (name, direction, use, layer, rectangle) and both supply nets'
+       straps equal release 1.2's LEF
    * - placed size (``make check-cells``)
-     - PASS: 44,310 placed cells against the planned 44,310 (1% allowed), utilization 52.2% after placement
+     - PASS: 44,223 placed cells against the planned 44,310 (1% allowed), utilization 52.2% after placement
        (53 +- 2%)
    * - clock report (``make check-clocks``)
-     - PASS at slow, typical and fast, with the least SRAM clock lead 0.538 ns at slow (``g_cap[0]``), within 0 to
+     - PASS at slow, typical and fast, with the least SRAM clock lead 0.425 ns at slow (``g_cap[0]``), within 0 to
        0.800 ns
    * - idle power (``make check-idle-power``)
-     - PASS: 6.7% (1.70 of 25.49 mW of standard cells) against the 15% limit
+     - PASS: 7.1% (1.81 of 25.45 mW of standard cells) against the 15% limit
    * - scan shift (``make check-scan``)
      - PASS: 8 of 8 chains, 8,411 flops, every pattern out after its chain length. No macro enable high, no access
        and no output change at any of the nine macros in 5,306 shift and 4 capture cycles, and 4 of 4 cases (read
@@ -882,43 +896,39 @@ with 30 checks passed and four not applicable (frozen, levels, faults and record
      - PASS: 12 of 12 sky130 gate-level runs, and 8,114 flops and 172 clock gates outside the memory wrappers in
        both netlists
    * - intake check (``make intake-check``)
-     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 2.76 ps
-       (typical, func, input setup of ``slot_active``), against 5 ps, and the 825 vias of the chip grid (393 on
-       VDD, 432 on VSS) are the sign-off feed points
+     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 1.26 ps
+       (slow, shift, early output slack of ``w_rate_word[22]``), against 5 ps, and the 825 vias of the chip grid
+       (393 on VDD, 432 on VSS) are the sign-off feed points
    * - equivalence with release 1.2 (``make equiv-release12``)
      - PASS: equivalent, with a closed proof (certificate accepted), ``test_mode`` and ``scan_en`` at 0 and the nine
        macros compared at their pins
    * - ``make lanes-check``, ``make cases-check``
      - both PASS (LANES of 16 and 25 elaborate, 26 stops)
    * - power breakdown (``make power-breakdown``, report)
-     - written, sum exact: clock network 5.677 mW (0.890 above the gates, 0.543 in them, 4.244 below), flops
-       12.426 mW, combinational logic 3.073 mW, buffers on data nets 1.546 mW, macros 0.103 mW, 22.823 mW in all,
-       against release 1.2's in the specification, section Power
+     - written, sum exact: clock network 5.568 mW (1.003 above the gates, 0.542 in them, 4.023 below), flops
+       12.439 mW, combinational logic 3.104 mW, buffers on data nets 1.551 mW, macros 0.103 mW, 22.766 mW in all
    * - timing exceptions (``make exceptions-report``, report)
      - written: 18 exceptions on 14 lines (8 in func, 5 in shift, 5 in the layout flow's file), covering 42,514
        endpoints summed over the modes
 
-Every own check has a twin on a broken copy of its input, which must fail (section Make targets). The twins of the
-checks that release 1.2 had were seen to fail on release 1.1 or release 1.2 (runs r13 and r16). The twins of the
-equivalence with release 1.2, the power breakdown and the static drop in shift are new, and ``make signoff`` runs
-the first and the last beside the checks. On release 2.0 (run r22) the equivalence found the copy with a closed clock
-gate unequal to release 1.2, and the static drop in shift failed at one feed point per rail (17.82% on VDD, 19.03% on
-VSS), both as expected. The other twins were run on the r22 build afterwards, from commit 9b1eada, and each failed
-on its broken input: the cases (one expected word changed), the cell count (500 cells out), the clock report (one
-SRAM clock pin 1 ns late), the reset check (78 unknown outputs), the scan shift check (chain 1 broken, and a flop on
-the synchronized reset), the exceptions report (a misspelled option), the intake check (a moved pin, a Liberty with
-the driving cell counted in, a bad shift model, a feed point left out), the shift power (too few pins annotated),
-the idle power (every clock gate held open, which fails the bench on the netlist first), the port check (one flop
-removed from the sky130 netlist: 3 of 12 runs pass), the power breakdown (200 rows removed) and the fill estimate (a
-cut SPEF).
-
+Every own check has a twin on a broken copy of its input, which must fail (section Make targets). The twins were seen
+to fail on release 1.1 or release 1.2 (runs r13 and r16) and again on the release 2.0 build of run r22 (from commit
+9b1eada): the equivalence with release 1.2, the static drop in shift, the cases, the cell count, the clock report, the
+reset check, the scan shift check, the exceptions report, the intake check, the shift power, the idle power, the port
+check, the power breakdown and the fill estimate. They were not run again on release 2.1, except those in ``make
+signoff``. The LEF pin check is new in release 2.1, and its twin, with ``clk`` moved one track in a copy of the built
+LEF, failed on the r25 build. ``make signoff`` runs the twins of the equivalence, the static drop in shift and the LEF
+pin check beside the checks. On release 2.1 (run r25) the equivalence found the copy with a closed clock gate unequal
+to release 1.2, and the static drop in shift failed at one feed point per rail (18.38% on VDD, 19.62% on VSS), as
+expected.
 
 Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),
 which rebuilt release 1.1 byte for byte, made ECO 1 on it and gave SIGNOFF PASS on both configurations, with every
-own check passing on the ECO layout. Its release run passed on that build (run r18). Release 2.0 supersedes it, and
-it stays buildable from its tag.
+own check passing on the ECO layout. Its release run passed on that build (run r18). Release 2.0 (tag ``v2.0``) was
+signed off on the clean rebuild r22 and its release run r24, and stays buildable from its tag. Release 2.1
+supersedes both.
 
-The placed count of release 2.0 (table above) stands against the requirements' estimate of about 32,000 cells,
+The placed count of release 2.1 (table above) stands against the requirements' estimate of about 32,000 cells,
 with the correlator at its smallest allowed size (specification, section Size).
 
 Make targets
@@ -926,9 +936,10 @@ Make targets
 
 Every target builds into ``build/``, which may be a link to a folder elsewhere. A clean checkout builds into a plain
 folder. The layout goes into ``build/pnr``, the views into ``build/pnr/views`` and the own checks into
-``build/checks``. Thread counts are pinned (4 for synthesis, the layout stages, the views and the own checks, 8 for
-detailed routing and the sign-off command), so that a rebuild repeats. CI runs ``make tools-check``,
-``make lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
+``build/checks``. Each layout stage reruns when the content of its scripts, settings, constraints or the pin plan
+changes, not their dates. Thread counts are pinned (4 for synthesis, the layout stages, the views and the own checks,
+8 for detailed routing and the sign-off command), so that a rebuild repeats. CI runs ``make tools-check``, ``make
+lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
 
 .. list-table:: Bench and cases
    :header-rows: 1
@@ -969,7 +980,7 @@ detailed routing and the sign-off command), so that a rebuild repeats. CI runs `
    * - ``make release12-rtl``
      - release 1.2's RTL (commit 0dc92a3) taken from git into ``build/release12/rtl``
    * - ``make equiv-release12``
-     - the 2.0 IHP netlist proved equal to release 1.2's RTL with ``test_mode`` and ``scan_en`` held at 0. Only a
+     - the IHP netlist proved equal to release 1.2's RTL with ``test_mode`` and ``scan_en`` held at 0. Only a
        closed proof passes.
 
 .. list-table:: Layout
@@ -979,18 +990,23 @@ detailed routing and the sign-off command), so that a rebuild repeats. CI runs `
    * - target
      - builds or checks
    * - ``make pnr-floorplan``
-     - floorplan and pins, scan flops swapped in, power grid
+     - floorplan, pins from the pin plan, scan flops swapped in, power grid
    * - ``make pnr-global``, ``make pnr-place``
      - global placement with the scan chains stitched by location, then detailed placement (``5_place.def``)
    * - ``make pnr-check``, ``make pnr-picture``
-     - the placed design held to the floorplan and scan targets, and a picture of the placement
+     - the placed design held to the floorplan, pin plan and scan targets, and a picture of the placement
+   * - ``make pnr-check-broken``
+     - the floorplan check on a copy of the placed DEF with ``clk`` moved one track, which must fail
+   * - ``make pnr-ports``
+     - worst setup and hold slack of each port group at placement, slow corner, ideal clocks
    * - ``make log-check``
      - no constraint in the placement logs that matches nothing
    * - ``make early``, ``make equiv-placed``
      - the sign-off command's early check on the placed DEF, and the placed, scan-stitched netlist proved equal to
        the RTL in functional mode
    * - ``make ci-flow``
-     - synthesis, placement, ``log-check``, ``pnr-check``, ``pnr-picture``, ``early`` and ``equiv-placed``
+     - synthesis, placement, ``log-check``, ``pnr-check``, ``pnr-check-broken``, ``pnr-picture``, ``early`` and
+       ``equiv-placed``
    * - ``make pnr-cts``, ``make pnr-grt``, ``make pnr-route``
      - clock tree, global routing and detailed routing
    * - ``make pnr-congestion``
@@ -1017,6 +1033,12 @@ detailed routing and the sign-off command), so that a rebuild repeats. CI runs `
      - copies the LEF and the func and shift models of ``build/pnr`` into ``handoff/``
    * - ``make intake-check``
      - the views taken in as the chip will (section Intake), in modes func and shift
+   * - ``make lef-pin-check``
+     - the built LEF's outline, obstructions, signal pins and supply straps against release 1.2's LEF from git
+       history (section Pins)
+   * - ``make pnr-port-slacks``
+     - worst setup (slow) and hold (fast) slack of each port group of the routed block in both modes, one corner a
+       session, with the views' SPEF (a report)
    * - ``make ir-sources``
      - the TopVia2 points of the intake check's chip grid, written into ``signoff/bicske_sync.feeds.toml`` as the
        sign-off command's power sources
@@ -1061,9 +1083,11 @@ detailed routing and the sign-off command), so that a rebuild repeats. CI runs `
        ``check-clocks``, ``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``,
        ``exceptions-report`` and ``shift-power``, and likewise ``make check-scan-broken-reset`` and
        ``make intake-check-broken-pin``, ``-liberty``, ``-shift-liberty`` and ``-feeds``
-   * - ``make equiv-release12-broken``, ``make power-breakdown-broken``, ``make ir-shift-check-broken``
+   * - ``make equiv-release12-broken``, ``make power-breakdown-broken``, ``make ir-shift-check-broken``,
+       ``make lef-pin-check-broken``
      - the same for the equivalence (a clock gate's enable tied low), the power breakdown (the 200 rows of most
-       power removed) and the static drop in shift (one feed point per rail), but these pass only when the check
+       power removed), the static drop in shift (one feed point per rail) and the LEF pin check (``clk`` moved one
+       track), but these pass only when the check
        fails in the expected way, so that ``make signoff`` can run them beside the checks
    * - ``make fill-timing``, ``make fill-timing-broken``
      - the estimate of what the chip's metal fill does to the block's timing (section Fill and density), a report
@@ -1084,13 +1108,13 @@ detailed routing and the sign-off command), so that a rebuild repeats. CI runs `
 
 ``make signoff`` runs these own checks: ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``,
 ``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``, ``shift-power``, ``intake-check``,
-``equiv-release12`` and its broken twin, and ``ir-shift-check`` and its broken twin. It writes the reports
+``equiv-release12``, ``ir-shift-check`` and ``lef-pin-check``, each with its broken twin. It writes the reports
 ``exceptions-report`` and ``power-breakdown``. The shift power and the power breakdown read the sign-off run's record
 and report, so they start when that run has ended. Any check that fails, or any report that can't be written, fails
 the target.
 
-Release 1.2 has no targets in this tree. It is rebuilt by checking out tag ``v1.2`` and running its own
-``make signoff`` there.
+Releases 1.2 and 2.0 have no targets in this tree. Each is rebuilt by checking out its tag (``v1.2``, ``v2.0``) and
+running its own ``make signoff`` there.
 
 Repository
 ----------
@@ -1105,7 +1129,8 @@ Repository
      - the specification, the interface specification, the design review, these integration notes, the port note
        and the layout picture
    * - ``rtl/``
-     - SystemVerilog of release 2.0, one module per file, with the kit wrappers in ``rtl/ihp`` and ``rtl/sky130``
+     - SystemVerilog of releases 2.0 and 2.1, one module per file, with the kit wrappers in ``rtl/ihp`` and
+       ``rtl/sky130``
    * - ``model/``
      - the bit-accurate reference model, which writes the bench cases
    * - ``tests/cases/``
@@ -1115,14 +1140,14 @@ Repository
    * - ``constraints/``
      - SDC for the modes ``func`` and ``shift``, and the layout flow's own file with the test pins free
    * - ``flow/``, ``scripts/``
-     - kit set-up, floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database,
-       hand-off views and the project's own checks
+     - kit set-up, floorplan, the pin plan and its writer, power grid, scan, placement, clock tree, routing, repair
+       on the routed database, hand-off views and the project's own checks
    * - ``handoff/``
-     - the generated LEF and the func and shift Liberty models of release 2.0
+     - the generated LEF and the func and shift Liberty models of release 2.1
    * - ``tools/``
      - everything that names the synthesis, layout, simulation and equivalence tools
    * - ``signoff/``
-     - the sign-off configuration of release 2.0 with its feed points, the locked limits of the block and of
+     - the sign-off configuration of release 2.1 with its feed points, the locked limits of the block and of
        ECO 1, and the pending list
    * - ``runs/``
      - the run table, the sign-off record and a record of each run that decided something

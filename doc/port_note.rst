@@ -148,6 +148,20 @@ These settings in ``flow/settings.tcl`` were set for IHP:
    * - maximum fanout
      - 8
      - the library's fanout limit, which also binds the clock tree
+   * - signal pins
+     - from the pin plan ``flow/pin_plan.tsv``
+     - the IHP chip floorplan is built on the pins of release 1.2, so every later layout keeps them
+
+Pins across the IHP releases
+----------------------------
+
+The IHP block's pins were first placed by the layout tool's pin placer, on the sides, layers and bus order that the
+settings give, and releases 1.0, 1.1 and 1.2 have the same pins. Release 2.0 kept the pin script, but the placer
+chose tracks for its new netlist, and 181 of the 227 signal pins moved along their edge. Release 2.1 places every
+pin from a plan written from release 1.2's LEF, so its LEF has release 1.2's pins, supply straps, outline and
+obstructions, and a chip floorplan made for release 1.2 takes it with its routes unchanged (integration notes,
+section Hand-off). Release 2.1 has release 2.0's RTL and synthesized netlists in both kits, so the tables below and
+the port checks hold for both releases, apart from the routed netlist's hash.
 
 Synthesized area
 ----------------
