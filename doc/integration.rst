@@ -16,7 +16,7 @@ again from the RTL through the whole flow, on the outline, macro placement, powe
 constraints of release 2.0. The standard cells, the clock tree, the routing and the timing models are new, so the
 chip must time the block with the 2.1 models and balance its clock tree again.
 
-Figures of release 2.1 come from run r25, ``make signoff`` on the working build of commit 9c9cc8b, unless a table
+Figures of release 2.1 come from run r27, its ``make signoff`` from a clean clone of commit d88816c, unless a table
 names another run. A figure of an earlier release is labelled with that release and its run. Section Status says
 what is signed off.
 
@@ -49,7 +49,7 @@ Placement
    * - margin from the die edge to the block's own cells and macros
      - 3.84 um west and east, 3.78 um north and south
    * - routed utilization of release 2.1, cells and macros over the core
-     - 53.6% (run r25; release 2.0: 53.7%)
+     - 53.6% (run r27; release 2.0: 53.7%)
 
 - The block is placed unrotated (orientation N). Mirroring it would swap the resampler and equalizer sides or the
   north and south edges, and a rotation would put its pins across their routing direction.
@@ -369,7 +369,7 @@ The shift figure comes from a shift simulation at 40 ns on both clocks, with eve
 and a capture cycle after each load (``make shift-power``). The goal set with release 2.0, and kept for release 2.1,
 is a workload power of at most 26.0 mW (specification, section Power recovery).
 
-.. list-table:: Power at the typical corner (release 2.1: run r25)
+.. list-table:: Power at the typical corner (release 2.1: run r27)
    :header-rows: 1
    :widths: 28 14 14 14 15 15
 
@@ -415,7 +415,7 @@ The sign-off command takes the drop with the workload activity. Scan shift draws
 ``make ir-shift-check`` takes the drop again with the activity of the shift simulation and the same feed points,
 against the same 3% limit.
 
-.. list-table:: Static IR drop at the feed points of the chip grid (release 2.1: run r25)
+.. list-table:: Static IR drop at the feed points of the chip grid (release 2.1: run r27)
    :header-rows: 1
    :widths: 10 18 18 20 17 17
 
@@ -438,7 +438,7 @@ against the same 3% limit.
      - 0.045% (0.542 mV)
      - 0.103% (1.235 mV)
 
-Both release 2.1 columns are from run r25, fed at the same 825 points as release 2.0. The workload column is the
+Both release 2.1 columns are from run r27, fed at the same 825 points as release 2.0. The workload column is the
 sign-off command's drop, with the command's own power engine at the 22.77 mW of section Supply. The scan shift
 column comes from ``make ir-shift-check``, which takes the drop with the layout tool's own power engine. That engine
 gives 24.64 mW for the shift activity, less than the 30.72 mW that ``make shift-power`` finds with the sign-off
@@ -474,9 +474,9 @@ Clocks
 The table below gives the insertion delay from each clock pin to the block's registers. The insertion delay and the
 skew of the balanced tree come from the clock report (``make check-clocks``), and the figures at the port registers
 from the sign-off command's port check. The skew over all ``clk`` registers is wider than that of the balanced tree,
-because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at the slow corner (run r25).
+because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at the slow corner (run r27).
 
-.. list-table:: Insertion delay and skew of release 2.1 (run r25, ns)
+.. list-table:: Insertion delay and skew of release 2.1 (run r27, ns)
    :header-rows: 1
    :widths: 12 10 28 16 18 16
 
@@ -524,9 +524,9 @@ because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at
      - 0.010
 
 The sign-off command reports a clock latency of 1.765 ns and a clock skew of 0.809 ns at the slow corner in run
-r25 (release 2.0: 1.940 ns and 0.847 ns). In mode func it holds the port registers within 0.5 ns of their mean
+r27 (release 2.0: 1.940 ns and 0.847 ns). In mode func it holds the port registers within 0.5 ns of their mean
 arrival on ``clk`` and 1.5 ns on ``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk``
-register counts as a port register there. Their skew at the slow corner is 0.726 ns in run r25, within the 1.2 ns
+register counts as a port register there. Their skew at the slow corner is 0.726 ns in run r27, within the 1.2 ns
 that the command allows in shift.
 
 Every port budget below counts from the mean clock arrival at the block's port registers. The chip's clock tree must
@@ -658,7 +658,7 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
 ``test_mode`` rose, so pattern generation treats the macros as black boxes. This has held since release 1.2. Release
 1.1 let the macros take whatever accesses the shifted registers presented.
 
-.. list-table:: Scan chains of release 2.1 (run r25; the same lengths in release 2.0)
+.. list-table:: Scan chains of release 2.1 (run r27; the same lengths in release 2.0)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -734,16 +734,16 @@ Hand-off
 ``make handoff`` builds the views of release 2.1 from the routed layout in ``build/pnr``, and ``make shift-views``
 adds the timing models in mode shift. The LEF and the six Liberty models are also committed in ``handoff/``, copied
 there by ``make handoff-update``, and the sign-off command checks that a fresh build equals them (it did in run
-r25). The views of releases 1.2 and 2.0 are in ``handoff/`` of tags ``v1.2`` and ``v2.0``.
+r27). The views of releases 1.2 and 2.0 are in ``handoff/`` of tags ``v1.2`` and ``v2.0``.
 
 The 2.1 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
-use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r25). A chip
+use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r27). A chip
 floorplan made for release 1.2 therefore takes release 2.1 with its routes to the block unchanged. Only the antenna
 areas of the pins differ (192 of the 229 pins), because they follow the block's own routing. The chip's antenna
 check must read them from the 2.1 LEF. The timing models, netlist, SPEF and scan chains are new and replace those
 of both earlier releases.
 
-.. list-table:: LEF of releases 1.2, 2.0 and 2.1 (tags ``v1.2`` and ``v2.0``, run r25)
+.. list-table:: LEF of releases 1.2, 2.0 and 2.1 (tags ``v1.2`` and ``v2.0``, run r27)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -861,11 +861,11 @@ Status
 ------
 
 Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
-command on the 2.1 layout beside every own check. Run r25 (on the working build of commit 9c9cc8b) gave SIGNOFF PASS
+command on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS
 with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
 ``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The run was not made with the release bars.
 
-.. list-table:: Own checks and reports on release 2.1 (run r25)
+.. list-table:: Own checks and reports on release 2.1 (run r27)
    :header-rows: 1
    :widths: 30 70
 
@@ -917,10 +917,10 @@ to fail on release 1.1 or release 1.2 (runs r13 and r16) and again on the releas
 reset check, the scan shift check, the exceptions report, the intake check, the shift power, the idle power, the port
 check, the power breakdown and the fill estimate. They were not run again on release 2.1, except those in ``make
 signoff``. The LEF pin check is new in release 2.1, and its twin, with ``clk`` moved one track in a copy of the built
-LEF, failed on the r25 build. ``make signoff`` runs the twins of the equivalence, the static drop in shift and the LEF
-pin check beside the checks. On release 2.1 (run r25) the equivalence found the copy with a closed clock gate unequal
-to release 1.2, and the static drop in shift failed at one feed point per rail (18.38% on VDD, 19.62% on VSS), as
-expected.
+LEF, failed on the r25 and r27 builds. ``make signoff`` runs the twins of the equivalence, the static drop in shift
+and the LEF pin check beside the checks. On release 2.1 (run r27) the equivalence found the copy with a closed clock
+gate unequal to release 1.2, and the static drop in shift failed at one feed point per rail (18.38% on VDD, 19.62% on
+VSS), as expected.
 
 Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),
 which rebuilt release 1.1 byte for byte, made ECO 1 on it and gave SIGNOFF PASS on both configurations, with every

@@ -1221,6 +1221,11 @@ On the frozen outline the placed design fills 51.8% of the core and the routed d
 - The 119 north pins (ring and BIST) drop to the core through C1 on Metal2 and Metal4, because the macros block
   Metal1 to Metal4. At two-track spacing on both layers they need at least 57 um; C1 is 90 um so that they take
   under half of its vertical tracks. C2 (about 40 um) carries the 21 south pins.
+- The signal pins are part of the block's interface and stay where the chip has them. From release 2.1 every pin is
+  placed from a pin plan that holds release 1.2's side, layer, centre and size for it, written once from that
+  release's LEF, and the placer chooses no pin track. Releases 1.0 to 1.2 and 2.1 have the same pins. Release 2.0
+  let the placer choose tracks inside each side's span and moved 181 of them. A pin moves only with a new plan and a
+  note to the chip (integration notes, section Pins).
 - Metal5 runs horizontally, so nothing crosses a macro row north to south except through C1 and C2. Because both
   rows lie at the core edges, the lane broadcast and the reference chain stay in one undivided region.
 - The lanes are placed as a serpentine that ends at the profile unit, so the reference and dump chains run neighbour

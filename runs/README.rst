@@ -262,14 +262,46 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r22
      - as r22
+   * - r25
+     - 9c9cc8b, working build
+     - release 2.1 layout with the pin plan, to GDS and views: SIGNOFF PASS, every own check PASS
+     - +1.060
+     - 0
+     - +0.107
+     - 0 (7 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 46,821 routed (44,223 placed)
+     - 908,849 routed
+   * - r26
+     - 9c9cc8b, clean checkout, ``make signoff``
+     - stopped in the sign-off DRC; layout and views equal r25's
+     - not recorded
+     - not recorded
+     - not recorded
+     - as r25
+     - not run
+     - as r25
+     - as r25
+   * - r27
+     - d88816c, clean checkout, ``make signoff``
+     - release 2.1 to GDS and views, recorded: SIGNOFF PASS, every own check PASS
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
 ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
-``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23 and r24).
-``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
-``bicske_sync`` are release 2.0's from r22, which replaced release 1.1's (from r11, written again by r14 and r17).
+``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
+and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27). ``signoff.csv`` holds
+the main figures of each sign-off configuration, written by the sign-off command. The rows of ``bicske_sync`` are
+release 2.1's from r27, which replaced release 2.0's (from r22) and before them release 1.1's (from r11, written again
+by r14 and r17).
 The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the
 repository and runs from tag ``v1.2``.
 
@@ -285,7 +317,9 @@ Releases
   1.1 byte for byte before the ECO).
 - Release 1.2 (tag ``v1.2``, 55df067, run r18) is ECO 1 on the release 1.1 database.
 - Release 2.0 (tag ``v2.0``, 91d5c98, run r24) is a new layout of the RTL with the power changes, built by
-  ``make signoff`` from a clean checkout (run r22).
+  ``make signoff`` from a clean checkout (run r22). It is superseded by release 2.1, because its pins moved.
+- Release 2.1 (tag ``v2.1``) is a new layout of release 2.0's RTL with every pin at release
+  1.2's position, built by ``make signoff`` from a clean checkout (run r27).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 
