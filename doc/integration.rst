@@ -863,7 +863,8 @@ Status
 Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
 command on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS
 with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
-``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The run was not made with the release bars.
+``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The release run r28 (the sign-off command with the release bars,
+on the r27 build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed.
 
 .. list-table:: Own checks and reports on release 2.1 (run r27)
    :header-rows: 1

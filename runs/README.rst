@@ -292,13 +292,23 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r25
      - as r25
+   * - r28
+     - 940aa16 (r27 build), release 2.1
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
 ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
-and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27). ``signoff.csv`` holds
+and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``. ``signoff.csv`` holds
 the main figures of each sign-off configuration, written by the sign-off command. The rows of ``bicske_sync`` are
 release 2.1's from r27, which replaced release 2.0's (from r22) and before them release 1.1's (from r11, written again
 by r14 and r17).
@@ -318,7 +328,7 @@ Releases
 - Release 1.2 (tag ``v1.2``, 55df067, run r18) is ECO 1 on the release 1.1 database.
 - Release 2.0 (tag ``v2.0``, 91d5c98, run r24) is a new layout of the RTL with the power changes, built by
   ``make signoff`` from a clean checkout (run r22). It is superseded by release 2.1, because its pins moved.
-- Release 2.1 (tag ``v2.1``) is a new layout of release 2.0's RTL with every pin at release
+- Release 2.1 (tag ``v2.1``, 940aa16, run r28) is a new layout of release 2.0's RTL with every pin at release
   1.2's position, built by ``make signoff`` from a clean checkout (run r27).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
