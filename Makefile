@@ -5,6 +5,7 @@ BUILD := build
 THREADS ?= 4
 
 include tools/tools.mk
+include flow/inputs.mk
 
 include flow/synth.mk
 include flow/pnr.mk
