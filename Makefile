@@ -12,6 +12,8 @@ include flow/pnr.mk
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/em_grid.mk
+-include flow/em_signal.mk
 
 # NETLIST OF A CLEAN CHECKOUT
 # The layout reads the netlist by name. Where there is none yet, the layout waits for synthesis, so that a clean
@@ -51,12 +53,13 @@ early: $(PLACED_DEF)
 SIGNOFF_THREADS := 8
 SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power \
   check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken \
-  lef-pin-check lef-pin-check-broken
+  lef-pin-check lef-pin-check-broken em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken
 SIGNOFF_REPORTS := exceptions-report power-breakdown
 SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 
-# These read the report or the record of the sign-off run, so they start when the run has ended, passed or not.
-SIGNOFF_AFTER_RUN := shift-power power-breakdown
+# These read the report, the record or the files of the sign-off run, so they start when the run has ended, passed
+# or not.
+SIGNOFF_AFTER_RUN := shift-power power-breakdown em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken
 
 # $(1): own checks, $(2): reports
 define signoff_targets

@@ -83,6 +83,7 @@ foreach net_name $::env(IR_NETS) {
 foreach net_name $::env(IR_NETS) {
   puts "IR NET $net_name"
   analyze_power_grid -net $net_name -vsrc [file join $work $net_name.vsrc] \
-    -voltage_file [file join $work $net_name.voltage.csv]
+    -voltage_file [file join $work $net_name.voltage.csv] \
+    -enable_em -em_outfile [file join $work $net_name.current.csv]
 }
 puts "IR END"
