@@ -158,6 +158,22 @@ def inside(box, point):
     return (box[0] - EPSILON <= point[0] <= box[2] + EPSILON) and (box[1] - EPSILON <= point[1] <= box[3] + EPSILON)
 
 
+def short_side(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+# A piece that runs along a shape's length, such as a rail under a cell's pin stub, is as wide as the widest such
+# shape. Any other piece, one across a strap or one that joins two shapes, takes the narrowest shape at its ends.
+def along(entries, points):
+    (x0, y0), (x1, y1) = points
+    if (x0 == x1) == (y0 == y1):
+        return None
+    horizontal = y0 == y1
+    running = [entry for entry in entries
+               if (entry[0][2] - entry[0][0] >= entry[0][3] - entry[0][1]) == horizontal]
+    return max(running, key=lambda entry: short_side(entry[0])) if running else None
+
+
 def distance(box, point):
     return max(box[0] - point[0], point[0] - box[2], box[1] - point[1], point[1] - box[3], 0.0)
 
@@ -243,12 +259,13 @@ def judge_rail(rail, rows, shapes, limits, scale):
         points = ((node0[1], node0[2]), (node1[1], node1[2]))
         if node0[0] == node1[0]:
             layer = node0[0]
-            found = shapes.containing(rail, layer, points) or shapes.joining(rail, layer, points)
+            holding = shapes.containing(rail, layer, points)
+            found = holding or shapes.joining(rail, layer, points)
             if not found:
                 unmatched.append(f'{layer} ({points[0][0]}, {points[0][1]}) to ({points[1][0]}, {points[1][1]})')
                 continue
-            box, kind, name = min(found, key=lambda entry: min(entry[0][2] - entry[0][0], entry[0][3] - entry[0][1]))
-            width = min(box[2] - box[0], box[3] - box[1])
+            box, kind, name = along(holding, points) or min(found, key=lambda entry: short_side(entry[0]))
+            width = short_side(box)
             if layer not in limits or limits[layer][0] != 'ROUTING':
                 fail(f'no current density limit for layer {layer} of {rail}')
             limit = limits[layer][1] * width
