@@ -75,25 +75,37 @@ The block's GDS holds filler cells in every free site of its rows, but no Activ,
 fill scripts work inside the chip's seal ring, so the chip fills over the block together with its own area.
 
 The block's timing is signed off without fill. The fill adds capacitance to data and clock wires alike. We estimated
-its effect with ``make fill-timing`` on the release 2.0 layout of run r22 (commit 89cba18), where the worst setup
-slack is +1.034 ns (mode func, slow corner) and the worst hold slack +0.107 ns (fast corner). The estimate was not
-repeated on the release 2.1 layout, which has the same outline, macros and grid, +1.060 ns and +0.107 ns. Setup slack
-stays positive with either fill, and hold slack moves by less than 2 ps. By the per-layer bound the worst func setup
-slack drops by 0.169 ns with the kit's fill and by 0.439 ns with the densest fill, and the worst shift setup slack by
-0.277 ns and 0.67 ns. It is an estimate, not a sign-off figure.
+its effect with ``make fill-timing`` on the release 2.1 layout, run r29, which reads the routed layout of run r27
+(commit 940aa16) with the same script as for release 2.0. Release 2.0 was estimated on the layout of run r22 (commit
+89cba18). Setup slack stays positive with either fill on both layouts. Hold slack moves by less than 1 ps on release
+2.1 and by less than 2 ps on release 2.0. It is an estimate, not a sign-off figure.
+
+On release 2.1 the worst func setup slack at the slow corner is 0.738 ns without fill. By the per-layer bound it drops
+to 0.605 ns with the kit's fill and to 0.271 ns with the densest fill. That is a loss of 0.133 ns and 0.467 ns,
+against 0.169 ns and 0.439 ns on release 2.0. When each net takes its own extracted increase, the kit's fill leaves
+0.740 ns, 1.8 ps more than without fill, and the densest fill leaves 0.612 ns. Release 2.0 lost 53 ps and 115 ps this
+way. The worst shift setup slack drops from 2.022 ns to 1.704 ns with the kit's fill and to 1.210 ns with the densest
+by the bound, a loss of 0.32 ns and 0.81 ns (0.28 ns and 0.67 ns on release 2.0), and to 1.951 ns and 1.864 ns per
+net. The worst hold slack at the fast corner is 0.1021 ns without fill and between 0.1014 ns and 0.1020 ns with fill.
+
+Note that the layout tool's timing for this estimate reads the Liberty that the block's kit set-up names, the kit's
+``libs.ref`` copy (revision 0.1.4). Sign-off reads the flow platform's copy (revision 0.1.3), whose cells are faster.
+Without fill the estimate therefore gives 0.738 ns of func setup slack and 0.102 ns of hold slack on release 2.1,
+against sign-off's 1.060 ns and 0.107 ns in run r27. On release 2.0 it gave 0.708 ns and 0.096 ns, against 1.034 ns
+and 0.107 ns in run r22. The change with fill is the result, not the absolute slack.
 
 The estimate is made on a sealed copy of the block's GDS with the kit's own fill script, in these steps:
 
 - A copy of the block's GDS gets a seal ring 60 um outside the die (the kit's ``sealring.py``), and the kit's
   ``filler.py`` fills it with ``no_activ``. Activ and GatPoly fill loads no wire of the block, and it is by far the
-  slowest step. The kit's TopMetal2 fill (29,526 shapes on the r22 layout) is dropped from the copy, because that
+  slowest step. The kit's TopMetal2 fill (29,526 shapes on either layout) is dropped from the copy, because that
   layer is the chip's.
 - We measure each layer inside the die: density, the least space from fill to drawn metal, and the share of the
   block's own wire edges (macro insides left out) that have fill within 0.5, 1 and 2 um.
 - The fill shapes are added to the routed database as one grounded net, and the block is extracted with the flow's
   rules with and without them. Grounded fill takes at least as much charge from a wire as floating fill does, so the
   increase is an upper bound for the real, floating fill. Without fill, this extraction is within 1% of the layout's
-  own parasitics on all 47,650 routed nets.
+  own parasitics on every routed net (47,232 on release 2.1, 47,650 on release 2.0).
 - The capacitance factor of a layer is the 95th percentile of the extracted ratio over the nets that run at least
   70% on that layer (20 um of wire or more). Every net of the layout's parasitics is scaled by the mean of its
   layers' factors, weighted by its wire length on each (from the DEF), on top of sign-off's corner scaling (1.12 at
@@ -101,20 +113,23 @@ The estimate is made on a sealed copy of the block's GDS with the kit's own fill
 - A second timing scales each net by its own extracted ratio instead. It shows how far the per-layer bound overstates
   the fill on the paths that matter.
 
+Run r29 took 9.5 minutes with four threads.
+
 In batch mode the kit's script spaces Metal1 to Metal5 fill 1.5 to 2.0 um apart. That leaves the block's Metal1 to
 Metal5 at 22 to 27%, below the global minimum of 35% (M1.j, Mn.j), so the chip may have to fill denser over the
 block. We therefore also ran the same script with fill shapes 0.42 um apart, the least its own dialog accepts
 ("densest" below). Even that leaves Metal1 at 33.8%.
 
 Fill stays at least 0.42 um from the block's own drawn metal on Metal1 to Metal5 (the kit's MFil.c) and more than
-3.2 um on TopMetal1 in both runs. Metal1 and TopMetal1 carry no signal wires, so they get no factor of their own,
-and their fill acts through the factors of Metal2 and Metal5.
+3.2 um on TopMetal1 with both fills on both layouts. Metal1 and TopMetal1 carry no signal wires, so they get no
+factor of their own, and their fill acts through the factors of Metal2 and Metal5.
 
-.. list-table:: Density inside the die and capacitance bound, release 2.0 (make fill-timing on the r22 layout)
+.. list-table:: Density inside the die and capacitance bound, release 2.1 (run r29) and release 2.0 (run r22)
    :header-rows: 1
-   :widths: 14 12 12 14 16 12 20
+   :widths: 12 10 10 12 14 14 12 16
 
    * - layer
+     - release
      - drawn (%)
      - kit fill, total (%)
      - wire edges with kit fill within 1 um
@@ -122,6 +137,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - densest, total (%)
      - densest, capacitance bound
    * - Metal1
+     - 2.1
+     - 26.7
+     - 27.3
+     - no signal wires
+     - no signal wires
+     - 33.8
+     - no signal wires
+   * - Metal1
+     - 2.0
      - 26.7
      - 27.3
      - no signal wires
@@ -129,6 +153,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 33.8
      - no signal wires
    * - Metal2
+     - 2.1
+     - 13.5
+     - 23.4
+     - 2.15%
+     - 1.039
+     - 35.4
+     - 1.152
+   * - Metal2
+     - 2.0
      - 13.4
      - 23.7
      - 2.15%
@@ -136,6 +169,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 35.7
      - 1.150
    * - Metal3
+     - 2.1
+     - 17.3
+     - 24.9
+     - 0.60%
+     - 1.050
+     - 36.5
+     - 1.202
+   * - Metal3
+     - 2.0
      - 17.2
      - 24.9
      - 0.61%
@@ -143,6 +185,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 36.4
      - 1.195
    * - Metal4
+     - 2.1
+     - 16.7
+     - 23.8
+     - 1.74%
+     - 1.124
+     - 40.6
+     - 1.309
+   * - Metal4
+     - 2.0
      - 16.8
      - 23.9
      - 1.56%
@@ -150,6 +201,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 40.1
      - 1.320
    * - Metal5
+     - 2.1
+     - 10.5
+     - 22.1
+     - 2.33%
+     - 1.155
+     - 45.7
+     - 1.301
+   * - Metal5
+     - 2.0
      - 10.7
      - 21.9
      - 2.27%
@@ -157,6 +217,15 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 45.0
      - 1.277
    * - TopMetal1
+     - 2.1
+     - 8.6
+     - 37.4
+     - no signal wires
+     - no signal wires
+     - 37.4
+     - no signal wires
+   * - TopMetal1
+     - 2.0
      - 8.6
      - 37.4
      - no signal wires
@@ -164,14 +233,16 @@ and their fill acts through the factors of Metal2 and Metal5.
      - 37.4
      - no signal wires
 
-With the kit's fill the extracted capacitance of the whole block grows by a factor of 1.0315, and that of the median
-net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
+With the kit's fill the extracted capacitance of the whole block grows by a factor of 1.0311 on release 2.1 (1.0315 on
+release 2.0), and that of the median net by 1.0072 (1.0070). The densest fill gives 1.0891 on both, with a median of
+1.0460 (1.0455).
 
-.. list-table:: Worst slack in ns, release 2.0 (make fill-timing on the r22 layout), kit Liberty
+.. list-table:: Worst slack in ns, release 2.1 (make fill-timing, run r29) and release 2.0 (run r22), kit Liberty
    :header-rows: 1
-   :widths: 12 12 12 12 13 13 13 13
+   :widths: 10 9 11 10 12 12 12 12 12
 
-   * - mode
+   * - release
+     - mode
      - check
      - no fill
      - kit fill, layer bound
@@ -179,7 +250,17 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - densest, layer bound
      - densest, per net
      - stays >= 0
-   * - func
+   * - 2.1
+     - func
+     - setup, slow
+     - 0.7382
+     - 0.6049
+     - 0.7400
+     - 0.2709
+     - 0.6117
+     - yes
+   * - 2.0
+     - func
      - setup, slow
      - 0.7079
      - 0.5388
@@ -187,7 +268,17 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - 0.2692
      - 0.5931
      - yes
-   * - func
+   * - 2.1
+     - func
+     - hold, fast
+     - 0.1021
+     - 0.1020
+     - 0.1019
+     - 0.1017
+     - 0.1014
+     - yes
+   * - 2.0
+     - func
      - hold, fast
      - 0.0961
      - 0.0965
@@ -195,7 +286,17 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - 0.0973
      - 0.0965
      - yes
-   * - shift
+   * - 2.1
+     - shift
+     - setup, slow
+     - 2.0216
+     - 1.7041
+     - 1.9510
+     - 1.2099
+     - 1.8637
+     - yes
+   * - 2.0
+     - shift
      - setup, slow
      - 2.7472
      - 2.4701
@@ -203,7 +304,17 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - 2.0747
      - 2.6364
      - yes
-   * - shift
+   * - 2.1
+     - shift
+     - hold, fast
+     - 0.1021
+     - 0.1020
+     - 0.1019
+     - 0.1017
+     - 0.1014
+     - yes
+   * - 2.0
+     - shift
      - hold, fast
      - 0.0961
      - 0.0965
@@ -212,7 +323,14 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - 0.0965
      - yes
 
-.. list-table:: Five worst setup paths at the slow corner in ns, per-layer bound (make fill-timing on the r22 layout)
+On release 2.1 the timing loop's rate word binds in func with and without fill. Without fill the worst endpoint is
+``u_timing_loop.rate_word[14]``, and with either fill by the bound it is ``u_timing_loop.rate_word[23]`` (0.605 ns and
+0.271 ns), which is not among the five worst without fill. The shift paths with the least slack again end at the ring
+interface's read-hold registers, which lose up to 0.81 ns to the densest fill by the bound and keep more than 1.2 ns.
+Hold moves by -0.1 ps with the kit's fill and -0.4 ps with the densest by the bound, and by -0.2 ps and -0.7 ps per
+net.
+
+.. list-table:: Five worst setup paths at the slow corner in ns, per-layer bound, release 2.0 (run r22)
    :header-rows: 1
    :widths: 8 44 12 18 18
 
@@ -272,21 +390,15 @@ net by 1.0070. The densest fill gives 1.0891, with a median of 1.0455.
      - 3.0337 (-0.2147)
      - 2.7354 (-0.5130)
 
-With either fill the worst func setup path is a lane's closed-sum register
+On release 2.0 the worst func setup path with either fill is a lane's closed-sum register
 (``u_corr_bank.g_lane[14].u_lane.closed_q[19]``), which loses 0.445 ns to the densest fill by the bound and still
-keeps 0.269 ns. When each net takes its own extracted increase, the kit's fill costs 53 ps of func setup slack and
-the densest 115 ps. The shift paths with the least slack end at the ring interface's read-hold registers, which
-lose up to 0.67 ns and keep more than 2 ns. Hold moves by +0.4 ps with the kit's fill and +1.2 ps with the densest
-by the bound, and by -0.2 ps and +0.4 ps per net.
+keeps 0.269 ns. The shift paths with the least slack end at the ring interface's read-hold registers, which lose up to
+0.67 ns and keep more than 2 ns. Hold moves by +0.4 ps with the kit's fill and +1.2 ps with the densest by the bound,
+and by -0.2 ps and +0.4 ps per net.
 
-Note that the flow's timing for this estimate reads the Liberty that the block's kit set-up names, the kit's
-``libs.ref`` copy (revision 0.1.4). Sign-off reads the flow platform's copy (revision 0.1.3), whose cells are
-faster. Without fill the estimate therefore gives 0.708 ns of func setup slack and 0.096 ns of hold slack, against
-sign-off's 1.034 ns and 0.107 ns in run r22. The change with fill is the result, not the absolute slack.
-
-What was not done: the fill was not checked against the kit's density deck, and no timing was signed off with fill
-in the layout. The extraction rules are the flow's pattern rules, which were not calibrated against wide floating
-shapes, and the chip's own fill outside the block and over its edge was not modelled.
+What was not done: the fill was not checked against the kit's density deck on either layout, and no timing was signed
+off with fill in the layout. The extraction rules are the flow's pattern rules, which were not calibrated against wide
+floating shapes, and the chip's own fill outside the block and over its edge was not modelled.
 
 The kit's density rules were run once on the block alone (run r13, release 1.1 layout) and fail there, as expected
 without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves
@@ -450,6 +562,58 @@ drop on VDD and 0.41 times on VSS.
 
 With the whole TopMetal1 straps as sources (release 1.1, runs r10 and r11) the figures were 0.036% and 0.055%, so
 nearly all of the block's drop lay below TopMetal1.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The block's supply grid and signal nets are held to the kit's DC current-density limits, the technology LEF's
+``DCCURRENTDENSITY`` figures, which the kit's process specification sets for 11 years at 105 C. The limits, the
+corner and activity of the currents and the method are derived in the specification, section Electromigration.
+``make em-grid-check`` takes the sign-off command's workload currents of every grid resistor and the layout tool's
+shift currents, both scaled to the fast corner, which draws the most current. ``make em-signal-check`` takes each
+routed signal net's average current in one direction, C V D / 2, at the corner of most current, with clock networks
+at their clock's rate. Both run in ``make signoff``.
+
+.. list-table:: Current against limit (release 2.1, run r29 on the layout of run r27)
+   :header-rows: 1
+   :widths: 34 26 14 26
+
+   * - item
+     - worst current
+     - ratio
+     - limit
+   * - Metal1 rails and cell supply pins
+     - 0.035 mA (a flop's VSS pin), 0.046 mA (rail)
+     - 0.136, 0.104
+     - 1 mA/um
+   * - via stacks, Metal1 to TopMetal1
+     - 0.038 mA
+     - 0.010
+     - 0.4 mA a cut (10 cuts), TopVia1 1.4 mA a cut (4 cuts)
+   * - Metal5 straps, SRAM supply pins and their vias
+     - 0.007 mA (shift)
+     - 0.002
+     - 2 mA/um, 0.4 and 1.4 mA a cut
+   * - TopMetal1 straps
+     - 0.112 mA (shift)
+     - 0.002
+     - 15 mA/um (4 um, 60 mA)
+   * - feed point, the chip's TopVia2
+     - 0.197 mA (shift, VSS), 0.168 mA (workload, VDD)
+     - 0.020 of one cut
+     - 10 mA a cut
+   * - signal nets (47,232)
+     - 32.7 uA (``clknet_gates10844``, clk to three SRAMs)
+     - 0.082
+     - 0.4 mA (0.20 um wire, one cut)
+
+Every item passes with a ratio of 0.14 or less. The chip's TopVia2 arrays on the 825 feed points need one cut each
+for the block's current, and the intake check's grid places 2 to 18. The currents per feed point of both activities
+are written by the check (``build/checks/em_grid/run/feeds_*.tsv``), and they add up to each rail's current (20.95 mA
+with the workload and 28.82 mA in shift at the fast corner).
+
+Not checked, because the kit gives no figure: operation at 125 C (the limits hold at 105 C, and no derating is
+given), RMS and peak current on signal lines, and the cells' own metal and contacts below their pins.
 
 Clocks
 ------
@@ -1074,6 +1238,15 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
    * - ``make ir-shift-check``
      - the static drop of each rail with the shift activity and the sign-off feed points, against the 3% limit,
        with the workload's drop beside it
+   * - ``make em-grid-check``
+     - the current of every resistor of the supply grid against the kit's current density, with the workload and
+       shift activities at the corner of most current, and the current of each feed point (section
+       Electromigration)
+   * - ``make em-signal-check``
+     - the average current of every routed signal net against the smallest wire or via of the net
+   * - ``make inputs-check``
+     - prints ``PDK_ROOT``, ``FLOW_HOME`` and the count of kit and platform files that the build reads; every goal
+       that reads them stops before its first step when one is unset or missing
    * - ``make exceptions-report``
      - every timing exception of each mode with the endpoints it covers and its reason (a report)
    * - ``make power-breakdown``
@@ -1085,14 +1258,17 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
        ``exceptions-report`` and ``shift-power``, and likewise ``make check-scan-broken-reset`` and
        ``make intake-check-broken-pin``, ``-liberty``, ``-shift-liberty`` and ``-feeds``
    * - ``make equiv-release12-broken``, ``make power-breakdown-broken``, ``make ir-shift-check-broken``,
-       ``make lef-pin-check-broken``
+       ``make lef-pin-check-broken``, ``make em-grid-check-broken``, ``make em-signal-check-broken``,
+       ``make inputs-check-broken``
      - the same for the equivalence (a clock gate's enable tied low), the power breakdown (the 200 rows of most
-       power removed), the static drop in shift (one feed point per rail) and the LEF pin check (``clk`` moved one
-       track), but these pass only when the check
-       fails in the expected way, so that ``make signoff`` can run them beside the checks
+       power removed), the static drop in shift (one feed point per rail), the LEF pin check (``clk`` moved one
+       track), the grid current density (the workload currents read 1,000 times too large), the signal current
+       density (``clknet_0_clk`` at 100 times its capacitance) and the build inputs (``make -n signoff`` without
+       ``FLOW_HOME``), but these pass only when the check fails in the expected way, so that ``make signoff`` and
+       CI can run them beside the checks
    * - ``make fill-timing``, ``make fill-timing-broken``
      - the estimate of what the chip's metal fill does to the block's timing (section Fill and density), a report
-       of about 17 minutes that ``make signoff`` leaves out; the broken twin cuts the SPEF in half and must fail
+       of about 10 minutes that ``make signoff`` leaves out; the broken twin cuts the SPEF in half and must fail
 
 .. list-table:: Sign-off
    :header-rows: 1
@@ -1109,9 +1285,10 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
 
 ``make signoff`` runs these own checks: ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``,
 ``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``, ``shift-power``, ``intake-check``,
-``equiv-release12``, ``ir-shift-check`` and ``lef-pin-check``, each with its broken twin. It writes the reports
-``exceptions-report`` and ``power-breakdown``. The shift power and the power breakdown read the sign-off run's record
-and report, so they start when that run has ended. Any check that fails, or any report that can't be written, fails
+``equiv-release12``, ``ir-shift-check``, ``lef-pin-check``, ``em-grid-check`` and ``em-signal-check``, each with
+its broken twin. It writes the reports ``exceptions-report`` and ``power-breakdown``. The shift power, the power
+breakdown and both current-density checks read the sign-off run's record, report or files, so they start when that
+run has ended. Any check that fails, or any report that can't be written, fails
 the target.
 
 Releases 1.2 and 2.0 have no targets in this tree. Each is rebuilt by checking out its tag (``v1.2``, ``v2.0``) and

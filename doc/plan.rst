@@ -1074,6 +1074,243 @@ The hold arms of the load conditions that P1 to P6 keep behind gates with the sa
 their gate gives no edge without the condition. They show as uncovered branches, so branch coverage by the design's
 own bench fell from 97.0% (run r17) to 94.5%, against the limit of 90%.
 
+Electromigration
+----------------
+
+The block's wires and vias are held to the kit's current-density limits. Two own checks in ``make signoff`` apply
+them, one to the supply grid (``make em-grid-check``) and one to every routed signal net (``make
+em-signal-check``). The RTL, pins and layout are those of release 2.1, and the figures below are from run r29, the
+two checks on the release 2.1 build of run r27.
+
+Limits
+~~~~~~
+
+The kit gives DC (average) limits only. The technology LEF states them as ``DCCURRENTDENSITY AVERAGE`` for each metal
+and via layer, and the SG13G2 Process Specification (Rev. 1.2, section 2.15, Maximum Current Densities) gives the
+same figures. By its note A.v they are set for less than 0.01% failures in 11 years of operation at 105 C. The
+checks read the figures from the technology LEF at run time.
+
+.. list-table:: Current-density limits used (technology LEF and Process Specification, section 2.15)
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - layer
+     - limit
+     - applies to
+   * - Metal1
+     - 1 mA/um
+     - Metal1 rails (0.44 um, 0.44 mA) and the cells' supply pins (0.25 to 0.26 um where the grid reaches them)
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - signal wires (0.20 um, 0.40 mA), Metal5 straps over the SRAMs (2 um, 4 mA), the Metal2 to Metal5 metal of
+       the via stacks
+   * - Metal4 (SRAM pins)
+     - 2 mA/um
+     - the SRAMs' upright VDD!, VDDARRAY! and VSS! pins (2.81 um, 5.62 mA)
+   * - TopMetal1
+     - 15 mA/um
+     - supply straps (4 um, 60 mA)
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - rail stacks (10 cuts, 4 mA), SRAM pin vias (24 cuts, 9.6 mA), single-cut signal vias (0.4 mA)
+   * - TopVia1
+     - 1.4 mA per cut
+     - rail stacks and SRAM straps to TopMetal1 (4 cuts, 5.6 mA)
+   * - TopVia2
+     - 10 mA per cut
+     - the chip's vias on the feed points
+
+These choices follow from the kit's figures:
+
+- A wire's limit is the density times its drawn width. For narrow lines the Process Specification also allows an
+  absolute current (0.36 mA on Metal1 from 0.16 to 0.36 um, 0.6 mA on Metal2 to Metal5 from 0.2 to 0.3 um). The
+  checks do not use it, since the density times the width is lower for those widths.
+- The LEF format gives a cut layer's density per square micron of cut, but the kit's figures equal the Process
+  Specification's, whose unit is mA per via. The checks take them per cut. Read per area, a 0.19 um cut of Via1 to
+  Via4 would carry 14.4 uA, and the worst signal net (32.7 uA through one cut) would exceed it.
+- The limits hold at 105 C. The block's reliability temperature would be the slow corner's 125 C, but the kit gives
+  no limit and no derating for it. Operation at 125 C over the lifetime is therefore unchecked. The worst ratio of
+  current to limit (0.14) is given so that the chip can apply its own derating.
+- The kit gives no RMS (self-heating) or peak limit for signal lines. Those cases are unchecked.
+
+Supply grid
+~~~~~~~~~~~
+
+The sign-off command solves each rail's static drop at the workload power and leaves the current of every resistor of
+its model, with the ends' layers and places. ``make em-grid-check`` takes these currents and the shapes of the routed
+database: supply wires with their widths, via arrays with their cut counts, and the supply pins of the SRAMs and the
+cells. Each resistor is matched to the narrowest shape that holds both of its ends, or, for a via, to the nearest via
+array of its layers, and held to that shape's limit. A resistor that matches no shape fails the check.
+
+Currents are taken at the corner that draws the most supply current. The layout tool's power of each corner, with
+the same activity and the sign-off command's parasitics of that corner, divided by the corner's supply, gives the
+ratio to the typical corner. The fast corner draws the most, 1.104 times the typical current with the workload and
+1.126 times in shift, and the currents are scaled by these factors.
+
+Scan shift draws more than the workload (30.72 against 22.77 mW). Its currents come from the layout tool's own
+solution of the shift drop (``make ir-shift-check``), scaled by 30.72 / 24.64 mW, the sign-off engine's shift power
+over the layout tool's, and then by the corner factor. The layout tool's model of the rails is coarser than the
+sign-off command's: 6,094 Metal1 pieces per rail and no cell pins, against 145,648 rail pieces and 127,843 cell pin
+pieces. The shift figures for Metal1 are therefore not comparable with the workload's. Above Metal1 both models
+have the same shapes.
+
+The current entering each of the 825 feed points is what leaves the solver's sources there. Their sum must equal the
+rail's current, which the check holds within 1%. The chip's TopVia2 on a feed point carries it.
+
+.. list-table:: Worst current against limit by class (run r29, fast corner)
+   :header-rows: 1
+   :widths: 34 14 14 12 13 13
+
+   * - class
+     - workload (mA)
+     - limit (mA)
+     - workload ratio
+     - shift (mA)
+     - shift ratio
+   * - Metal1 cell supply pin
+     - 0.0354
+     - 0.26
+     - 0.136
+     - not modelled
+     - not modelled
+   * - Metal1 rail
+     - 0.0457
+     - 0.44
+     - 0.104
+     - 0.0043
+     - 0.0098
+   * - Via1 to Via4 rail stack, 10 cuts
+     - 0.0382
+     - 4.0
+     - 0.0096
+     - 0.0280
+     - 0.0070
+   * - TopVia1 rail stack, 4 cuts
+     - 0.0382
+     - 5.6
+     - 0.0068
+     - 0.0276
+     - 0.0049
+   * - Metal4 SRAM supply pin
+     - 0.0003
+     - 5.62
+     - 0.0001
+     - 0.0016
+     - 0.0003
+   * - Via4 SRAM pin to Metal5 strap, 24 cuts
+     - 0.0003
+     - 9.6
+     - 0.00003
+     - 0.0019
+     - 0.0002
+   * - Metal5 strap
+     - 0.0005
+     - 4.0
+     - 0.0001
+     - 0.0069
+     - 0.0017
+   * - TopVia1 Metal5 strap to TopMetal1, 4 cuts
+     - 0.0007
+     - 5.6
+     - 0.0001
+     - 0.0056
+     - 0.0010
+   * - TopMetal1 strap
+     - 0.0849
+     - 60
+     - 0.0014
+     - 0.1122
+     - 0.0019
+   * - feed point (TopVia2, per cut)
+     - 0.168
+     - 10
+     - 0.017
+     - 0.197
+     - 0.020
+
+The worst item is the Metal1 supply pin of a flop (``u_corr_bank.g_lane[1].u_lane.taps[3][4]``, on VSS) where the
+solver joins it to the rail, at 0.136 of its limit. The worst rail piece carries 0.046 mA, 0.104 of its limit. A
+piece that runs along a rail is judged at the rail's width even where a cell's narrower pin overlaps it, and a piece
+that joins two shapes at the narrower of them. The rail stacks carry under 1% of their limit, and the TopMetal1 straps
+under 0.2%. One TopVia2 cut at each feed point carries fifty times the largest feed current. The layout tool's shift
+solution also splits the via stacks' own metal into pieces, which stay under 0.023 of their limit.
+
+Signal nets
+~~~~~~~~~~~
+
+Each rising transition of a net draws C V from the supply through the driver and the wire and via next to it, and
+each falling one returns the charge to ground through the same path. Each direction therefore carries half the
+transitions, and its average current, I = C V D / 2, is held to the DC limit:
+
+- C is the net's total capacitance at the corner, from the sign-off command's extracted parasitics of that corner
+  (scaled 1.12 at slow and 0.88 at fast) and that corner's pin capacitances.
+- V is the corner's supply (1.08, 1.20 or 1.32 V).
+- D is the driver's transitions per second in the workload simulation. Every net of a clock network, gated
+  branches included, is taken at its clock's rate of two transitions a period instead (236.8 million per second
+  for ``clk``, 40 million for ``ring_clk``), whenever that is higher.
+- The corner with the largest current is taken. It is the fast corner for the worst nets, where V outweighs the
+  lower capacitance.
+
+The whole current passes through the segment next to the driver, the driver's first via and wire. The check holds
+it to the smallest limit of any wire or via of the net, which is never above that segment's. Every signal wire is
+drawn 0.20 um wide on Metal2 to Metal5 and every signal via has one cut, so every net's limit is 0.40 mA. The
+router's patches, which add metal beside a wire or a via landing for minimum area, are not counted as the path. The
+cells' own pins and contacts belong to the library and are not checked.
+
+.. list-table:: Named signal nets (run r29)
+   :header-rows: 1
+   :widths: 34 30 12 12 12
+
+   * - net
+     - role
+     - C (fF), corner
+     - I (uA)
+     - ratio
+   * - ``clknet_gates10844``
+     - clk branch to three SRAMs, worst net
+     - 209.0, fast
+     - 32.7
+     - 0.082
+   * - ``clknet_0_clk``
+     - clk root, first buffer
+     - 137.7, fast
+     - 21.5
+     - 0.054
+   * - ``clk``
+     - clk port
+     - 22.9, fast
+     - 3.6
+     - 0.009
+   * - ``clknet_0_ring_clk``
+     - ring_clk root, first buffer
+     - 106.4, fast
+     - 2.8
+     - 0.007
+   * - ``u_corr_bank.root_i[0]``
+     - sample broadcast root, worst of 27 nets
+     - 91.9, fast
+     - 0.57
+     - 0.0014
+   * - ``u_corr_bank.group_i[2][7]``
+     - sample broadcast group, worst of 221 nets
+     - 100.9, fast
+     - 0.59
+     - 0.0015
+   * - ``u_corr_bank.g_lane[13].u_lane.taps[4][0]``
+     - reference chain, worst of 96 nets
+     - 39.8, fast
+     - 0.075
+     - 0.0002
+
+All 47,232 routed nets pass. The ten worst are clock tree nets driven by ``sg13g2_buf_16``, at 0.05 to 0.08 of
+their limit. The SRAM branches behind their clock gates are held at the full clock rate although the workload opens
+those gates rarely. Data nets, the broadcast included, stay below 0.002.
+
+The checks fail on any item over its limit, a missing or empty input, a layer without a limit, a resistor or net
+that matches no shape, and a net without an annotated driver. Each has a broken twin in ``make signoff``: the grid
+check on the workload currents read 1,000 times too large fails on rails and via stacks, and the signal check with
+``clknet_0_clk`` at 100 times its capacitance fails on that net (2,152 uA).
+
 Test
 ----
 

@@ -136,6 +136,14 @@ These settings in ``flow/settings.tcl`` were set for IHP:
    * - power grid
      - Metal5 and TopMetal1 straps
      - requirements, which leave TopMetal2 to the chip
+   * - supply current density
+     - worst 0.136 of the limit (a cell's Metal1 supply pin), rail stacks 0.010, TopMetal1 straps 0.002, 0.197 mA
+       at the worst feed point (run r29)
+     - the kit's DC limits (technology LEF, 11 years at 105 C) with the workload and shift currents at the fast
+       corner (specification, section Electromigration)
+   * - signal current density
+     - worst 0.082 of the 0.4 mA limit (an SRAM clock branch), every net passes (run r29)
+     - same limits, with the average current of each net in one direction
    * - SRAM clock lead
      - 0.75 ns at the slow corner
      - clears most of the macro input hold
