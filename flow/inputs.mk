@@ -1,8 +1,13 @@
 # BUILD INPUTS
 # The build reads two installed trees that the environment names: the process kits under PDK_ROOT and the layout
-# flow's platform under FLOW_HOME. Each goal that reads them stops here, before its first step, when either variable
-# is unset or one of the files below is missing. The bench on the RTL and the model cases read neither.
-INPUT_VARIABLES := PDK_ROOT FLOW_HOME
+# flow's platform under FLOW_HOME. It also needs HOME to be set, to any folder, empty or not, because the layout
+# extraction of the sign-off run (Magic) crashes without it. Each goal that reads them stops here, before its first
+# step, when a variable is unset or one of the files below is missing. The bench on the RTL and the model cases read
+# none of them.
+INPUT_VARIABLES := PDK_ROOT FLOW_HOME HOME
+INPUT_USE_PDK_ROOT := the process kits
+INPUT_USE_FLOW_HOME := the layout flow's platform
+INPUT_USE_HOME := the sign-off run's layout extraction, which crashes without it (any folder, empty or not)
 INPUT_FREE_GOALS := test bench cases cases-check cases-check-broken lanes-check tools-check inputs-check-broken
 INPUT_FILES = \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -25,8 +30,7 @@ INPUT_FILES = \
 INPUT_GOALS := $(filter-out $(INPUT_FREE_GOALS),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL),default))
 ifneq ($(INPUT_GOALS),)
   $(foreach variable,$(INPUT_VARIABLES),$(if $(strip $($(variable))),,$(error $(variable) is not set. The build \
-    reads the process kits under PDK_ROOT and the layout flow's platform under FLOW_HOME (README, section Building \
-    and testing))))
+    needs it for $(INPUT_USE_$(variable)) (README, section Building and testing))))
   $(foreach file,$(INPUT_FILES),$(if $(wildcard $(file)),,$(error missing $(file), which the build reads. Check \
     PDK_ROOT ($(PDK_ROOT)) and FLOW_HOME ($(FLOW_HOME)) (README, section Building and testing))))
 endif
