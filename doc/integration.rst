@@ -1245,8 +1245,8 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
    * - ``make em-signal-check``
      - the average current of every routed signal net against the smallest wire or via of the net
    * - ``make inputs-check``
-     - prints ``PDK_ROOT``, ``FLOW_HOME``, ``HOME`` and the count of kit and platform files that the build reads; every goal
-       that reads them stops before its first step when one is unset or missing
+     - prints ``PDK_ROOT``, ``FLOW_HOME``, ``HOME`` and the count of kit and platform files that the build reads;
+       every goal that reads them stops before its first step when one is unset or missing
    * - ``make exceptions-report``
      - every timing exception of each mode with the endpoints it covers and its reason (a report)
    * - ``make power-breakdown``
