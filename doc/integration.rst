@@ -1028,7 +1028,9 @@ Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make ta
 command on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS
 with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
 ``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The release run r28 (the sign-off command with the release bars,
-on the r27 build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed.
+on the r27 build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed. Run r31 (from a clean
+clone of commit 9656af6, which adds the current-density checks) rebuilt the layout, the netlists and the views byte
+for byte and gave SIGNOFF PASS again, with every own check passing, the new ones included.
 
 .. list-table:: Own checks and reports on release 2.1 (run r27)
    :header-rows: 1
@@ -1055,6 +1057,11 @@ on the r27 build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 ch
      - section Supply
    * - static drop in shift (``make ir-shift-check``)
      - section IR drop, against the 3% limit
+   * - supply grid current density (``make em-grid-check``, run r31)
+     - PASS: worst 0.136 of the limit (a flop's Metal1 VSS pin), every resistor of both rails with the workload and
+       shift activities matched and within its limit, feed points at most 0.197 mA (section Electromigration)
+   * - signal current density (``make em-signal-check``, run r31)
+     - PASS: 47,232 nets, worst 0.082 of the 0.4 mA limit (``clknet_gates10844``, a clk branch to three SRAMs)
    * - reset check (``make check-xreset``)
      - PASS: no control output unknown after reset in 1,916 core cycles (and 321 ring cycles)
    * - port check (``make check-port``)

@@ -312,18 +312,38 @@ table give the paths, the diagnosis and the fix.
      - as r27
      - as r25
      - as r25
+   * - r30
+     - 6a07bea, clean checkout, ``make signoff``, ``HOME`` unset
+     - every own check PASS; SIGNOFF FAIL on LVS, whose extraction crashed without ``HOME``
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
+   * - r31
+     - 9656af6, clean checkout, ``make signoff``
+     - release 2.1 rebuilt byte for byte, with the current-density checks: SIGNOFF PASS, every own check PASS
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
 ``r10_group_gates.rst``, ``r11_clean_rebuild.rst``, ``r12_release.rst``, ``r13_check_faults.rst``,
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
-and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``. ``signoff.csv`` holds
-the main figures of each sign-off configuration, written by the sign-off command. The rows of ``bicske_sync`` are
-release 2.1's from r27, which replaced release 2.0's (from r22) and before them release 1.1's (from r11, written again
-by r14 and r17).
-The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the
-repository and runs from tag ``v1.2``.
+and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
+``r31_clean_rebuild.rst`` (r30 and r31). ``signoff.csv`` holds the main figures of each sign-off configuration,
+written by the sign-off command. The rows of ``bicske_sync`` are release 2.1's from r27 (written again, unchanged, by
+r31), which replaced release 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17).
+The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository
+and runs from tag ``v1.2``.
 
 Releases
 --------
