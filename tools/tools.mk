@@ -17,3 +17,7 @@ SIM_VERILATE = $(SIM) verilate
 # SAIF for power, with the block's nets and the pins of its cells. Verilator reaches the cell pins of a netlist
 # below the bench at --trace-depth 2. poppy counts one level more and needs 3.
 SIM_SAIF = --trace-saif --trace-underscore --trace-depth 3
+
+# Couplings between nets over all layers, the layout tool's own extraction option, for the second variant of the
+# coupling-kept re-extraction
+SI_PROBE_OPTIONS_pairs := -pairs
