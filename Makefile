@@ -59,13 +59,13 @@ SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset 
   lef-pin-check lef-pin-check-broken em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken \
   noise-margin-broken glitch-sim-test glitch-sim-test-broken si-delay-check si-delay-check-broken si-glitch-check \
   si-glitch-check-broken si-probe-broken
-SIGNOFF_REPORTS := exceptions-report power-breakdown si-probe
+SIGNOFF_REPORTS := exceptions-report power-breakdown si-threshold si-probe
 SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 
 # These read the report, the record or the files of the sign-off run, so they start when the run has ended, passed
 # or not.
 SIGNOFF_AFTER_RUN := shift-power power-breakdown em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken \
-  si-delay-check si-delay-check-broken si-glitch-check si-glitch-check-broken si-probe si-probe-broken
+  si-delay-check si-delay-check-broken si-glitch-check si-glitch-check-broken si-threshold si-probe si-probe-broken
 
 # $(1): own checks, $(2): reports
 define signoff_targets

@@ -168,3 +168,27 @@ si-probe-broken:
 	else \
 	  echo "SI PROBE BROKEN FAIL: the probe did not stop on the missing rules file (exit $$status)"; exit 1; \
 	fi
+
+# COUPLING THRESHOLD
+# The sign-off extraction grounds every coupling under its threshold of 0.1 fF. The sign-off command's own database
+# of the layout is extracted again by OpenRCX, with the same rules and via resistances and a threshold of 0, and
+# compared with the sign-off parasitics at the unit scale. The layout tool's extractor splits the capacitance its
+# own way, so OpenROAD stands in for this one step. The result is a report.
+SI_THRESHOLD_DIR = $(CHECKS_DIR)/si_threshold
+
+.PHONY: si-threshold
+si-threshold:
+	$(call checks_need_kit,$(CHECKS_KIT),SI THRESHOLD)
+	rm -rf $(SI_THRESHOLD_DIR)
+	mkdir -p $(SI_THRESHOLD_DIR)
+	@status=0; SI_DATABASE=$(SIGNOFF_DIR)/layout/final.odb SI_TECH_LEF=$(KIT_TECH_LEF) SI_RULES=$(SI_PROBE_RULES) \
+	  SI_EXTRACT_SPEF=$(SI_THRESHOLD_DIR)/extracted.spef SI_EXTRACT_OPTIONS= \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/si_extract.tcl > $(SI_THRESHOLD_DIR)/extract.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status != 0 ] || ! grep -q '^SI EXTRACT DONE' $(SI_THRESHOLD_DIR)/extract.log || \
+	  grep -qE '^(\[ERROR|Error)' $(SI_THRESHOLD_DIR)/extract.log; then \
+	  tail -n 20 $(SI_THRESHOLD_DIR)/extract.log; \
+	  echo "SI THRESHOLD FAIL: the extraction ended with $$status ($(SI_THRESHOLD_DIR)/extract.log)"; exit 1; \
+	fi
+	$(PYTHON) scripts/si_threshold.py --signoff $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef \
+	  --extracted $(SI_THRESHOLD_DIR)/extracted.spef --out $(CHECKS_DIR)/si_threshold.txt
