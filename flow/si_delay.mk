@@ -69,8 +69,11 @@ SI_PROBE_VARIANTS ?= default pairs
 SI_PROBE_OPTIONS_default ?=
 SI_PROBE_OPTIONS_pairs ?=
 SI_PROBE_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# The glitch analysis runs on each re-extraction too, where nets over their margin are reported and not failed. It
-# takes the margins of the glitch check when that has run, since the receivers are the same.
+# The glitch analysis runs on the re-extractions of SI_PROBE_GLITCH_VARIANTS too, where nets over their margin are
+# reported and not failed. It takes the margins of the glitch check when that has run, since the receivers are the
+# same. With the couplings between layers, a victim has hundreds of aggressors, and the analysis had not ended after
+# 50 minutes on four threads, so that variant is left out.
+SI_PROBE_GLITCH_VARIANTS ?= default
 SI_PROBE_GLITCH_MARGINS = $(if $(wildcard $(CHECKS_DIR)/si_glitch/margins/margins.tsv),--margins $(CHECKS_DIR)/si_glitch/margins/margins.tsv)
 # The coupling table parses the parasitics while its net sessions run, so it gets one session less.
 SI_PROBE_COUPLING_JOBS = $(shell expr $(CHECKS_THREADS) - 1)
@@ -119,7 +122,12 @@ define si_probe_variant
 	    echo "SI PROBE FAIL: the $(1) timing did not finish ($(SI_PROBE_DIR)/$(1)/si_delay.log)"; exit 1; }; \
 	tail -n 1 $(SI_PROBE_DIR)/$(1)/si_delay.log; \
 	echo "timing $$(( $$(date +%s) - start ))" >> $(SI_PROBE_DIR)/$(1)/seconds.txt
-	@start=$$(date +%s); status=0; \
+	@if [ -z '$(filter $(1),$(SI_PROBE_GLITCH_VARIANTS))' ]; then \
+	  echo "# glitch analysis not run on variant $(1) (SI_PROBE_GLITCH_VARIANTS: $(SI_PROBE_GLITCH_VARIANTS))" \
+	    > $(SI_PROBE_DIR)/$(1)/si_glitch.txt; \
+	  echo "glitch 0" >> $(SI_PROBE_DIR)/$(1)/seconds.txt; exit 0; \
+	fi; \
+	start=$$(date +%s); status=0; \
 	$(PYTHON) scripts/si_glitch.py $(SI_GLITCH_OPTIONS) $(SI_PROBE_GLITCH_MARGINS) \
 	  --spef-slow $(SI_PROBE_DIR)/$(1)/parasitics/slow_1p08V_125C.spef \
 	  --spef-fast $(SI_PROBE_DIR)/$(1)/parasitics/fast_1p32V_m40C.spef \

@@ -215,7 +215,10 @@ def build_deck(victim, nodes, corner, kit, stop, maximum_step, state):
                                                              for time, level in points) + ')')
 
     lines.append('.options method=gear reltol=1e-4')
-    vectors = [f'v({names[str(node)]})' for node in nodes]
+    # Only the driver's node and the receivers' nodes are written, since nothing else is read and a full set of a
+    # long net's nodes takes megabytes a run.
+    kept = [str(victim['driver']['node'])] + [str(receiver['node']) for receiver in victim['receivers']]
+    vectors = [f'v({names[node]})' for node in dict.fromkeys(kept)]
     lines += ['.control', 'set wr_singlescale', 'set wr_vecnames', 'set numdgt=9',
               f'tran {spice_number(maximum_step)} {spice_number(stop)} 0 {spice_number(maximum_step)}']
     outputs = []

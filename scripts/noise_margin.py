@@ -370,10 +370,10 @@ def run_simulator(deck_text, outputs, work, name, kit, simulator='ngspice'):
             shutil.rmtree(cache)
         cache.mkdir()
         for output in outputs:
-            shutil.copy(runs / output, cache / output)
+            shutil.move(runs / output, cache / output)
         shutil.copy(deck, cache / deck.name)
         (cache / 'done').write_text(name + '\n')
-        return [runs / output for output in outputs], False
+        return [cache / output for output in outputs], False
 
 
 def read_vectors(paths, names):
