@@ -791,6 +791,54 @@ shift. The reset bypass takes the reset pins to every flop, so their recovery an
      -
      - 16 ns, 0 ns
 
+Signal integrity
+----------------
+
+The sign-off command times the block with every extracted coupling capacitance grounded at its nominal value. Two
+own checks in ``make signoff`` add crosstalk on the sign-off run's parasitics: ``make si-delay-check`` times both
+modes again with every coupling doubled on late paths and dropped on early paths, and ``make si-glitch-check``
+bounds the glitch on the clock, reset, scan-control and memory-control nets against the receiving cells' noise
+margins. The method and the assumptions are in the specification, section Signal integrity. Both pass on release
+2.1, so its layout and views stand.
+
+.. list-table:: Crosstalk on release 2.1 (run r32 on the layout of run r31, sign-off parasitics)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - result
+     - sign-off without crosstalk
+   * - setup at slow, func / shift, couplings x2 late and x0 early
+     - +0.119 / +0.727 ns, no endpoint failing
+     - +1.060 / +2.149 ns
+   * - hold at slow, typical and fast, both modes
+     - +0.280, +0.196, +0.094 ns, no endpoint failing
+     - +0.339, +0.209, +0.107 ns
+   * - glitch on 4,987 nets (clocks, resets, ``scan_en``, ``test_mode``, SRAM enables), slow and fast
+     - none over its margin; 58 over the charge-sharing bound, simulated, worst peak 0.73 of the margin
+     - not analysed
+   * - coupled share of capacitance, clock network / broadcast / all, slow
+     - 1.2% / 20.8% / 18.4%
+     -
+
+The worst setup path under the factors ends at the enable of the re-estimator's clock gate
+(``u_cg_reest.icg/GATE``) from ``u_capture_ctrl.cap_men[6]``, through single-size inverters and four-input gates on
+long nets. The worst hold path ends at the scan input of ``u_reg_file.train0_pos[8]``.
+
+The kit's extraction rules give a coupling only between neighbours at a layer's minimum spacing. The clock network is
+routed at double spacing, so in the sign-off parasitics it is almost uncoupled, and no crosstalk on the clock tree
+reaches these checks. ``make si-probe`` extracts the layout again with the layout tool's extractor, which keeps
+couplings at every spacing with the same total capacitance (2.06% more), and repeats both analyses there as a report. At
+factors 2 and 0 the block then misses setup by 0.645 ns at slow (55 endpoints) and hold by up to 0.089 ns (14 to 45
+endpoints a corner, mostly the BIST inputs of ``g_cap[0]``), and with the couplings between layers kept as well by 1.316
+and 0.457 ns (336 and up to 1,326 endpoints). The glitch check passes on the first of these re-extractions too (288 nets
+simulated, worst peak 0.87 of the margin). These figures are not signed off. The chip should time the block with its own
+crosstalk analysis, with timing windows and its own extraction, before tape-out.
+
+What the checks leave out: the timing windows of the aggressors, which would make the factors less pessimistic; the
+chip's wires routed over the block (TopMetal2 and above), which couple to the block's top-layer nets; and the
+aggressors outside the ports, whose coupling onto the wires to the block's pins belongs to the chip.
+
 Resets
 ------
 
@@ -1024,13 +1072,15 @@ the missing point was named.
 Status
 ------
 
-Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off
-command on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS
-with 30 checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its
-``power_mw`` of 22.766 mW passes the goal of 26.0 mW. The release run r28 (the sign-off command with the release bars,
-on the r27 build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed. Run r31 (from a clean
-clone of commit 9656af6, which adds the current-density checks) rebuilt the layout, the netlists and the views byte
-for byte and gave SIGNOFF PASS again, with every own check passing, the new ones included.
+Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off command
+on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS with 30
+checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its ``power_mw``
+of 22.766 mW passes the goal of 26.0 mW. The release run r28 (the sign-off command with the release bars, on the r27
+build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed. Run r31 (from a clean clone of commit
+9656af6, which adds the current-density checks) rebuilt the layout, the netlists and the views byte for byte and gave
+SIGNOFF PASS again, with every own check passing, the new ones included. Run r32 added the signal-integrity checks on
+that build, and run r34 (from a clean clone of commit ae9d007) rebuilt the block byte for byte and gave SIGNOFF PASS
+with all 28 own checks passing, those included.
 
 .. list-table:: Own checks and reports on release 2.1 (run r27)
    :header-rows: 1
@@ -1062,6 +1112,11 @@ for byte and gave SIGNOFF PASS again, with every own check passing, the new ones
        shift activities matched and within its limit, feed points at most 0.197 mA (section Electromigration)
    * - signal current density (``make em-signal-check``, run r31)
      - PASS: 47,232 nets, worst 0.082 of the 0.4 mA limit (``clknet_gates10844``, a clk branch to three SRAMs)
+   * - crosstalk delay (``make si-delay-check``, run r32)
+     - PASS: setup +0.119 ns (func, slow) and hold +0.094 ns (fast) with couplings x2 late and x0 early, no
+       endpoint failing; factor 1 within 1.1 ps of sign-off (section Signal integrity)
+   * - glitch (``make si-glitch-check``, run r32)
+     - PASS: 4,987 nets at slow and fast, 58 over the charge-sharing bound simulated, worst peak 0.73 of its margin
    * - reset check (``make check-xreset``)
      - PASS: no control output unknown after reset in 1,916 core cycles (and 321 ring cycles)
    * - port check (``make check-port``)
@@ -1251,6 +1306,19 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
        Electromigration)
    * - ``make em-signal-check``
      - the average current of every routed signal net against the smallest wire or via of the net
+   * - ``make si-delay-check``
+     - both modes at every corner timed again on the sign-off parasitics, at factor 1 against the sign-off slacks
+       (2 ps) and with couplings x2 late and x0 early against zero slack, with the coupling table by net class
+       (section Signal integrity)
+   * - ``make si-glitch-check``
+     - the charge-sharing bound of every clock, synchronized reset, ``scan_en``, ``test_mode`` and SRAM enable net
+       against its receivers' noise margins at slow and fast, with a simulation of each net over it
+   * - ``make noise-margin``, ``make glitch-sim-test``
+     - the DC noise margin of every input pin of the routed netlist's cells (a table), and the glitch simulator's
+       self-test against the charge-sharing bound
+   * - ``make si-threshold``, ``make si-probe``
+     - reports: the sign-off layout extracted again at a coupling threshold of 0 against the sign-off parasitics,
+       and both signal-integrity analyses on the layout tool's coupling-kept re-extraction in two variants
    * - ``make inputs-check``
      - prints ``PDK_ROOT``, ``FLOW_HOME``, ``HOME`` and the count of kit and platform files that the build reads;
        every goal that reads them stops before its first step when one is unset or missing
@@ -1266,13 +1334,16 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
        ``make intake-check-broken-pin``, ``-liberty``, ``-shift-liberty`` and ``-feeds``
    * - ``make equiv-release12-broken``, ``make power-breakdown-broken``, ``make ir-shift-check-broken``,
        ``make lef-pin-check-broken``, ``make em-grid-check-broken``, ``make em-signal-check-broken``,
-       ``make inputs-check-broken``
+       ``make si-delay-check-broken``, ``make si-glitch-check-broken``, ``make noise-margin-broken``,
+       ``make glitch-sim-test-broken``, ``make si-probe-broken``, ``make inputs-check-broken``
      - the same for the equivalence (a clock gate's enable tied low), the power breakdown (the 200 rows of most
        power removed), the static drop in shift (one feed point per rail), the LEF pin check (``clk`` moved one
        track), the grid current density (the workload currents read 1,000 times too large), the signal current
-       density (``clknet_0_clk`` at 100 times its capacitance) and the build inputs (``make -n signoff`` without
-       ``FLOW_HOME``), but these pass only when the check fails in the expected way, so that ``make signoff`` and
-       CI can run them beside the checks
+       density (``clknet_0_clk`` at 100 times its capacitance), the crosstalk delay (one clock leaf's couplings 30
+       times as large), the glitch (one SRAM clock branch's couplings 1,000 times), the noise margin (a pin that
+       drives no node), the glitch simulator (half the bound), the probe (no rules file) and the build inputs
+       (``make -n signoff`` without ``FLOW_HOME``), but these pass only when the check fails in the expected way, so
+       that ``make signoff`` and CI can run them beside the checks
    * - ``make fill-timing``, ``make fill-timing-broken``
      - the estimate of what the chip's metal fill does to the block's timing (section Fill and density), a report
        of about 10 minutes that ``make signoff`` leaves out; the broken twin cuts the SPEF in half and must fail
@@ -1292,11 +1363,12 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
 
 ``make signoff`` runs these own checks: ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``,
 ``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``, ``shift-power``, ``intake-check``,
-``equiv-release12``, ``ir-shift-check``, ``lef-pin-check``, ``em-grid-check`` and ``em-signal-check``, each with
-its broken twin. It writes the reports ``exceptions-report`` and ``power-breakdown``. The shift power, the power
-breakdown and both current-density checks read the sign-off run's record, report or files, so they start when that
-run has ended. Any check that fails, or any report that can't be written, fails
-the target.
+``equiv-release12``, ``ir-shift-check``, ``lef-pin-check``, ``em-grid-check``, ``em-signal-check``, ``si-delay-check``
+and ``si-glitch-check``, each with its broken twin, and the twins of the noise margin, the glitch simulator and the
+probe. It writes the reports ``exceptions-report``, ``power-breakdown``, ``si-threshold`` and ``si-probe``. The shift
+power, the power breakdown, both current-density checks and the signal-integrity checks and reports read the sign-off
+run's record, report or files, so they start when that run has ended. Any check that fails, or any report that can't be
+written, fails the target.
 
 Releases 1.2 and 2.0 have no targets in this tree. Each is rebuilt by checking out its tag (``v1.2``, ``v2.0``) and
 running its own ``make signoff`` there.

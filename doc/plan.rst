@@ -1311,6 +1311,255 @@ that matches no shape, and a net without an annotated driver. Each has a broken 
 check on the workload currents read 1,000 times too large fails on rails and via stacks, and the signal check with
 ``clknet_0_clk`` at 100 times its capacitance fails on that net (2,152 uA).
 
+Signal integrity
+----------------
+
+The sign-off command times each corner with the extracted coupling capacitances taken as grounded at their nominal
+value. Two own checks in ``make signoff`` cover what that leaves out. ``make si-delay-check`` times the routed block
+again with every coupling capacitance at the worst Miller factor, and ``make si-glitch-check`` bounds the glitch that
+switching neighbours couple onto the nets where a glitch is a functional fault. Both read the sign-off run's own
+parasitics after the sign-off command. The RTL, pins and layout are those of release 2.1, and the figures below are
+from run r32, the checks on the release 2.1 build of run r31.
+
+Coupling in the parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off extraction (OpenRCX with the flow's IHP rules, one extraction scaled by 1.12 at slow and 0.88 at fast)
+writes 480,836 coupling capacitances, each under both of its nets. 158,738 of them are above zero. The other
+322,098 are the neighbours whose coupling the rules put into ground capacitance. The rules give a lateral coupling
+only between neighbours on one layer at the layer's minimum spacing. At 0.42 um and wider, and between wires that
+cross on other layers, the whole capacitance is taken to ground. ``make si-threshold`` extracts the sign-off
+command's layout again with the same rules at a coupling threshold of 0, and every net's ground and coupled
+capacitance comes out the same, so no coupling is lost to the extraction's 0.1 fF threshold.
+
+.. list-table:: Coupled share of the total capacitance, wire and pins (run r32)
+   :header-rows: 1
+   :widths: 34 12 18 12 12 12
+
+   * - net class
+     - nets
+     - coupled at slow
+     - slow
+     - typical
+     - fast
+   * - clock networks of ``clk`` and ``ring_clk``, both modes
+     - 1,721
+     - 871 fF
+     - 0.012
+     - 0.011
+     - 0.010
+   * - sample broadcast and reference chain to the lanes
+     - 350
+     - 3,858 fF
+     - 0.208
+     - 0.199
+     - 0.188
+   * - other signal nets
+     - 45,161
+     - 177,020 fF
+     - 0.198
+     - 0.183
+     - 0.166
+   * - all
+     - 47,232
+     - 181,750 fF
+     - 0.184
+     - 0.170
+     - 0.155
+
+The twenty nets of most coupling are long data nets of the layout's repair buffering, most of them driven by
+``sg13g2_inv_2`` and ``sg13g2_inv_4``, with 204 to 260 fF coupled at slow (net725 has 260 of 408 fF). The clock network
+is routed with the tree's double-spacing rule (0.44 to 0.56 um), so its coupling is almost all grounded by the rules.
+The ``clk`` and ``ring_clk`` roots have none, and the nine SRAM clock branches 0.2 to 5.4 fF (best rank 6,376 of
+47,232). The broadcast ranks from 876 to 47,186, with a median share of 0.17.
+
+Because the rules ground the coupling of every net that is not at minimum spacing, the clock network's crosstalk is
+not seen by this extraction. The layout tool's own extractor, with the same rules file, via resistances and corner
+scales, keeps a coupling at every spacing. It gives 2.06% more total capacitance than the sign-off extraction
+(median +1.6 to +2.1% a net over 10 fF), but 55.5% of the wire capacitance is coupled, and 79.6% when it also lists
+the couplings between layers. ``make si-probe`` repeats the delay analysis on both (section Coupling-kept
+re-extraction).
+
+Crosstalk delay
+~~~~~~~~~~~~~~~
+
+Each mode and corner that sign-off times is timed again in one session of the layout tool on the routed database, with
+the committed constraints, that corner's Liberty, 5% OCV, the clock uncertainties and common path pessimism removal. The
+session first reads the sign-off parasitics as sign-off does (factor 1). Its worst setup and hold slack must equal
+sign-off's within 2 ps, and its failing endpoints and total negative slack must match them. It then reads them again
+with every coupling capacitance multiplied by 2 for late (max) timing and by 0 for early (min) timing. The check reads
+the change of load of the most coupled net, which must equal that net's coupled capacitance.
+
+The factors assume that every neighbour switches against the victim (late) or with it (early) at the same moment.
+Where the neighbours' timing windows cannot meet the victim's, that is pessimistic. A neighbour with a much faster
+edge than the victim's can push it by more than factor 2 allows, which it then understates. Setup is therefore
+judged with a slowed launch clock and data path against a fast capture clock, and hold the other way.
+
+.. list-table:: Worst slack in ns, factor 1 against sign-off, and at factors 2 and 0 (run r32)
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - mode
+     - check
+     - sign-off
+     - factor 1
+     - factors 2 and 0
+     - change
+   * - func
+     - setup, slow
+     - 1.0599
+     - 1.0592
+     - 0.1186
+     - -941 ps
+   * - func
+     - hold, slow, typical, fast
+     - 0.3389, 0.2090, 0.1072
+     - 0.3382, 0.2091, 0.1073
+     - 0.2802, 0.1959, 0.0936
+     - -58, -13, -14 ps
+   * - shift
+     - setup, slow
+     - 2.1487
+     - 2.1476
+     - 0.7273
+     - -1,420 ps
+   * - shift
+     - hold, slow, typical, fast
+     - 0.3389, 0.2090, 0.1072
+     - 0.3382, 0.2091, 0.1073
+     - 0.2802, 0.1959, 0.0936
+     - -58, -13, -14 ps
+
+No endpoint fails, and the total negative slack is zero in every mode and corner. Factor 1 is within 1.1 ps of
+sign-off everywhere, with the same 52,785 (func) and 67,835 (shift) endpoints. The factor acts: the load of
+net725 at slow moves from 408.1 fF to 668.2 fF (late) and 147.0 fF (early), by its 260.2 fF of coupling.
+
+The worst setup path after the factors runs from ``u_capture_ctrl.cap_men[6]`` to the enable of the re-estimator's
+clock gate, through two ``sg13g2_inv_1``, an ``sg13g2_nor4_1`` and an ``sg13g2_nand4_1`` on long nets. Its slack
+falls from 1.78 to 0.12 ns, since the slow edges of such small cells grow with their load (net8431 has 44 fF
+coupled). The
+worst shift setup path is the ``ring_clk`` to ``clk`` crossing under the 8 ns bound, into ``u_ring_if.read_hold``. The
+worst hold path, from ``u_sync_fsm.loss_event`` into the scan input of ``u_reg_file.train0_pos[8]``, loses 21 ps.
+Setup at typical and fast is listed in the check's report and is 2.37 ns (func) or more.
+
+Glitch
+~~~~~~
+
+A glitch is a functional fault on the nets below, and each is checked at slow (1.08 V) and fast (1.32 V):
+
+- every net of the ``clk`` and ``ring_clk`` networks in both modes, root, clock gate outputs and SRAM branches
+  included (1,721),
+- the reset nets from the two synchronizers' last stages to every reset pin (1,465),
+- the ``scan_en`` tree (1,725) and the ``test_mode`` tree (16), from the ports through buffers and inverters,
+- the SRAMs' memory, read and write enables and the BIST enables of all nine macros (60).
+
+The peak of a glitch is bounded by charge sharing, VDD times the net's coupled capacitance over its total (wire and
+receiver pins). The bound ignores the driver that holds the net, so it cannot understate the peak. Each receiving
+pin's margin is its DC noise margin, the input level at the unity-gain point of the cell. It comes from a DC sweep
+of the kit's SPICE netlist of that cell with the kit's transistor models at the corner, up from 0 V and down from
+VDD, over every combination of the other inputs, and with the state of flops, latches and clock gates held both ways.
+The smaller of the two sides counts. The SRAM's input stage is not in the kit's netlists, so its pins take the
+smallest standard-cell margin of the corner, marked as an estimate.
+
+A net whose bound is over the smallest margin of its receivers is simulated. Its holding driver is the kit cell with
+its inputs at the quiet level, its wire is the extracted RC network, its receivers are their pin capacitances, and
+each aggressor is an ideal ramp at its fastest timed transition, all starting together against the quiet level. The
+net passes when the peak at every receiver stays below that receiver's margin.
+
+.. list-table:: Glitch bound and simulated peak against the margin (run r32)
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - class
+     - nets
+     - worst bound, slow / fast
+     - simulated (nets), worst peak
+     - margins, slow / fast
+   * - clock networks
+     - 1,721
+     - 0.317 / 0.317 V (0.68 / 0.56 of margin)
+     - none needed
+     - 0.452 to 0.470 / 0.536 to 0.567 V
+   * - resets
+     - 1,465
+     - 0.460 / 0.483 V (1.01 / 0.90)
+     - 1 at slow, 0.210 V (0.46)
+     - 0.452 to 0.469 / 0.536 to 0.567 V
+   * - ``scan_en``
+     - 1,725
+     - 0.707 / 0.831 V (1.52 / 1.47)
+     - 26 and 21, 0.412 V at fast (0.73)
+     - 0.452 to 0.478 / 0.539 to 0.568 V
+   * - ``test_mode``
+     - 16
+     - 0.169 / 0.200 V (0.36 / 0.36)
+     - none needed
+     - 0.452 to 0.476 / 0.539 to 0.568 V
+   * - SRAM enables
+     - 60
+     - 0.750 / 0.900 V (1.66 / 1.68)
+     - 5 and 5, 0.245 V at fast (0.46)
+     - 0.452 / 0.536 V (estimate)
+
+Every net passes. 58 of them were over their margin by the bound, and their simulated peaks reach at most 0.73 of the
+margin (``net5738`` of the ``scan_en`` tree, 0.412 against 0.564 V at fast). The cells' margins lie between 0.42 and
+0.44 times VDD at slow and between 0.41 and 0.43 at fast. The smallest are ``sg13g2_buf_4`` A at slow (0.452 V) and
+``sg13g2_sdfrbpq_1`` RESET_B at fast (0.536 V) among the receivers here.
+
+Nets that the constraints hold at one level in every mode are taken as quiet aggressors, grounded in the simulation.
+The nets from ``rst_n`` and ``ring_rst_n`` to the synchronizers' own reset pins lie ahead of the synchronizers and
+are not among the victims, nor are the 370 set and clear pins on the nets of tie cells.
+The margins are DC margins, with no allowance for the glitch's width. The aggressors' own wires are left out, which
+makes their edges faster than they are.
+
+Coupling-kept re-extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make si-probe`` is a report, not a check. It times the block at factor 1 and at factors 2 and 0 on the layout tool's
+re-extraction in two variants, and it splits each failing endpoint's loss into what the clock network's coupling and
+the other nets' coupling cause alone. It also runs the glitch analysis on the first variant. The second variant's
+victims have hundreds of aggressors each, and its glitch analysis had not ended after 50 minutes, so it is left
+out.
+
+.. list-table:: Crosstalk delay on the re-extractions, worst slack in ns with failing endpoints (run r32)
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - check
+     - sign-off parasitics, factors 2 and 0
+     - re-extraction, 55.5% coupled
+     - re-extraction with layer couplings, 79.6% coupled
+   * - func setup, slow
+     - 0.119
+     - -0.645 (55)
+     - -1.316 (336)
+   * - func hold, slow / typical / fast
+     - 0.280 / 0.196 / 0.094
+     - -0.089 / -0.062 / -0.052 (14 / 21 / 45)
+     - -0.457 / -0.284 / -0.190 (976 / 1,162 / 1,326)
+   * - shift setup, slow
+     - 0.727
+     - 0.045
+     - -0.790 (4)
+   * - shift hold, slow / typical / fast
+     - 0.280 / 0.196 / 0.094
+     - -0.047 / -0.014 / -0.028 (1 / 3 / 18)
+     - -0.335 / -0.190 / -0.141 (540 / 688 / 824)
+
+On the first variant every glitch victim passes. The clock network is 15 to 19% coupled there, 288 nets are over
+the bound, and the simulated peaks reach 0.87 of the margin at most (``scan_en`` tree, fast), 0.34 on the clock
+network.
+
+At factor 1 both re-extractions time within 83 ps of sign-off. With the factors, setup misses come from slow data
+nets: with only the data nets' coupling factored, 3 of the 55 setup endpoints fail, and with only the clock
+network's none. The hold misses of the first variant lie on the BIST inputs of ``g_cap[0]`` behind the coupled clock
+branch ``clknet_gates10844`` (68 fF coupled), and each needs both kinds of coupling. In the second variant the clock
+network alone fails 73 to 356 hold endpoints a corner, which is skew from coupling on the tree.
+
+These results are not signed off. They show that the block passes the worst-case Miller bound on the kit's extraction
+rules, and that its timing does not on an extraction that keeps the couplings those rules ground. Which one holds in
+silicon depends on coupling that the rules do not model and on timing windows that the bound does not use.
+
 Test
 ----
 

@@ -79,6 +79,10 @@ and interface. The sky130 synthesis reads the same files and differs only in the
    * - timing derate
      - 0.95 early, 1.05 late, cells and nets
      - 5% on-chip variation
+   * - crosstalk
+     - none in sign-off; couplings x2 on late and x0 on early paths in the own check
+     - the sign-off command grounds the couplings; with the factors setup is +0.119 ns and hold +0.094 ns (run r32,
+       specification, section Signal integrity)
    * - input drive, output load
      - ``sg13g2_buf_2``, 15 fF
      - requirements
