@@ -332,6 +332,36 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r25
      - as r25
+   * - r32
+     - 6cd92be checks on the r31 build, the probe with ae9d007
+     - crosstalk delay (couplings x2 late, x0 early) and glitch checks PASS, threshold and probe reports written
+     - +0.119 with crosstalk (+1.060 without)
+     - 0
+     - +0.094 with crosstalk
+     - as r25
+     - as r27
+     - as r25
+     - as r25
+   * - r33
+     - 6cd92be, clean checkout, ``make signoff``
+     - SIGNOFF PASS, every own check PASS; stopped in the probe report when a full disk ended the session's jobs
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
+   * - r34
+     - ae9d007, clean checkout, ``make signoff``
+     - release 2.1 rebuilt byte for byte, with the signal-integrity checks: SIGNOFF PASS, every own check PASS
+     - +1.060
+     - 0
+     - +0.107
+     - as r25
+     - 0
+     - as r25
+     - as r25
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
@@ -339,11 +369,12 @@ Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placem
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
 and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
-``r31_clean_rebuild.rst`` (r30 and r31). ``signoff.csv`` holds the main figures of each sign-off configuration,
-written by the sign-off command. The rows of ``bicske_sync`` are release 2.1's from r27 (written again, unchanged, by
-r31), which replaced release 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17).
-The rows of ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository
-and runs from tag ``v1.2``.
+``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34).
+``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
+``bicske_sync`` are release 2.1's from r27 (written again, unchanged, by r31, r33 and r34), which replaced release
+2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
+``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository and runs
+from tag ``v1.2``.
 
 Releases
 --------
