@@ -1560,6 +1560,78 @@ These results are not signed off. They show that the block passes the worst-case
 rules, and that its timing does not on an extraction that keeps the couplings those rules ground. Which one holds in
 silicon depends on coupling that the rules do not model and on timing windows that the bound does not use.
 
+Causes of the misses on the first variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/si_causes.py`` takes the worst path of every endpoint that fails at factors 2 and 0 on the first variant,
+times the same path pin for pin at factor 1, and gives each net the change of its driver's delay and of its wire
+delay as its loss. It names the driver, the routed length by layer, the ground and coupled capacitance and the main
+aggressors of the nets that lose most. On release 2.1 (run r34's layout and re-extraction) 157 endpoints fail, and
+the net of most loss belongs to one of these classes:
+
+.. list-table:: Failing endpoints by the class of their net of most loss (release 2.1, first variant)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - class
+     - func setup, slow
+     - func hold, slow / typ / fast
+     - shift hold, slow / typ / fast
+     - loss of such a net
+     - example
+   * - small driver on a long net
+     - 55 of 55
+     - 13 / 20 / 43
+     - 0 / 3 / 18
+     - 100 to 830 ps at slow
+     - net750, ``sg13g2_inv_1``, 661 um
+   * - clock branch to the SRAMs
+     - none first
+     - none first
+     - none first
+     - 15 to 30 ps a net
+     - clknet_gates10844
+   * - other (input port, short nets behind a slowed edge)
+     - none
+     - 1 / 1 / 2
+     - 1 / 0 / 0
+     - 50 to 180 ps
+     - net10703
+
+- Small drivers on long nets. Every setup miss and 97 of the 102 hold misses have, as their net of most loss, a net of
+  250 to 900 um, mostly on Metal5 and Metal4, driven by an ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1`` or an
+  ``sg13g2_sdfrbpq_1`` register. 70 to 83% of such a wire's capacitance is coupled, to parallel data wires of the
+  BIST buses, the capture data and the re-estimator. The repair left them because they meet the library's 2.5 ns
+  transition limit and had slack at factor 1, with transitions up to 1.9 ns at slow. A small cell's delay follows its
+  load, so the doubled coupling slows it by about R times Cc: ``rebuffer8431`` (``sg13g2_inv_1``, 213 fF, 1.12 ns
+  transition) loses 419 ps on its 70.5 fF of coupling, 0.38 times its transition. The worst setup path has four such
+  stages and loses 2.53 ns. The hold misses are the same nets at factor 0: the BIST inputs of ``g_cap[0]`` lose up to
+  0.45 ns at fast, and the SRAM's hold time grows by up to 50 ps with the sharper data edge.
+- Clock branches to the SRAMs. The trunk buffers to the SRAM gates (``clknet_gates10844``, 1,797 um on Metal4 and
+  Metal5, 68 fF coupled of 209 fF) and the SRAM branch chains are built after the tree and carry no spacing rule. On
+  the capture side of the ``g_cap[0]`` BIST inputs, the clock network's coupling alone takes 90 ps of hold slack at
+  fast (0.401 to 0.310 ns), spread over the eight nets of that branch.
+- Other. The ``n_bist_en`` input (net10703, shift hold at slow) and short nets whose loss is the slower edge that they
+  receive from a coupled net before them.
+
+Fixes, each derived from these figures and made in the layout scripts:
+
+- Transition bound in repair. Every repair of the flow (placement, tree, global route, routed ECO) holds data
+  transitions to 0.5 ns at slow in place of the library's 2.5 ns, so that repair upsizes or buffers the small
+  drivers of long nets. With a loss of about 0.38 times the transition a stage, a path of four such stages then loses
+  at most 0.76 ns, within the 0.98 ns of the worst setup slack at factor 1. At fast, where transitions are about half
+  as long, two such stages on a BIST input lose at most about 0.2 ns, against 0.28 to 0.44 ns of hold slack there at
+  factor 1.
+- Spacing rule on the SRAM clock branches and their trunk. The rules give a wire on Metal4 and Metal5 0.047 fF/um of
+  capacitance a side above its isolated value at 0.42 um (the tree's double spacing) and 0.011 fF/um at 1.26 um, which
+  the coupling-kept extraction keeps as coupling. A rule of 1.26 um spacing on Metal2 to Metal5 for the trunk to the
+  SRAM gates, the gates' outputs and the branch chains to the nine macros cuts that coupling to a quarter, so the 90 ps
+  on the ``g_cap[0]`` branch falls to about 25 ps.
+- Crosstalk repair on the routed layout. A stage after the routed ECO extracts the layout with couplings kept, as the
+  check does, and repairs setup and hold on that extraction at factors 2 and 0 at the slow and fast corners. The
+  factors are the hold margin: no margin is added on top, so hold buffers go only where the crosstalk change, as
+  measured on this layout, leaves a miss. The cells that this adds are counted in the stage's report.
+
 Test
 ----
 
