@@ -345,6 +345,30 @@ foreach branch $sram_branches {
 detailed_placement
 foreach buffer [concat $trunk_buffers $branch_buffers] { set_dont_touch $buffer }
 
+# SPACING OF THE SRAM BRANCHES
+# Every net from the root buffer through the trunk, each SRAM gate and its
+# branch chain down to the macro clock pin is routed with the wide spacing.
+create_ndr -name sram_clock -spacing [list Metal2:Metal5 $cts_sram_spacing]
+set spaced [dict create [$root_net getName] 1]
+foreach macro [sram_macros] {
+  set net [macro_clock_net $macro]
+  while {$net ne "NULL"} {
+    dict set spaced [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "cts: [$net getName] has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_clock_gates} {
+      dict set spaced [[[$inst findITerm CLK] getNet] getName] 1
+      break
+    }
+    if {$master ni $cts_buffers} { error "cts: [$inst getName] ($master) on the branch of [$macro getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+foreach name [dict keys $spaced] { assign_ndr -ndr sram_clock -net $name }
+puts "cts: [dict size $spaced] SRAM clock nets routed at $cts_sram_spacing um spacing"
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival of this tree.
 read_sdc $::env(SDC_FILE)

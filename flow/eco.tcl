@@ -162,6 +162,7 @@ if {$repair || [dict size $named] > 0} {
   # The routed cells stay where they are. Only new, resized and moved cells
   # are legalized into the gaps.
   if {$repair} {
+    set_max_transition $repair_max_transition [current_design]
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -setup_margin $cts_setup_margin
     repair_timing -hold -hold_margin $cts_hold_margin

@@ -54,6 +54,7 @@ if {$stage eq "global"} {
 # the library's fanout limit.
 estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
+set_max_transition $repair_max_transition [current_design]
 repair_design
 
 # LEGALIZE

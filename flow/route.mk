@@ -28,12 +28,13 @@ LAYOUT_PICTURE := $(PNR_DIR)/bicske_sync_layout.png
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bicske_sync_$(corner).lib)
 
-.PHONY: pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-gds pnr-views handoff
+.PHONY: pnr-cts pnr-grt pnr-route pnr-eco pnr-xtalk pnr-final pnr-gds pnr-views handoff
 
 pnr-cts: $(PNR_DIR)/6_cts.odb
 pnr-grt: $(PNR_DIR)/7_grt.odb
 pnr-route: $(PNR_DIR)/8_route.odb
 pnr-eco: $(PNR_DIR)/8_eco.odb
+pnr-xtalk: $(PNR_DIR)/8_xtalk.odb
 pnr-final: $(FINAL_DEF)
 pnr-gds: $(FINAL_GDS)
 pnr-views: $(VIEW_LIBS) $(VIEW_LIBS:.lib=.spef) $(addprefix $(VIEWS_DIR)/bicske_sync,.lef .v _func.sdc _shift.sdc) \
@@ -45,6 +46,8 @@ STAGE_INPUTS_6_cts = flow/cts.tcl $(PNR_SDC_FILES) $(ROUTE_SETTINGS)
 STAGE_INPUTS_7_grt = flow/route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_8_route = flow/route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_8_eco = flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
+STAGE_INPUTS_8_xtalk_spef = scripts/si_extract.tcl $(KIT_TECH_LEF) $(XTALK_RULES)
+STAGE_INPUTS_8_xtalk = flow/crosstalk.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_final = flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds = flow/gds.py
 STAGE_INPUTS_congestion = flow/congestion.tcl
@@ -73,8 +76,23 @@ $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/8_route.odb $(PNR_STAMPS
 	ECO_PARASITICS=$(ECO_PARASITICS) ECO_NETS_FILE=$(ECO_NETS_FILE) ECO_ALWAYS=$(ECO_ALWAYS) \
 	  $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_eco.log flow/eco.tcl
 
+# CROSSTALK REPAIR
+# The routed layout is extracted with every coupling kept, the same
+# extraction that the crosstalk check reads, and repaired at the Miller
+# factors.
+XTALK_RULES = $(PNR_PLATFORM)/rcx_patterns.rules
+$(PNR_DIR)/8_xtalk.spef: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/8_xtalk_spef.sha
+	SI_DATABASE=$(PNR_DIR)/8_eco.odb SI_TECH_LEF=$(KIT_TECH_LEF) SI_RULES=$(XTALK_RULES) \
+	  SI_EXTRACT_SPEF=$@.tmp SI_EXTRACT_OPTIONS= \
+	  $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/8_xtalk_spef.log scripts/si_extract.tcl
+	grep -q '^SI EXTRACT DONE' $(PNR_DIR)/logs/8_xtalk_spef.log
+	mv $@.tmp $@
+
+$(PNR_DIR)/8_xtalk.odb $(PNR_DIR)/8_xtalk.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_xtalk.spef $(PNR_STAMPS)/8_xtalk.sha
+	XTALK_SPEF=$(PNR_DIR)/8_xtalk.spef $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk.log flow/crosstalk.tcl
+
 # FILL AND FINAL FILES
-$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/9_final.sha
+$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_xtalk.odb $(PNR_STAMPS)/9_final.sha
 	$(ROUTE_RUN) -log $(PNR_DIR)/logs/9_final.log flow/finish.tcl
 
 # GDS AND PICTURE

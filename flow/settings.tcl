@@ -199,6 +199,9 @@ set cts_macro_clock_pin A_CLK
 set cts_port_buffer sg13g2_buf_4
 set cts_read_buffers sg13g2_buf_*     ;# taken out between a macro pin and its read register
 set cts_macro_hold_pins {A_CLK A_BIST_CLK}
+# The trunk to the SRAM gates and the branches to the macros are built after
+# the tree and get a wide spacing rule against coupling.
+set cts_sram_spacing 1.26             ;# um, Metal2 to Metal5
 
 # SRAM clock pins lead the registers that feed and capture them at the slow
 # corner, which clears the macro input hold.
@@ -243,9 +246,14 @@ proc macro_hold_margin {on} {
   }
 }
 
+# Small cells on long coupled wires lose most to crosstalk, so every repair
+# holds data transitions well under the library's limit.
+set repair_max_transition 0.5         ;# ns, at slow
+
 proc repair_with_margins {} {
   global cts_hold_margin cts_setup_margin
   macro_hold_margin 1
+  set_max_transition $::repair_max_transition [current_design]
   repair_design -slew_margin $::route_slew_margin -cap_margin $::route_cap_margin
   repair_timing -setup -setup_margin $cts_setup_margin
   repair_timing -hold -hold_margin $cts_hold_margin
@@ -280,9 +288,17 @@ set eco_marker_reach 1.0              ;# um from a marker to the wire of its net
 # therefore always repaired once more with the slew and load margins.
 set eco_always 1                      ;# 0 repairs only when a limit or slack fails here
 
+# CROSSTALK REPAIR
+# Miller factors on the coupling capacitance, as the crosstalk delay check
+# applies them to the coupling-kept extraction.
+set xtalk_late_factor 2
+set xtalk_early_factor 0
+set xtalk_hold_margin 0.0             ;# ns, on top of the factors
+
 # SIZE
-# Planned size of the specification, placed cells of the release 2.0 RTL (run r19).
-set size_placed_cells 44310
+# Planned size of the specification, placed cells of the release 2.0 RTL with
+# the transition bound of release 2.2 (run r35).
+set size_placed_cells 46567
 # Placement seeds spread the count by up to 0.4% (run r8). The tolerance
 # covers that spread and stays under half a lane (about 895 cells),
 # so a change of LANES fails the check until the planned size is revised.

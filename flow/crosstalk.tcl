@@ -1,0 +1,150 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(NUM_CORES)
+
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set started [clock seconds]
+set ::clock_tree_built 1
+
+read_stage 8_eco
+dict for {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# PARASITICS WITH COUPLING
+# The routed layout was extracted with every coupling kept, in a session of
+# its own since extraction drops the router's patches. Each corner reads a
+# copy scaled as sign-off scales its capacitance, late paths with every
+# coupling doubled and early paths with none.
+proc scaled_copy {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {!$found && [gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $output $line
+  }
+  if {!$found} { error "crosstalk: no C_UNIT in $source" }
+  fcopy $input $output
+  close $input
+  close $output
+}
+
+proc read_factored {} {
+  global view_cap_scale xtalk_late_factor xtalk_early_factor
+  foreach scene {slow fast} {
+    set copy $::env(RESULTS_DIR)/8_xtalk_$scene.spef
+    scaled_copy $::env(XTALK_SPEF) $copy [dict get $view_cap_scale $scene]
+    read_spef -corner $scene -max -coupling_reduction_factor $xtalk_late_factor $copy
+    read_spef -corner $scene -min -coupling_reduction_factor $xtalk_early_factor $copy
+  }
+}
+read_factored
+
+proc worst {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 4 }
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+  return $slack
+}
+
+proc failing {side} {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max 0] {
+    incr count
+  }
+  return $count
+}
+
+set before [list [worst max] [failing max] [worst min] [failing min]]
+puts [format "crosstalk: before, setup %.3f ns (%d failing), hold %.3f ns (%d failing)" {*}$before]
+
+# CELLS AS ROUTED
+proc signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [signature $inst]
+}
+
+# REPAIR AT THE FACTORS
+# Only paths that miss with the factors are touched, so hold buffers go
+# where the crosstalk change is measured.
+global_route -start_incremental
+set_max_transition $repair_max_transition [current_design]
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $xtalk_hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lrange [dict get $routed $name] 0 2] eq [lrange [signature $inst] 0 2]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# TOUCHED NETS
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} { incr added }
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [signature $inst]} { continue }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "crosstalk: $added cells added, $changed new, sized or moved, [dict size $touched] nets to route again"
+set after [list [worst max] [failing max] [worst min] [failing min]]
+global_route -end_incremental -congestion_report_file $reports/8_xtalk_congestion.rpt
+
+# ROUTE
+file delete $reports/8_xtalk_drc.rpt
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer \
+  -output_drc $reports/8_xtalk_drc.rpt
+if {[check_antennas] > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $route_antenna_margin
+  detailed_placement
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -output_drc $reports/8_xtalk_drc.rpt
+}
+global_connect
+save_stage 8_xtalk
+
+# REPORTS
+# The figures after repair hold the repaired nets at their placement
+# estimate, until the check extracts the routed layout again.
+set summary [open $reports/8_xtalk_summary.rpt w]
+puts $summary "parasitics: $::env(XTALK_SPEF), late factor $xtalk_late_factor, early factor $xtalk_early_factor"
+puts $summary "margins: setup $cts_setup_margin ns, hold $xtalk_hold_margin ns"
+puts $summary "cells added $added, new, sized or moved $changed, nets routed again [dict size $touched]"
+puts $summary [format "%-8s %10s %8s %10s %8s %8s" "" setup_ns failing hold_ns failing drc]
+puts $summary [format "%-8s %10.3f %8d %10.3f %8d %8s" before {*}$before -]
+puts $summary [format "%-8s %10.3f %8d %10.3f %8d %8d" repaired {*}$after [drc_count $reports/8_xtalk_drc.rpt]]
+close $summary
+time_extracted 8_xtalk
+report_stage 8_xtalk $started
