@@ -37,7 +37,7 @@ proc scaled_copy {source target scale} {
 proc read_factored {} {
   global view_cap_scale xtalk_late_factor xtalk_early_factor
   foreach scene {slow fast} {
-    set copy $::env(RESULTS_DIR)/8_xtalk_$scene.spef
+    set copy $::env(RESULTS_DIR)/8_eco_coupled_$scene.spef
     scaled_copy $::env(XTALK_SPEF) $copy [dict get $view_cap_scale $scene]
     read_spef -corner $scene -max -coupling_reduction_factor $xtalk_late_factor $copy
     read_spef -corner $scene -min -coupling_reduction_factor $xtalk_early_factor $copy

@@ -46,7 +46,7 @@ STAGE_INPUTS_6_cts = flow/cts.tcl $(PNR_SDC_FILES) $(ROUTE_SETTINGS)
 STAGE_INPUTS_7_grt = flow/route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_8_route = flow/route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_8_eco = flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
-STAGE_INPUTS_8_xtalk_spef = scripts/si_extract.tcl $(KIT_TECH_LEF) $(XTALK_RULES)
+STAGE_INPUTS_8_coupled = scripts/si_extract.tcl $(KIT_TECH_LEF) $(XTALK_RULES)
 STAGE_INPUTS_8_xtalk = flow/crosstalk.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_final = flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds = flow/gds.py
@@ -81,15 +81,17 @@ $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/8_route.odb $(PNR_STAMPS
 # extraction that the crosstalk check reads, and repaired at the Miller
 # factors.
 XTALK_RULES = $(PNR_PLATFORM)/rcx_patterns.rules
-$(PNR_DIR)/8_xtalk.spef: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/8_xtalk_spef.sha
+# The stage's own extraction after repair is 8_xtalk.spef, so the coupled
+# extraction that it reads has a name of its own.
+$(PNR_DIR)/8_eco_coupled.spef: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/8_coupled.sha
 	SI_DATABASE=$(PNR_DIR)/8_eco.odb SI_TECH_LEF=$(KIT_TECH_LEF) SI_RULES=$(XTALK_RULES) \
 	  SI_EXTRACT_SPEF=$@.tmp SI_EXTRACT_OPTIONS= \
-	  $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/8_xtalk_spef.log scripts/si_extract.tcl
-	grep -q '^SI EXTRACT DONE' $(PNR_DIR)/logs/8_xtalk_spef.log
+	  $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/8_coupled.log scripts/si_extract.tcl
+	grep -q '^SI EXTRACT DONE' $(PNR_DIR)/logs/8_coupled.log
 	mv $@.tmp $@
 
-$(PNR_DIR)/8_xtalk.odb $(PNR_DIR)/8_xtalk.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_xtalk.spef $(PNR_STAMPS)/8_xtalk.sha
-	XTALK_SPEF=$(PNR_DIR)/8_xtalk.spef $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk.log flow/crosstalk.tcl
+$(PNR_DIR)/8_xtalk.odb $(PNR_DIR)/8_xtalk.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco_coupled.spef $(PNR_STAMPS)/8_xtalk.sha
+	XTALK_SPEF=$(PNR_DIR)/8_eco_coupled.spef $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk.log flow/crosstalk.tcl
 
 # FILL AND FINAL FILES
 $(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_xtalk.odb $(PNR_STAMPS)/9_final.sha
