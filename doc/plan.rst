@@ -1623,10 +1623,14 @@ Fixes, each derived from these figures and made in the layout scripts:
   as long, two such stages on a BIST input lose at most about 0.2 ns, against 0.28 to 0.44 ns of hold slack there at
   factor 1.
 - Spacing rule on the SRAM clock branches and their trunk. The rules give a wire on Metal4 and Metal5 0.047 fF/um of
-  capacitance a side above its isolated value at 0.42 um (the tree's double spacing) and 0.011 fF/um at 1.26 um, which
-  the coupling-kept extraction keeps as coupling. A rule of 1.26 um spacing on Metal2 to Metal5 for the trunk to the
-  SRAM gates, the gates' outputs and the branch chains to the nine macros cuts that coupling to a quarter, so the 90 ps
-  on the ``g_cap[0]`` branch falls to about 25 ps.
+  capacitance a side above its isolated value at 0.42 um (the tree's double spacing), 0.020 fF/um at 0.84 um and
+  0.011 fF/um at 1.26 um, which the coupling-kept extraction keeps as coupling. A rule of 0.84 um spacing on Metal2 to
+  Metal5 for the trunk to the SRAM gates, the gates' outputs and the branch chains to the nine macros cuts that
+  coupling to 43%, so the 90 ps on the ``g_cap[0]`` branch falls to about 40 ps. A rule of 1.26 um was tried first
+  (run r36). It passed the crosstalk analysis with more margin, but the profile SRAM's last branch net, which also
+  clocks ``u_prof.read_done`` 850 um away, then detoured by 330 um on Metal4, and that register's clock transition
+  reached 168 ps at typical against sign-off's 150 ps limit. At 0.84 um the worst clock transition is 146 ps, as in
+  release 2.1 (148 ps).
 - Crosstalk repair on the routed layout. A stage after the routed ECO extracts the layout with couplings kept, as the
   check does, and repairs setup and hold on that extraction at factors 2 and 0 at the slow and fast corners. The
   factors are the hold margin: no margin is added on top, so hold buffers go only where the crosstalk change, as
@@ -1960,6 +1964,10 @@ Release 2.0 adds 18 clock gates and the hold multiplexers of the closed-sum regi
 synthesizes to 38,169 cells (695,836 um2, 191 clock gates) and places at 44,310, so the planned size is now the
 measured one of release 2.0: 38,169 synthesized and 44,310 placed cells (run r22, which rebuilt the working layout
 of run r21 byte for byte).
+
+Release 2.2 keeps that RTL and netlist. Its repair holds data transitions to 0.5 ns at slow against crosstalk
+(section Signal integrity), which buffers long nets at placement: the block places at 46,567 cells (run r35), and
+that is the planned size from release 2.2 on.
 
 Buffers and inverters
 ~~~~~~~~~~~~~~~~~~~~~

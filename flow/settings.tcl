@@ -201,7 +201,7 @@ set cts_read_buffers sg13g2_buf_*     ;# taken out between a macro pin and its r
 set cts_macro_hold_pins {A_CLK A_BIST_CLK}
 # The trunk to the SRAM gates and the branches to the macros are built after
 # the tree and get a wide spacing rule against coupling.
-set cts_sram_spacing 1.26             ;# um, Metal2 to Metal5
+set cts_sram_spacing 0.84             ;# um, Metal2 to Metal5
 
 # SRAM clock pins lead the registers that feed and capture them at the slow
 # corner, which clears the macro input hold.
