@@ -77,10 +77,35 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [signature $inst]
 }
 
+# CONTROL NETS
+# A long net of the scan enable, reset or SRAM enable trees is held by the
+# strongest buffer, so that the glitch that its neighbours couple onto it
+# stays under the receivers' noise margin.
+global_route -start_incremental
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  if {![string match $xtalk_control_buffers $master] || $master eq $xtalk_control_driver} { continue }
+  set control 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $xtalk_control_pins} { set control 1; break }
+  }
+  if {!$control} { continue }
+  set box [$net getTermBBox]
+  set span [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
+  if {$span < $xtalk_control_span} { continue }
+  $buffer swapMaster [[ord::get_db] findMaster $xtalk_control_driver]
+  incr held
+}
+puts "crosstalk: $held control net drivers sized to $xtalk_control_driver"
+
 # REPAIR AT THE FACTORS
 # Only paths that miss with the factors are touched, so hold buffers go
 # where the crosstalk change is measured.
-global_route -start_incremental
 set_max_transition $repair_max_transition [current_design]
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $xtalk_hold_margin

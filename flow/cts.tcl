@@ -366,8 +366,21 @@ foreach macro [sram_macros] {
     set net [[$inst findITerm A] getNet]
   }
 }
-foreach name [dict keys $spaced] { assign_ndr -ndr sram_clock -net $name }
-puts "cts: [dict size $spaced] SRAM clock nets routed at $cts_sram_spacing um spacing"
+# A net that also clocks a register keeps the default rule: the profile
+# SRAM's last branch net clocks u_prof.read_done 850 um from the macro, and
+# the wide rule made that wire detour past the clock transition limit.
+set plain 0
+foreach name [dict keys $spaced] {
+  set registers 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL"
+        && [[[$iterm getInst] getMaster] findMTerm Q] ne "NULL"} { incr registers }
+  }
+  if {$registers > 0} { incr plain; continue }
+  assign_ndr -ndr sram_clock -net $name
+}
+puts "cts: [expr {[dict size $spaced] - $plain}] SRAM clock nets routed at $cts_sram_spacing um spacing,\
+  $plain that also clock registers at the default rule"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival of this tree.

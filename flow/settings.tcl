@@ -293,7 +293,13 @@ set eco_always 1                      ;# 0 repairs only when a limit or slack fa
 # applies them to the coupling-kept extraction.
 set xtalk_late_factor 2
 set xtalk_early_factor 0
-set xtalk_hold_margin 0.0             ;# ns, on top of the factors
+set xtalk_hold_margin 0.08            ;# ns, on top of the factors
+# Buffers of the control trees whose nets span more than this get the
+# strongest driver against coupled glitches.
+set xtalk_control_pins {SCE RESET_B A_MEN A_REN A_WEN A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_WEN}
+set xtalk_control_buffers sg13g2_buf_*
+set xtalk_control_driver sg13g2_buf_16
+set xtalk_control_span 300.0          ;# um, half perimeter of the net's pins
 
 # SIZE
 # Planned size of the specification, placed cells of the release 2.0 RTL with
