@@ -17,6 +17,7 @@ include flow/pnr.mk
 -include flow/noise_margin.mk
 -include flow/si_delay.mk
 -include flow/si_glitch.mk
+-include flow/si_causes.mk
 
 # NETLIST OF A CLEAN CHECKOUT
 # The layout reads the netlist by name. Where there is none yet, the layout waits for synthesis, so that a clean
@@ -57,15 +58,20 @@ SIGNOFF_THREADS := 8
 SIGNOFF_CHECKS := lanes-check cases-check check-cells check-clocks check-xreset check-scan check-idle-power \
   check-port shift-power intake-check equiv-release12 equiv-release12-broken ir-shift-check ir-shift-check-broken \
   lef-pin-check lef-pin-check-broken em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken \
-  noise-margin-broken glitch-sim-test glitch-sim-test-broken si-delay-check si-delay-check-broken si-glitch-check \
-  si-glitch-check-broken si-probe-broken
-SIGNOFF_REPORTS := exceptions-report power-breakdown si-threshold si-probe
+  noise-margin-broken glitch-sim-test glitch-sim-test-broken si-delay-check si-delay-check-broken \
+  si-delay-kept-slack-broken si-delay-kept-annotation-broken si-delay-kept-capacitance-broken \
+  si-delay-kept-input-broken si-glitch-check si-glitch-check-broken si-glitch-check-kept-broken \
+  si-glitch-check-unannotated-broken si-glitch-check-missing-broken si-probe-broken si-causes-broken
+SIGNOFF_REPORTS := exceptions-report power-breakdown si-threshold si-causes si-probe
 SIGNOFF_LOGS = $(CHECKS_DIR)/logs
 
 # These read the report, the record or the files of the sign-off run, so they start when the run has ended, passed
 # or not.
 SIGNOFF_AFTER_RUN := shift-power power-breakdown em-grid-check em-grid-check-broken em-signal-check em-signal-check-broken \
-  si-delay-check si-delay-check-broken si-glitch-check si-glitch-check-broken si-threshold si-probe si-probe-broken
+  si-delay-check si-delay-check-broken si-delay-kept-slack-broken si-delay-kept-annotation-broken \
+  si-delay-kept-capacitance-broken si-delay-kept-input-broken si-glitch-check si-glitch-check-broken \
+  si-glitch-check-kept-broken si-glitch-check-unannotated-broken si-glitch-check-missing-broken si-threshold \
+  si-causes si-causes-broken si-probe si-probe-broken
 
 # $(1): own checks, $(2): reports
 define signoff_targets

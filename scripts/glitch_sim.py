@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import itertools
 import json
+import math
 import re
 import sys
 from collections import defaultdict
@@ -19,6 +20,10 @@ DECAYED = 0.5
 LONGEST_RETRIES = 5
 SETTLE_PROBE = 1e-9
 RAMP_PIECES = 20
+BREAK_GRID = 1e-13
+# A victim with hundreds of aggressors can make the step collapse at a ramp corner with the tight tolerance, so
+# such a run is repeated once at the simulator's default.
+RELTOL = (1e-4, 1e-3)
 MOST_STEPS = 20000
 VICTIM_KEYS = {'net', 'quiet', 'driver', 'resistors', 'grounded', 'couplings', 'aggressors', 'receivers'}
 
@@ -163,7 +168,7 @@ def driver_state(cell, output, inputs, quiet, corner, kit, work, simulator):
                       f'{quiet} in no state of its storage nodes {" ".join(cell.loops)}')
 
 
-def build_deck(victim, nodes, corner, kit, stop, maximum_step, state):
+def build_deck(victim, nodes, corner, kit, stop, maximum_step, state, reltol=RELTOL[0]):
     vdd = CORNERS[corner]['vdd']
     quiet = victim['quiet']
     names = {node: f'v{index}' for index, node in enumerate(nodes)}
@@ -205,16 +210,20 @@ def build_deck(victim, nodes, corner, kit, stop, maximum_step, state):
             lines.append(f'CR{index} {names[str(receiver["node"])]} 0 {spice_number(receiver["cap_f"])}')
 
     # Aggressors, each a linear ramp whose 10 to 90 % time is its slew. The ramp is written in short pieces
-    # because each corner is a break point of the simulator, which keeps its steps short on the edge.
+    # because each corner is a break point of the simulator, which keeps its steps short on the edge. Corner
+    # times are floored to BREAK_GRID, because corners of two aggressors a femtosecond apart made the step
+    # collapse (timestep too small) on victims with hundreds of aggressors. Flooring only moves an edge earlier.
     low, high = (vdd, 0.0) if quiet else (0.0, vdd)
     for name, source in aggressor_names.items():
         ramp = victim['aggressors'][name]['slew_s'] / 0.8
-        points = [(0.0, low)] + [(START + ramp * piece / RAMP_PIECES, low + (high - low) * piece / RAMP_PIECES)
-                                 for piece in range(RAMP_PIECES + 1)]
+        points = {0.0: low}
+        for piece in range(RAMP_PIECES + 1):
+            time = math.floor((START + ramp * piece / RAMP_PIECES) / BREAK_GRID + 1e-6) * BREAK_GRID
+            points[time] = low + (high - low) * piece / RAMP_PIECES
         lines.append(f'V{source} {source} 0 PWL(' + ' '.join(f'{spice_number(time)} {spice_number(level)}'
-                                                             for time, level in points) + ')')
+                                                             for time, level in sorted(points.items())) + ')')
 
-    lines.append('.options method=gear reltol=1e-4')
+    lines.append(f'.options method=gear reltol={reltol:g}')
     # Only the driver's node and the receivers' nodes are written, since nothing else is read and a full set of a
     # long net's nodes takes megabytes a run.
     kept = [str(victim['driver']['node'])] + [str(receiver['node']) for receiver in victim['receivers']]
@@ -264,8 +273,14 @@ def simulate(victim, corner, work, kit=None, simulator='ngspice'):
     for _ in range(LONGEST_RETRIES):
         stop = START + max(ramps) + settle
         maximum_step = max(min(ramps) / RAMP_PIECES, stop / MOST_STEPS)
-        deck, names, vectors, outputs = build_deck(victim, nodes, corner, kit, stop, maximum_step, state)
-        paths, cached = run_simulator(deck, outputs, work, f'{safe}_{digest}_{corner}', kit, simulator)
+        for reltol in RELTOL:
+            deck, names, vectors, outputs = build_deck(victim, nodes, corner, kit, stop, maximum_step, state, reltol)
+            try:
+                paths, cached = run_simulator(deck, outputs, work, f'{safe}_{digest}_{corner}', kit, simulator)
+                break
+            except KitError as error:
+                if 'Timestep too small' not in str(error) or reltol == RELTOL[-1]:
+                    raise
         times, columns = read_vectors(paths, vectors)
         if abs(times[-1] - stop) > 1e-3 * stop:
             raise VictimError(f'{victim["net"]}: the simulation stopped at {times[-1]:.4g} s, not {stop:.4g} s')
@@ -299,7 +314,8 @@ def simulate(victim, corner, work, kit=None, simulator='ngspice'):
     return {'net': victim['net'], 'corner': corner, 'vdd': vdd, 'quiet': quiet, 'receivers': receivers,
             'worst': worst, 'bound_v': vdd * coupling / total_farads if total_farads else 0.0,
             'coupling_f': coupling, 'total_f': total_farads, 'driver_level_v': float(driver_level),
-            'driver_state': state, 'stop_s': stop, 'maximum_step_s': maximum_step, 'deck': str(deck_path),
+            'driver_state': state, 'stop_s': stop, 'maximum_step_s': maximum_step, 'reltol': reltol,
+            'deck': str(deck_path),
             'cached': cached}
 
 

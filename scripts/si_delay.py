@@ -5,7 +5,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import si_coupling
-from si_coupling import CORNERS, TCL, fail, parse_modes, plain, read_spef, run_session, session_environment
+from si_coupling import (CORNERS, TCL, UNITS_FF, fail, parse_modes, plain, read_spef, read_totals, run_session,
+                         session_environment)
 
 SIDES = {'max': 'setup', 'min': 'hold'}
 TOLERANCE_NS = 0.002
@@ -13,6 +14,8 @@ PROBE_TOLERANCE = 0.001
 PATHS = 5
 NETS_NAMED = 3
 KINDS = ('clock', 'data')
+# Arrival columns of each clock pin: late and early of the rising edge, then of the falling edge
+EDGES = {'rise': (0, 1), 'fall': (2, 3)}
 
 
 # SIGN-OFF FIGURES
@@ -47,29 +50,56 @@ def read_signoff(path):
     return figures
 
 
-# BROKEN COPY
-# Every coupling capacitance of one net is multiplied in a copy of the parasitics, on both sides of each pair so
-# that the copy still reads as one extraction, and the *D_NET total of each net follows.
+# BROKEN COPIES
+# A copy of the parasitics with one net changed. Couplings are changed on both sides of each pair so that the copy
+# still reads as one extraction, and the *D_NET total of each net follows.
 
-def scale_coupling(source, target, net, factor):
+def find_net(source, net):
     names = {}
-    nodes = None
+    unit = None
+    found = None
+    part = None
     with open(source) as reader:
         for line in reader:
             words = line.split()
-            if nodes is None:
-                if len(words) == 2 and words[0].startswith('*') and words[0][1:].isdigit():
+            if found is None:
+                if words[:1] == ['*C_UNIT'] and len(words) == 3 and words[2].upper() in UNITS_FF:
+                    unit = float(words[1]) * UNITS_FF[words[2].upper()]
+                elif len(words) == 2 and words[0].startswith('*') and words[0][1:].isdigit():
                     names[words[0]] = words[1]
                 elif words[:1] == ['*D_NET'] and plain(names.get(words[1], words[1])) == net:
-                    nodes = {'id': words[1] + ':', 'pins': set()}
-            elif words[:1] in (['*P'], ['*I']):
-                nodes['pins'].add(words[1])
+                    found = {'key': words[1], 'id': words[1] + ':', 'pins': set(), 'coupled': 0.0, 'ground': 0.0}
+            elif words[:1] in (['*P'], ['*I']) and part == '*CONN':
+                found['pins'].add(words[1])
+            elif words[:1] in (['*CONN'], ['*CAP'], ['*RES']):
+                part = words[0]
+            elif part == '*CAP' and len(words) == 4:
+                found['coupled'] += float(words[3])
+            elif part == '*CAP' and len(words) == 3:
+                found['ground'] += float(words[2])
             elif words[:1] == ['*END']:
                 break
-    if nodes is None:
+    if found is None:
         fail(f'no net {net} in {source}')
+    if unit is None:
+        fail(f'no *C_UNIT before net {net} in {source}')
+    found['unit_ff'] = unit
+    return found
 
-    before = after = 0.0
+
+def touches(words, found):
+    return any(node.startswith(found['id']) or node in found['pins'] for node in words[1:3])
+
+
+# Every coupling of the net is multiplied, and with ground its capacitance to ground too. A factor given as a
+# value in fF sets the coupled capacitance of the net to that value.
+def scale_net(source, target, net, factor, ground=False):
+    found = find_net(source, net)
+    if found['coupled'] <= 0 and not (ground and found['ground'] > 0):
+        fail(f'net {net} has no coupling capacitance in {source} to scale')
+    if str(factor).endswith('fF'):
+        factor = float(factor[:-2]) / (found['coupled'] * found['unit_ff'])
+    factor = float(factor)
     held = None
     part = None
     with open(source) as reader, open(target, 'w') as writer:
@@ -78,20 +108,21 @@ def scale_coupling(source, target, net, factor):
             if words[:1] == ['*D_NET']:
                 held = [words]
                 added = 0.0
+                part = None
                 continue
             if held is None:
                 writer.write(line)
                 continue
             if words[:1] in (['*CONN'], ['*CAP'], ['*RES']):
                 part = words[0]
-            elif part == '*CAP' and len(words) == 4 and \
-                    any(node.startswith(nodes['id']) or node in nodes['pins'] for node in words[1:3]):
+            elif part == '*CAP' and len(words) == 4 and touches(words, found):
                 value = float(words[3])
                 added += value * (factor - 1)
-                if plain(names.get(held[0][1], held[0][1])) == net:
-                    before += value
-                    after += value * factor
                 line = f'{words[0]} {words[1]} {words[2]} {value * factor:.6g}\n'
+            elif part == '*CAP' and len(words) == 3 and ground and held[0][1] == found['key']:
+                value = float(words[2])
+                added += value * (factor - 1)
+                line = f'{words[0]} {words[1]} {value * factor:.6g}\n'
             elif words[:1] == ['*END']:
                 writer.write(f'*D_NET {held[0][1]} {float(held[0][2]) + added:.6g}\n')
                 writer.writelines(held[1:])
@@ -99,9 +130,50 @@ def scale_coupling(source, target, net, factor):
                 held = None
                 continue
             held.append(line)
-    if before <= 0:
-        fail(f'net {net} has no coupling capacitance in {source} to scale')
-    return before, after
+    unit = found['unit_ff']
+    total = found['coupled'] + found['ground']
+    return {'factor': factor, 'coupled': (found['coupled'] * unit, found['coupled'] * factor * unit),
+            'total': (total * unit, (found['coupled'] * factor + found['ground'] * (factor if ground else 1)) * unit)}
+
+
+# The net's *D_NET is left out, with every coupling to it under the other nets.
+def drop_net(source, target, net):
+    found = find_net(source, net)
+    held = None
+    part = None
+    skip = False
+    dropped = 0
+    with open(source) as reader, open(target, 'w') as writer:
+        for line in reader:
+            words = line.split()
+            if words[:1] == ['*D_NET']:
+                if words[1] == found['key']:
+                    skip = True
+                    continue
+                held = [words]
+                removed = 0.0
+                part = None
+                continue
+            if skip:
+                skip = words[:1] != ['*END']
+                continue
+            if held is None:
+                writer.write(line)
+                continue
+            if words[:1] in (['*CONN'], ['*CAP'], ['*RES']):
+                part = words[0]
+            elif part == '*CAP' and len(words) == 4 and touches(words, found):
+                removed += float(words[3])
+                dropped += 1
+                continue
+            elif words[:1] == ['*END']:
+                writer.write(f'*D_NET {held[0][1]} {float(held[0][2]) - removed:.6g}\n')
+                writer.writelines(held[1:])
+                writer.write(line)
+                held = None
+                continue
+            held.append(line)
+    return {'total': (found['coupled'] + found['ground']) * found['unit_ff'], 'couplings': dropped}
 
 
 # COPIES FOR THE BREAKDOWN
@@ -163,7 +235,8 @@ def summarize(failing, slacks):
 
 def read_session(path, task='timing'):
     results = {'setting': {}, 'ends': {}, 'probe': {}, 'paths': {side: [] for side in SIDES},
-               'endpoints': {side: {} for side in SIDES}, 'listed': {side: 0 for side in SIDES}}
+               'endpoints': {side: {} for side in SIDES}, 'listed': {side: 0 for side in SIDES},
+               'arrivals': {'1': {}, '2': {}}, 'registers': set()}
     lines = path.read_text().splitlines() if path.is_file() else []
     for number, line in enumerate(lines, 1):
         fields = line.split('\t')
@@ -177,13 +250,19 @@ def read_session(path, task='timing'):
             elif fields[0] == 'probe' and len(fields) == 6:
                 results['probe'][fields[1]] = {'net': plain(fields[2]), 'max': float(fields[3]),
                                                'min': float(fields[4]), 'pin': float(fields[5])}
-            elif fields[0] == 'path' and len(fields) == 10 and fields[1] in SIDES:
+            elif fields[0] == 'path' and len(fields) == 13 and fields[1] in SIDES and fields[12] in EDGES:
                 paths = results['paths'][fields[1]]
                 if int(fields[2]) != len(paths) + 1:
                     raise ValueError
                 paths.append({'slack': float(fields[3]), 'before': None if fields[4] == '-' else float(fields[4]),
                               'check': fields[5], 'start': plain(fields[6]), 'end': plain(fields[7]),
-                              'launch': fields[8], 'capture': fields[9], 'nets': []})
+                              'launch': fields[8], 'capture': fields[9], 'launch_pin': plain(fields[10]),
+                              'capture_pin': plain(fields[11]), 'edge': fields[12], 'nets': []})
+            elif fields[0] == 'arrival' and len(fields) == 8 and fields[1] in ('1', '2') and fields[3] in ('0', '1'):
+                results['arrivals'][fields[1]][plain(fields[2])] = tuple(
+                    None if value == '-' else float(value) for value in fields[4:])
+                if fields[3] == '1':
+                    results['registers'].add(plain(fields[2]))
             elif fields[0] == 'path_net' and len(fields) == 5 and fields[1] in SIDES:
                 paths = results['paths'][fields[1]]
                 if int(fields[2]) != len(paths) or fields[3] not in ('launch', 'data', 'capture'):
@@ -220,6 +299,51 @@ def most_coupled(path, coupled):
     nets = sorted(((coupled.get(name, 0.0), part, name) for part, name in path['nets']), reverse=True)
     return ', '.join(f'{name} ({part}, {value:.1f} fF)' for value, part, name in nets[:NETS_NAMED] if value > 0) \
         or 'no coupled net'
+
+
+# CLOCK ARRIVAL CHANGE
+# Change of the arrival at a register's clock pin from factor 1 to the factors, late or early, in ns.
+
+def arrival_change(result, pin, edge, late):
+    column = EDGES[edge][0 if late else 1]
+    before, after = (result['arrivals'][factor].get(pin, (None,) * 4)[column] for factor in ('1', '2'))
+    return None if before is None or after is None else after - before
+
+
+# Setup launches late and captures early, hold the other way round. The launch pin takes the edge of the capture
+# pin, since every register of a clock network is clocked on the same edge.
+def path_skew(result, path, side):
+    launch = arrival_change(result, path['launch_pin'], path['edge'], side == 'max')
+    capture = arrival_change(result, path['capture_pin'], path['edge'], side == 'min')
+    if launch is None or capture is None:
+        return launch, capture, None
+    return launch, capture, launch - capture if side == 'max' else capture - launch
+
+
+def tree_change(result):
+    late = early = None
+    timed = 0
+    for pin, after in result['arrivals']['2'].items():
+        before = result['arrivals']['1'].get(pin)
+        if pin not in result['registers'] or before is None or all(value is None for value in after):
+            continue
+        timed += 1
+        for edge, (latest, earliest) in EDGES.items():
+            if None not in (before[latest], after[latest]):
+                change = after[latest] - before[latest]
+                if late is None or change > late[0]:
+                    late = (change, pin, edge)
+            if None not in (before[earliest], after[earliest]):
+                change = after[earliest] - before[earliest]
+                if early is None or change < early[0]:
+                    early = (change, pin, edge)
+    return late, early, timed
+
+
+def ps(value, sign=True):
+    if value is None:
+        return '-'
+    return f'{value * 1e3:+.1f}' if sign else f'{value * 1e3:.1f}'
 
 
 # REPORT SECTIONS
@@ -262,6 +386,11 @@ def path_lines(args, pairs, results, role_of, coupled):
                     lines.append(f'{rank} {path["slack"]:.4f} ({before}) {path["check"]} {path["start"]} -> '
                                  f'{path["end"]} ({path["launch"]} to {path["capture"]})')
                     lines.append(f'    {most_coupled(path, coupled[role_of[name]])}')
+                    if args.clock_arrivals:
+                        launch, capture, lost = path_skew(mine[name], path, side)
+                        lines.append(f'    clock arrival {ps(launch)} ps at launch {path["launch_pin"]}, '
+                                     f'{ps(capture)} ps at capture {path["capture_pin"]}, slack lost to skew '
+                                     f'{ps(lost)} ps')
     return lines
 
 
@@ -270,11 +399,19 @@ def report_lines(args, pairs, role_of, signoff, results, probes, coupled, notes,
     factors = f'{late:g}/{early:g}'
     prefix = args.figure_prefix
     lines = [f'# crosstalk delay of {args.database} with {args.label or "the given parasitics"}: late paths with '
-             f'every coupling capacitance times {late:g}, early paths times {early:g}',
-             '# a report, not a check: no slack is judged, and sign-off\'s figures from its own parasitics stand '
-             'beside for reference',
-             f'# sign-off run {args.signoff_dir.resolve()}; setup at {", ".join(args.setup_corners)}, hold at every '
-             'corner; slack and TNS in ns, loss in ps']
+             f'every coupling capacitance times {late:g}, early paths times {early:g}']
+    if args.report:
+        lines.append('# a report, not a check: no slack is judged, and sign-off\'s figures from its own parasitics '
+                     'stand beside for reference')
+    else:
+        lines += [f'# judged: every slack at factor {factors}, the annotation of every net of the layout with a driver '
+                  'and a load, and the wire capacitance of each net against sign-off\'s; sign-off\'s slack from its '
+                  'own parasitics and factor 1 stand beside for reference',
+                  '# wire capacitance bound: ground and coupled, without pins, within '
+                  f'{args.capacitance_tolerance:.0%} of sign-off\'s or {args.capacitance_floor_ff:g} fF, whichever is larger'
+                  + (f' ({args.capacitance_basis})' if args.capacitance_basis else '')]
+    lines.append(f'# sign-off run {args.signoff_dir.resolve()}; setup at {", ".join(args.setup_corners)}, hold at '
+                 'every corner; slack and TNS in ns, loss in ps')
     lines += notes
     lines += source_lines(args, pairs, role_of, work)
 
@@ -346,7 +483,97 @@ def report_lines(args, pairs, role_of, signoff, results, probes, coupled, notes,
                                    f'{data["slacks"][key]:>9.4f}  {key[0]} ({key[1]}, {key[2]})')
     if worst_lines:
         lines += ['', f'# WORST FAILING ENDPOINTS AT FACTOR {factors}, SLACK WITH EACH COPY', *worst_lines]
+
+    if args.clock_arrivals:
+        lines += ['', f'# CLOCK ARRIVAL CHANGE FROM FACTOR 1 TO {factors} AT THE REGISTERS (ps)',
+                  '# largest change of the late arrival at the late factor and of the early arrival at the early '
+                  'factor over the clock pins of every register and macro that the timer lists, and the slack '
+                  'that the worst path of each check loses to the change of its launch and capture arrivals',
+                  f'# {"mode":<6} {"corner":<16} {"pins":>6} {"late":>7} {"early":>7} {"setup":>7} {"hold":>7}  '
+                  'pin of the late change; pin of the early change']
+        for pair in pairs:
+            result = results[pair]
+            role = role_of[pair[1]]
+            change_late, change_early, timed = tree_change(result)
+            if change_late is None or change_early is None:
+                fail(f'no clock arrival of a register at both factors in the {pair[0]} {pair[1]} session')
+            lost = {}
+            for side, check in SIDES.items():
+                if result['paths'][side] and (side == 'min' or role in args.setup_corners):
+                    lost[side] = path_skew(result, result['paths'][side][0], side)[2]
+                    if lost[side] is not None:
+                        figures.append(f'FIGURE {prefix}_{check}_{pair[0]}_{role}_worst_path_skew_loss_ps '
+                                       f'{lost[side] * 1e3:.1f}')
+            lines.append(f'{pair[0]:<8} {pair[1]:<16} {timed:>6} {ps(change_late[0]):>7} {ps(change_early[0]):>7} '
+                         f'{ps(lost.get("max")):>7} {ps(lost.get("min")):>7}  {change_late[1]} ({change_late[2]}); '
+                         f'{change_early[1]} ({change_early[2]})')
+            figures += [f'FIGURE {prefix}_clock_late_change_{pair[0]}_{role}_ps {change_late[0] * 1e3:.1f}',
+                        f'FIGURE {prefix}_clock_early_change_{pair[0]}_{role}_ps {change_early[0] * 1e3:.1f}']
     return lines + ['', *figures]
+
+
+# RE-EXTRACTION AGAINST THE LAYOUT AND SIGN-OFF
+# Every net of the layout with a driver and a load must be annotated at each corner, and each net's wire
+# capacitance (ground and coupled, without pins) must stay within the bound of the same net's in the sign-off
+# parasitics of that corner.
+
+def read_layout_nets(path):
+    lines = path.read_text().splitlines() if path.is_file() else []
+    words = lines[-1].split() if lines else []
+    if len(words) != 2 or words[0] != 'END' or not words[1].isdigit() or int(words[1]) != len(lines) - 1:
+        fail(f'the list of layout nets {path} is missing or cut short')
+    return {plain(line) for line in lines[:-1]}
+
+
+def kept_checks(args, pairs, role_of, spefs, work):
+    problems = []
+    lines = ['', '# RE-EXTRACTION AGAINST THE LAYOUT AND SIGN-OFF',
+             f'# wire capacitance in fF; bound {args.capacitance_tolerance:.0%} of sign-off\'s or '
+             f'{args.capacitance_floor_ff:g} fF; use is the largest change over its bound',
+             f'# {"corner":<8} {"layout":>7} {"unannotated":>11} {"compared":>8} {"over":>5} {"median":>7} '
+             f'{"largest":>8} {"largest fF":>10} {"use":>6}  net nearest its bound (sign-off, re-extraction fF)']
+    figures = []
+    crossover = args.capacitance_floor_ff / args.capacitance_tolerance
+    for role in dict.fromkeys(role_of[name] for _, name in pairs):
+        mode = next(mode for mode, name in pairs if role_of[name] == role)
+        layout = read_layout_nets(work / f'layout_nets_{mode}_{role}.txt')
+        spef = spefs[role]
+        missing = sorted(name for name in layout if name not in spef['nets'])
+        problems += [f'net {name} of the layout, with a driver and a load, is not annotated in {args.spef[role]}'
+                     for name in missing[:si_coupling.LISTED]]
+        if len(missing) > si_coupling.LISTED:
+            problems.append(f'{len(missing)} nets of the layout are not annotated in {args.spef[role]}')
+
+        (value, word), reference = read_totals(args.reference[role])
+        unit = value * UNITS_FF[word]
+        changes = []
+        for name, net in spef['nets'].items():
+            if name in reference:
+                before, after = reference[name] * unit, net['total'] * spef['unit_ff']
+                bound = max(args.capacitance_tolerance * before, args.capacitance_floor_ff)
+                changes.append((abs(after - before) / bound, name, before, after))
+        if not changes:
+            fail(f'no net of {args.spef[role]} is in {args.reference[role]}')
+        over = sorted((change for change in changes if change[0] > 1), reverse=True)
+        for _, name, before, after in over[:si_coupling.LISTED]:
+            problems.append(f'net {name} has {after:.3f} fF of wire capacitance in {args.spef[role]} and {before:.3f} '
+                            f'fF in {args.reference[role]} ({(after - before) / before if before else 0:+.1%}), '
+                            f'beyond {args.capacitance_tolerance:.0%} or {args.capacitance_floor_ff:g} fF')
+        if len(over) > si_coupling.LISTED:
+            problems.append(f'{len(over)} nets of {args.spef[role]} differ from sign-off beyond the bound')
+        relative = sorted((after - before) / before for _, _, before, after in changes if before > crossover)
+        nearest = max(changes)
+        largest = max(changes, key=lambda change: abs(change[3] - change[2]))
+        lines.append(f'{role:<10} {len(layout):>7} {len(missing):>11} {len(changes):>8} {len(over):>5} '
+                     f'{relative[len(relative) // 2] if relative else 0:>+7.2%} '
+                     f'{max(relative, key=abs) if relative else 0:>+8.1%} {largest[3] - largest[2]:>+10.2f} '
+                     f'{nearest[0]:>6.2f}  {nearest[1]} ({nearest[2]:.2f}, {nearest[3]:.2f})')
+        figures += [f'FIGURE {args.figure_prefix}_unannotated_{role} {len(missing)}',
+                    f'FIGURE {args.figure_prefix}_capacitance_over_{role} {len(over)}',
+                    f'FIGURE {args.figure_prefix}_capacitance_bound_use_{role} {nearest[0]:.3f}']
+    lines.append(f'# median and largest relative change over the nets above {crossover:.3g} fF, where the relative '
+                 'bound applies; largest fF over every net')
+    return problems, lines + ['', *figures]
 
 
 # MAIN
@@ -372,7 +599,22 @@ def main():
     parser.add_argument('--tolerance-ns', type=float, default=TOLERANCE_NS,
                         help='largest difference from sign-off at factor 1')
     parser.add_argument('--scale-coupling', nargs=2, metavar=('NET', 'FACTOR'),
-                        help='time a copy of the parasitics in which this net\'s couplings are multiplied')
+                        help='time a copy of the parasitics in which this net\'s couplings are multiplied; a '
+                        'factor such as 300fF sets the net\'s coupled capacitance to that value instead')
+    parser.add_argument('--scale-capacitance', nargs=2, metavar=('NET', 'FACTOR'),
+                        help='time a copy in which every capacitance of this net, to ground and coupled, is multiplied')
+    parser.add_argument('--drop-net', metavar='NET', help='time a copy in which this net is not annotated')
+    parser.add_argument('--reference-parasitics', type=Path,
+                        help='folder of the sign-off parasitics: the given parasitics are then a re-extraction, '
+                        'held to the layout and, net by net, to these, and their factor 1 is not held to sign-off')
+    parser.add_argument('--capacitance-tolerance', type=float, default=0.3,
+                        help='largest relative change of a net\'s wire capacitance from the reference')
+    parser.add_argument('--capacitance-floor-ff', type=float, default=2.0,
+                        help='change of a net\'s wire capacitance that is always allowed, in fF')
+    parser.add_argument('--capacitance-basis', help='where the bound comes from, for the report')
+    parser.add_argument('--extraction-log', type=Path, help='log of the re-extraction, which must have ended')
+    parser.add_argument('--clock-arrivals', action='store_true',
+                        help='time the clock arrival at every register at both factors and report its change')
     parser.add_argument('--layout-tool', required=True, help='command that runs a script on the routed database')
     parser.add_argument('--report', action='store_true',
                         help='list the slack at both factors beside sign-off\'s and judge none of it; only a '
@@ -388,8 +630,11 @@ def main():
     parser.add_argument('--out', required=True, type=Path)
     args = parser.parse_args()
     si_coupling.CHECK = args.check_name
-    if args.clock_nets and not args.report:
-        fail('--clock-nets needs --report')
+    args.kept = args.reference_parasitics is not None
+    if args.clock_nets and not (args.report or args.kept):
+        fail('--clock-nets needs --report or --reference-parasitics')
+    if args.kept and (args.report or not args.extraction_log):
+        fail('--reference-parasitics takes --extraction-log and no --report')
     args.libs = {role: [path.resolve() for path in getattr(args, f'libs_{role}')] for role in CORNERS}
     args.spef = {role: getattr(args, f'spef_{role}').resolve() for role in CORNERS}
     args.modes = parse_modes(args.mode)
@@ -404,9 +649,18 @@ def main():
               *(path for paths in args.modes.values() for path in paths)]
     if args.clock_nets:
         needed.append(args.clock_nets)
+    if args.kept:
+        args.reference = {role: args.reference_parasitics.resolve() / args.spef[role].name for role in CORNERS}
+        needed += [*args.reference.values(), args.extraction_log]
     for path in needed:
         if not path.is_file() or path.stat().st_size == 0:
             fail(f'missing or empty {path}')
+    if args.kept:
+        log = args.extraction_log.read_text(errors='replace').splitlines()
+        errors = [line for line in log if line.startswith(('[ERROR', 'Error'))]
+        if errors or not any(line.startswith('SI EXTRACT DONE') for line in log):
+            fail(f'the re-extraction did not end cleanly ({args.extraction_log}: '
+                 f'{errors[0] if errors else "no SI EXTRACT DONE"})')
 
     # Every mode and corner that sign-off timed is timed here, unless a few are asked for by name.
     timing = args.signoff_dir.resolve() / 'timing'
@@ -433,13 +687,26 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     roles = [role for role in CORNERS if any(role_of[name] == role for _, name in pairs)]
     notes = []
-    if args.scale_coupling:
-        net, factor = args.scale_coupling[0], float(args.scale_coupling[1])
-        for role in roles:
-            copy = work / args.spef[role].name
-            before, after = scale_coupling(args.spef[role], copy, net, factor)
-            notes.append(f'# broken copy {copy}: the couplings under {net} are multiplied by {factor:g}, '
-                         f'{before:.6g} to {after:.6g} units of C_UNIT')
+    for role in roles:
+        if args.scale_coupling:
+            net, factor = args.scale_coupling
+            copy = work / f'coupling_{args.spef[role].name}'
+            change = scale_net(args.spef[role], copy, net, factor)
+            notes.append(f'# broken copy {copy}: the couplings under {net} are multiplied by {change["factor"]:.4g}, '
+                         f'{change["coupled"][0]:.3f} to {change["coupled"][1]:.3f} fF')
+            args.spef[role] = copy
+        if args.scale_capacitance:
+            net, factor = args.scale_capacitance
+            copy = work / f'capacitance_{args.spef[role].name}'
+            change = scale_net(args.spef[role], copy, net, float(factor), ground=True)
+            notes.append(f'# broken copy {copy}: every capacitance of {net} is multiplied by {change["factor"]:.4g}, '
+                         f'its wire capacitance {change["total"][0]:.3f} to {change["total"][1]:.3f} fF')
+            args.spef[role] = copy
+        if args.drop_net:
+            copy = work / f'dropped_{args.spef[role].name}'
+            change = drop_net(args.spef[role], copy, args.drop_net)
+            notes.append(f'# broken copy {copy}: net {args.drop_net} ({change["total"]:.3f} fF) is left out, with '
+                         f'{change["couplings"]} couplings to it under other nets')
             args.spef[role] = copy
 
     # The net of most coupled capacitance at each corner shows that the factors act.
@@ -455,8 +722,12 @@ def main():
         environment = session_environment(args, mode, role, 'timing', out)
         environment.update(SI_PROBE=probes[role], SI_LATE_FACTOR=f'{late:g}', SI_EARLY_FACTOR=f'{early:g}',
                            SI_PATHS=str(PATHS))
-        if args.report:
+        if args.report or args.kept:
             environment['SI_LIST'] = 'failing'
+        if args.kept:
+            environment['SI_NET_LIST'] = str(work / f'layout_nets_{mode}_{role}.txt')
+        if args.clock_arrivals:
+            environment['SI_ARRIVALS'] = '1'
         return run_session(args.layout_tool, environment, work / f'timing_{mode}_{role}.log', out,
                            'SI TIMING DONE')
 
@@ -478,7 +749,8 @@ def main():
     failing = {(pair, side): results[pair]['endpoints'][side] for pair, side in sorted(reported)
                if results[pair]['endpoints'][side]}
     for pair, side in reported:
-        if args.report and results[pair]['listed'][side] != results[pair]['ends'][('2', side)]['failing']:
+        counted = results[pair]['ends'][('2', side)]['failing']
+        if (args.report or args.kept) and results[pair]['listed'][side] != counted:
             fail(f'{results[pair]["listed"][side]} failing {SIDES[side]} endpoints listed for {pair[0]} {pair[1]}, '
                  f'{results[pair]["ends"][("2", side)]["failing"]} counted')
     for (pair, side), ends in failing.items():
@@ -561,7 +833,7 @@ def main():
         if settings.get('analysis') != 'on_chip_variation':
             problems.append(f'{where}: analysis {settings.get("analysis")}, not on-chip variation')
         for side, check in SIDES.items():
-            if args.report:
+            if args.report or args.kept:
                 continue
             own, theirs = result['ends'][('1', side)], signoff[(mode, name)][side]
             if abs(own['worst'] - theirs['worst']) > tolerance:
@@ -594,13 +866,21 @@ def main():
             ends = result['ends'][('2', side)]
             if ends['worst'] < 0:
                 path = result['paths'][side][0]
-                problems.append(f'{mode} {name} {check} at factor {late:g}/{early:g}: worst slack {ends["worst"]:.4f} '
-                                f'ns, {ends["failing"]} endpoints failing, TNS {ends["tns"]:.4f} ns; worst path '
+                label = f' on {args.label}' if args.kept and args.label else ''
+                problems.append(f'{mode} {name} {check} at factor {late:g}/{early:g}{label}: worst slack '
+                                f'{ends["worst"]:.4f} ns, {ends["failing"]} endpoints failing, TNS {ends["tns"]:.4f} ns; worst path '
                                 f'{path["start"]} -> {path["end"]} ({path["launch"]} to {path["capture"]}), most '
                                 f'coupled nets {most_coupled(path, coupled[role])}')
 
-    if args.report:
+    if args.report or args.kept:
+        if args.only:
+            notes.insert(0, f'# only {", ".join(f"{mode} {name}" for mode, name in pairs)} timed, of the '
+                            f'{len(timed)} modes and corners of sign-off')
         lines = report_lines(args, pairs, role_of, signoff, results, probes, coupled, notes, breakdown, work)
+        if args.kept:
+            found, section = kept_checks(args, pairs, role_of, spefs, work)
+            problems += found
+            lines += section
         args.out.parent.mkdir(parents=True, exist_ok=True)
         args.out.write_text('\n'.join(lines) + '\n')
         print('\n'.join(lines))
@@ -608,6 +888,11 @@ def main():
             print(f'{si_coupling.CHECK} FAIL: {problem}')
         if problems:
             return 1
+        if args.kept:
+            print(f'SI DELAY PASS: {len(results)} modes and corners of {args.label or "the re-extraction"} with no '
+                  f'negative slack at factor {late:g}/{early:g}, every layout net annotated and within the '
+                  f'capacitance bound ({args.out})')
+            return 0
         print(f'{si_coupling.CHECK} TIMING DONE: {len(results)} modes and corners at factor 1 and {late:g}/{early:g}, '
               f'{sum(len(ends) for ends in failing.values())} failing endpoints, '
               f'{len(breakdown)} breakdown tables ({args.out})')

@@ -113,6 +113,64 @@ if {[info exists ::env(SI_ENDPOINTS)]} {
   close $input
 }
 
+# LAYOUT NETS
+# Every net that is not a supply and has a driver and a load must carry parasitics, so a re-extraction can be
+# held to the layout.
+if {[info exists ::env(SI_NET_LIST)] && $::env(SI_TASK) eq "timing"} {
+  set listing [open $::env(SI_NET_LIST) w]
+  set rows 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} { incr drivers } else { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} { incr drivers } else { incr loads }
+    }
+    if {$drivers && $loads} {
+      puts $listing [$net getName]
+      incr rows
+    }
+  }
+  puts $listing "END $rows"
+  close $listing
+}
+
+# CLOCK ARRIVALS
+# Late and early arrival of both edges at every input pin on a clock network, at each coupling factor, for the skew
+# that coupling on the clock networks adds. Register clock pins are marked, since clock gates and buffers are
+# loads of the networks too.
+proc arrival {pin property} {
+  set value [get_property $pin $property]
+  if {[string is double -strict $value]} { return $value }
+  return -
+}
+
+proc arrivals {factor} {
+  if {![info exists ::env(SI_ARRIVALS)]} { return }
+  if {![info exists ::clock_pins]} {
+    set registers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set registers [get_full_name $pin] 1
+    }
+    set ::clock_pins {}
+    foreach net [sta::find_all_clk_nets] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} { continue }
+        set name [get_full_name $pin]
+        lappend ::clock_pins [list $pin $name [dict exists $registers $name]]
+      }
+    }
+  }
+  foreach item $::clock_pins {
+    lassign $item pin name register
+    emit arrival $factor $name $register [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise] \
+      [arrival $pin arrival_max_fall] [arrival $pin arrival_min_fall]
+  }
+}
+
 proc endpoints {factor} {
   foreach side {max min} {
     set count 0
@@ -152,6 +210,7 @@ if {$::env(SI_TASK) ni {timing breakdown}} {
 if {$::env(SI_TASK) eq "timing"} {
   endpoints 1
   probe 1
+  arrivals 1
 }
 
 # COUPLING FACTORS FOR CROSSTALK
@@ -161,6 +220,7 @@ read_spef -max -coupling_reduction_factor $::env(SI_LATE_FACTOR) $::env(SI_SPEF)
 read_spef -min -coupling_reduction_factor $::env(SI_EARLY_FACTOR) $::env(SI_SPEF)
 if {$::env(SI_TASK) eq "timing"} {
   probe 2
+  arrivals 2
 }
 endpoints 2
 if {$::env(SI_TASK) eq "breakdown"} {
@@ -183,8 +243,21 @@ foreach side {max min} {
     incr rank
     set key "[name [$end pin]] [$end check_role] [$end path_group_name]"
     set before [expr {[dict exists $first_slack $side $key] ? [ns [dict get $first_slack $side $key]] : "-"}]
-    emit path $side $rank [ns [$end slack]] $before [$end check_role] [name [get_property $end startpoint]] \
-      [name [$end pin]] [name [get_property $end startpoint_clock]] [name [$end target_clk]]
+    # The launch clock pin follows the startpoint in the path, which runs from the endpoint back to the clock source.
+    set start [name [get_property $end startpoint]]
+    set pins [lmap pin [[$end path] pins] { name $pin }]
+    set at [lsearch -exact $pins $start]
+    set launch -
+    if {$at >= 0 && $at + 1 < [llength $pins]} { set launch [lindex $pins [expr {$at + 1}]] }
+    set capture [$end target_clk_path]
+    set capture_pin -
+    set edge rise
+    if {$capture ne "NULL"} {
+      set capture_pin [name [$capture pin]]
+      if {[$capture edge] eq "v"} { set edge fall }
+    }
+    emit path $side $rank [ns [$end slack]] $before [$end check_role] $start [name [$end pin]] \
+      [name [get_property $end startpoint_clock]] [name [$end target_clk]] $launch $capture_pin $edge
     set seen [dict create]
     foreach pin [lreverse [[$end path] pins]] {
       set net [name [$pin net]]
@@ -192,7 +265,6 @@ foreach side {max min} {
       dict set seen $net 1
       emit path_net $side $rank [expr {[dict exists $clock_nets $net] ? "launch" : "data"}] $net
     }
-    set capture [$end target_clk_path]
     if {$capture ne "NULL"} {
       foreach pin [lreverse [$capture pins]] {
         set net [name [$pin net]]

@@ -6,8 +6,11 @@ import json
 import os
 import re
 import shlex
+import shutil
+import signal
 import subprocess
 import sys
+import threading
 import time
 from collections import Counter, defaultdict, deque
 from concurrent.futures import ThreadPoolExecutor
@@ -28,8 +31,16 @@ LISTED = 20
 WORST = 10
 
 
+# The failure lines name the parasitics set where the check judges more than one.
+FAIL_PREFIX = 'SI GLITCH FAIL: '
+
+
+def complain(message):
+    print(f'{FAIL_PREFIX}{message}')
+
+
 def fail(message):
-    raise SystemExit(f'SI GLITCH FAIL: {message}')
+    raise SystemExit(f'{FAIL_PREFIX}{message}')
 
 
 def plain(name):
@@ -101,7 +112,7 @@ def run_sessions(args, tables):
         results = list(pool.map(lambda job: run_session(args, *job, tables), jobs))
     faults = [error for _, error, _ in results if error]
     for error in faults[1:]:
-        print(f'SI GLITCH FAIL: {error}')
+        complain(error)
     if faults:
         fail(faults[0])
     manifest = {'database': str(args.database), 'modes': {mode: str(path) for mode, path in args.modes.items()},
@@ -872,7 +883,36 @@ def connected(victim):
     return sorted(wanted - reached)
 
 
-def simulate(args, job, work, reuse):
+class Budget:
+    # Wall time and disk that the simulations may take. Once either is spent no further run starts, and a run
+    # still going at the end of the wall time is stopped.
+    def __init__(self, seconds, disk_mb):
+        self.started = time.time()
+        self.seconds = seconds
+        self.disk_bytes = disk_mb * 1e6 if disk_mb else None
+        self.used = 0
+        self.hit = None
+        self.lock = threading.Lock()
+
+    def remaining(self):
+        return None if self.seconds is None else self.seconds - (time.time() - self.started)
+
+    def spent(self):
+        with self.lock:
+            if self.hit is None and self.seconds is not None and self.remaining() <= 0:
+                self.hit = f'the wall-time budget of {self.seconds:.0f} s was spent'
+            if self.hit is None and self.disk_bytes is not None and self.used >= self.disk_bytes:
+                self.hit = f'the simulations wrote {self.used / 1e6:.0f} MB, the limit is {self.disk_bytes / 1e6:.0f} MB'
+            return self.hit
+
+    def add(self, folder):
+        size = sum(path.stat().st_size for path in folder.rglob('*') if path.is_file())
+        with self.lock:
+            self.used += size
+
+
+def simulate(args, job, work, reuse, budget):
+    # (job, result, error, reused, reason not simulated)
     net, corner, quiet, victim = job
     text = json.dumps(victim, sort_keys=True)
     key = hashlib.sha256((args.simulator_hash + corner + text).encode()).hexdigest()[:24]
@@ -881,9 +921,12 @@ def simulate(args, job, work, reuse):
     saved = reuse / corner / key / 'result.json' if reuse else None
     if saved and saved.is_file():
         try:
-            return job, json.loads(saved.read_text()), None, True
+            return job, json.loads(saved.read_text()), None, True, None
         except ValueError:
-            return job, None, f'cannot read {saved}', True
+            return job, None, f'cannot read {saved}', True, None
+    reason = budget.spent()
+    if reason:
+        return job, None, None, False, reason
     folder.mkdir(parents=True, exist_ok=True)
     victim_path = folder / 'victim.json'
     victim_path.write_text(text + '\n')
@@ -891,20 +934,34 @@ def simulate(args, job, work, reuse):
         result_path.unlink()
     command = [sys.executable, str(args.glitch_sim), '--victim', str(victim_path), '--corner', corner,
                '--work', str(folder / 'run'), '--out', str(result_path)]
+    remaining = budget.remaining()
+    timeout = SIMULATION_TIMEOUT if remaining is None else max(1.0, min(SIMULATION_TIMEOUT, remaining))
     try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=SIMULATION_TIMEOUT)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+    except OSError as error:
+        return job, None, f'cannot start the simulation of {net} (quiet {quiet}, {corner}): {error}', False, None
+    try:
+        output, _ = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
-        return job, None, f'the simulation of {net} (quiet {quiet}, {corner}) took over {SIMULATION_TIMEOUT} s', False
-    (folder / 'simulation.log').write_text(result.stdout)
-    if result.returncode != 0 or not result_path.is_file():
-        tail = ' | '.join(result.stdout.strip().splitlines()[-3:])
-        return job, None, (f'the simulation of {net} (quiet {quiet}, {corner}) ended with {result.returncode} '
-                           f'({folder / "simulation.log"}): {tail}'), False
+        # The simulator runs below the script, so the whole process group is stopped.
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        budget.add(folder)
+        if timeout < SIMULATION_TIMEOUT:
+            return job, None, None, False, f'stopped at the end of the wall-time budget of {budget.seconds:.0f} s'
+        return job, None, f'the simulation of {net} (quiet {quiet}, {corner}) took over {SIMULATION_TIMEOUT} s', \
+            False, None
+    (folder / 'simulation.log').write_text(output)
+    budget.add(folder)
+    if process.returncode != 0 or not result_path.is_file():
+        tail = ' | '.join(output.strip().splitlines()[-3:])
+        return job, None, (f'the simulation of {net} (quiet {quiet}, {corner}) ended with {process.returncode} '
+                           f'({folder / "simulation.log"}): {tail}'), False, None
     try:
-        return job, json.loads(result_path.read_text()), None, False
+        return job, json.loads(result_path.read_text()), None, False, None
     except ValueError:
-        return job, None, f'cannot read {result_path}', False
+        return job, None, f'cannot read {result_path}', False, None
 
 
 def receiver_peaks(result, victim):
@@ -956,9 +1013,20 @@ def main():
     parser.add_argument('--margins', type=Path, help='take this saved margin table instead of running the cells')
     parser.add_argument('--reuse-simulations', type=Path,
                         help='take the result of a victim simulated before with exactly the same input')
+    parser.add_argument('--name', help='name of this parasitics set in the report and the failure lines')
+    parser.add_argument('--figure-prefix', default='si_glitch')
+    parser.add_argument('--report-only', action='store_true',
+                        help='report victims over their margin or not simulated, and fail only when a step cannot run')
+    parser.add_argument('--simulation-budget', type=float, metavar='SECONDS',
+                        help='wall time for the simulations, after which the remaining victims are not simulated')
+    parser.add_argument('--simulation-disk-mb', type=float, metavar='MB',
+                        help='disk that the simulations may write, after which the remaining victims are not simulated')
     parser.add_argument('--out', required=True, type=Path)
     args = parser.parse_args()
     started = time.time()
+    global FAIL_PREFIX
+    if args.name:
+        FAIL_PREFIX = f'SI GLITCH FAIL: {args.name}: '
     args.libs = {corner: getattr(args, f'libs_{corner}') for corner in CORNERS}
     args.spef = {corner: getattr(args, f'spef_{corner}') for corner in CORNERS}
     try:
@@ -1010,6 +1078,7 @@ def main():
     victims, reset_pins, overlaps, notes = select_victims(design, args, macro_pins)
 
     # PARASITICS
+    parasitics_started = time.time()
     parasitics = {}
     victim_data = {}
     faults = []
@@ -1025,10 +1094,13 @@ def main():
                 continue
             victim['bound'] = bound(victim, voltages[corner])
             victim_data[(net, corner)] = victim
-    for line in faults[:LISTED]:
-        print(f'SI GLITCH FAIL: {line}')
+    # A victim missing from the parasitics leaves its neighbours' couplings without a net, so it is named first.
+    unannotated = [line for line in faults if ' is not annotated in ' in line and not line.startswith('pin ')]
+    for line in (unannotated + [line for line in faults if line not in unannotated])[:LISTED]:
+        complain(line)
     if faults:
-        fail(f'{len(faults)} victim nets or pins without parasitics')
+        fail(f'{len(faults)} victim nets or pins without parasitics ({len(unannotated)} nets not annotated)')
+    parasitics_time = time.time() - parasitics_started
 
     # MARGINS
     # Every standard-cell pin that receives a victim. An SRAM pin takes the smallest of their margins, and a
@@ -1076,7 +1148,7 @@ def main():
         victim['margin'] = min((receiver['margin'] for receiver in victim['receivers']
                                 if receiver['margin'] is not None), default=None)
     for pin, corner in sorted(missing)[:LISTED]:
-        print(f'SI GLITCH FAIL: receiver {pin} has no margin at the {corner} corner')
+        complain(f'receiver {pin} has no margin at the {corner} corner')
     if missing:
         fail(f'{len(missing)} receivers without a margin')
 
@@ -1138,19 +1210,47 @@ def main():
                 continue
             jobs.append((net, corner, quiet, data))
     for line in faults[:LISTED]:
-        print(f'SI GLITCH FAIL: {line}')
+        complain(line)
     if faults:
         fail(f'{len(faults)} victims over their bound cannot be simulated')
 
-    simulation_started = time.time()
+    # Worst bound against margin first, so that a budget leaves out the mildest victims
+    def bound_ratio(job):
+        victim = victim_data[(job[0], job[1])]
+        return victim['bound']['peak_v'] / victim['margin']
+
+    jobs.sort(key=lambda job: (-bound_ratio(job), job[0], job[1], job[2]))
+    if args.simulation_disk_mb and jobs:
+        free = shutil.disk_usage(args.work).free
+        if free < args.simulation_disk_mb * 1e6:
+            fail(f'{free / 1e6:.0f} MB free on the disk of {args.work}, the simulations may take '
+                 f'{args.simulation_disk_mb:.0f} MB')
+    budget = Budget(args.simulation_budget, args.simulation_disk_mb)
     reused = 0
+    skipped = {}
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         outcomes = list(pool.map(lambda job: simulate(args, job, args.work / 'simulations',
-                                                      args.reuse_simulations), jobs))
-    for (net, corner, quiet, data), result, error, was_reused in outcomes:
+                                                      args.reuse_simulations, budget), jobs))
+    crashed = []
+    collapsed = []
+    for (net, corner, quiet, data), result, error, was_reused, reason in outcomes:
         reused += was_reused
+        if error and args.report_only and 'Timestep too small' in error:
+            # A run whose time step collapsed at both tolerances is listed as not simulated, with its reason.
+            collapsed.append(error)
+            skipped[(net, corner)] = (f'the simulator\'s time step collapsed at every tolerance (quiet {quiet}), '
+                                      f'so its peak is unknown')
+            continue
+        if error and args.report_only:
+            # The report is still written with the victim listed, and then fails.
+            crashed.append(error)
+            skipped[(net, corner)] = f'the simulation failed (quiet {quiet}), see the failure lines'
+            continue
         if error:
             faults.append(error)
+            continue
+        if reason:
+            skipped.setdefault((net, corner), reason)
             continue
         try:
             peaks = receiver_peaks(result, data)
@@ -1158,11 +1258,23 @@ def main():
             faults.append(f'cannot read the simulated peaks of {net} (quiet {quiet}, {corner}): {error}')
             continue
         simulated.setdefault((net, corner), {})[quiet] = peaks
-    simulation_time = time.time() - simulation_started
+        if result.get('reltol', 0) > 1e-4:
+            simulation_notes.append(f'{net} (quiet {quiet}, {corner}) was simulated again at reltol '
+                                    f'{result["reltol"]:g}, since the step collapsed at 1e-4')
+    simulation_time = time.time() - budget.started
     for line in faults[:LISTED]:
-        print(f'SI GLITCH FAIL: {line}')
+        complain(line)
     if faults:
         fail(f'{len(faults)} simulations failed')
+    # A victim counts as simulated only with both quiet levels done.
+    for key in skipped:
+        simulated.pop(key, None)
+    not_simulated = sorted(skipped, key=lambda key: (-victim_data[key]['bound']['peak_v'] / victim_data[key]['margin'],
+                                                     key))
+    if not_simulated and not args.report_only:
+        for key in not_simulated[:LISTED]:
+            complain(f'{key[0]} at the {key[1]} corner is over its bound and was not simulated: {skipped[key]}')
+        fail(f'{len(not_simulated)} victims over their bound not simulated')
 
     # JUDGING
     over_set = set(over_bound)
@@ -1173,7 +1285,7 @@ def main():
                  'receivers': victim['receivers'],
                  'margin': victim['margin'], 'ratio': victim['bound']['peak_v'] / victim['margin'],
                  'simulated': key in simulated}
-        if key in over_set and key not in simulated:
+        if key in over_set and key not in simulated and key not in skipped:
             fail(f'{net} at the {corner} corner is over its bound and was not simulated')
         if key in simulated:
             worst = None
@@ -1185,10 +1297,12 @@ def main():
                                  'margin': receiver['margin'], 'estimate': receiver['estimate']}
             entry['worst'] = worst
             entry['passed'] = worst['ratio'] < 1.0
+        elif key in skipped:
+            entry['passed'] = None
         else:
             entry['passed'] = True
         results[key] = entry
-    failed = sorted((key for key, entry in results.items() if not entry['passed']),
+    failed = sorted((key for key, entry in results.items() if entry['passed'] is False),
                     key=lambda key: -results[key]['worst']['ratio'])
 
     # REPORT
@@ -1196,29 +1310,75 @@ def main():
                    selection=(victims, reset_pins, overlaps, notes, macro_pins),
                    margin_table=(margins, estimates, pairs, sram_receivers, margin_path),
                    simulation=(quiet_neighbours, simulation_notes))
+    lines += budget_lines(args, budget, jobs, over_bound, not_simulated, skipped, results)
     total = time.time() - started
     taken = f', {reused} taken from {args.reuse_simulations}' if args.reuse_simulations else ''
     lines += ['', '# RUN TIME',
-              f'# sessions and tables {session_time:.0f} s, noise margins {margin_time:.0f} s, simulations '
-              f'{simulation_time:.0f} s ({len(jobs)} runs{taken}), total {total:.0f} s']
-    lines += figures(results, victims, over_bound, failed, total)
+              f'# sessions and tables {session_time:.0f} s, parasitics {parasitics_time:.0f} s, noise margins '
+              f'{margin_time:.0f} s, simulations {simulation_time:.0f} s ({len(jobs)} runs{taken}), total '
+              f'{total:.0f} s']
+    lines += figures(args.figure_prefix, results, victims, over_bound, failed, total)
+    lines += [f'FIGURE {args.figure_prefix}_not_simulated {len(not_simulated)}',
+              f'FIGURE {args.figure_prefix}_failed_runs {len(crashed)}',
+              f'FIGURE {args.figure_prefix}_budget_spent {int(budget.hit is not None)}',
+              f'FIGURE {args.figure_prefix}_simulation_mb {budget.used / 1e6:.0f}']
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text('\n'.join(lines) + '\n')
     print('\n'.join(lines))
 
+    kind = 'SI GLITCH REPORT: ' if args.report_only else FAIL_PREFIX
     for key in failed[:LISTED]:
         entry = results[key]
         worst = entry['worst']
-        print(f'SI GLITCH FAIL: {entry["net"]} over its margin at the {entry["corner"]} corner after simulation: '
+        print(f'{kind}{entry["net"]} over its margin at the {entry["corner"]} corner after simulation: '
               f'{worst["peak_v"]:.4f} V at {worst["pin"]} (quiet {worst["quiet"]}) against '
               f'{worst["margin"]:.4f} V{" (estimate)" if worst["estimate"] else ""}, bound '
               f'{entry["bound"]["peak_v"]:.4f} V')
+    if args.report_only:
+        run = [entry for entry in results.values() if entry['simulated']]
+        worst = max(run, key=lambda entry: entry['worst']['ratio']) if run else None
+        worst_text = (f'worst {worst["worst"]["ratio"]:.3f} of its margin ({worst["net"]}, {worst["corner"]})'
+                      if worst else 'none simulated')
+        budget_text = f'budget {args.simulation_budget:.0f} s' if args.simulation_budget else 'no budget'
+        print(f'SI GLITCH REPORT: {len(victims)} nets at {len(CORNERS)} corners, {len(over_bound)} over the bound, '
+              f'{len(over_bound) - len(not_simulated)} simulated and {len(not_simulated)} not ({budget_text}'
+              f'{", spent" if budget.hit else ""}), {len(failed)} over their margin after simulation, '
+              f'{worst_text} ({args.out})')
+        for line in collapsed[:LISTED]:
+            print(f'SI GLITCH REPORT: not simulated, time step collapsed: {line}')
+        for line in crashed[:LISTED]:
+            complain(line)
+        if crashed:
+            print(f'{FAIL_PREFIX}{len(crashed)} simulations failed, so the report is incomplete')
+            return 1
+        return 0
     if failed:
-        print(f'SI GLITCH FAIL: {len(failed)} victims over their margin after simulation')
+        print(f'{FAIL_PREFIX}{len(failed)} victims over their margin after simulation')
         return 1
-    print(f'SI GLITCH PASS: {len(victims)} nets at {len(CORNERS)} corners, {len(over_bound)} over the bound '
-          f'simulated, none over its margin ({args.out})')
+    print(f'SI GLITCH PASS: {args.name + ": " if args.name else ""}{len(victims)} nets at {len(CORNERS)} corners, '
+          f'{len(over_bound)} over the bound simulated, none over its margin ({args.out})')
     return 0
+
+
+def budget_lines(args, budget, jobs, over_bound, not_simulated, skipped, results):
+    budget_text = f'{args.simulation_budget:.0f} s' if args.simulation_budget else 'none'
+    disk_text = f'{args.simulation_disk_mb:.0f} MB' if args.simulation_disk_mb else 'none'
+    lines = ['', '# SIMULATIONS (worst bound against margin first)',
+             f'# wall-time budget {budget_text}, disk limit {disk_text}, {len(jobs)} runs, '
+             f'{budget.used / 1e6:.0f} MB written',
+             f'# victims over the bound: {len(over_bound)}, simulated {len(over_bound) - len(not_simulated)}, '
+             f'not simulated {len(not_simulated)}']
+    if budget.hit:
+        lines.append(f'# {budget.hit}')
+    if not_simulated:
+        lines += ['# NOT SIMULATED', f'# {"net":<42} {"class":<12} {"corner":<5} {"bound":>8} {"margin":>8} '
+                  f'{"ratio":>7}  reason']
+        for key in not_simulated:
+            entry = results[key]
+            lines.append(f'{entry["net"]:<44} {entry["class"]:<12} {entry["corner"]:<5} '
+                         f'{entry["bound"]["peak_v"]:8.4f} {entry["margin"]:8.4f} {entry["ratio"]:7.3f}  '
+                         f'{skipped[key]}')
+    return lines
 
 
 def format_row(entry):
@@ -1236,7 +1396,8 @@ def report(args, manifest, voltages, parasitics, results, selection, margin_tabl
     victims, reset_pins, overlaps, notes, macro_pins = selection
     margins, estimates, pairs, sram_receivers, margin_path = margin_table
     quiet_neighbours, simulation_notes = simulation
-    lines = [f'# glitch on the nets where a glitch is a functional fault, layout {manifest["database"]}',
+    lines = [f'# glitch on the nets where a glitch is a functional fault, layout {manifest["database"]}'
+             + (f', parasitics set {args.name}' if args.name else ''),
              '# bound = VDD x coupled / (ground + coupled + receiver pins); a net passes where the bound, or else '
              'the simulated peak at each receiver, stays below the smallest margin of its receivers']
     for corner in CORNERS:
@@ -1312,25 +1473,25 @@ def report(args, manifest, voltages, parasitics, results, selection, margin_tabl
     return lines
 
 
-def figures(results, victims, over_bound, failed, total):
-    lines = ['', f'FIGURE si_glitch_nets {len(victims)}']
+def figures(prefix, results, victims, over_bound, failed, total):
+    lines = ['', f'FIGURE {prefix}_nets {len(victims)}']
     counts = Counter(victims.values())
     for name in CLASSES:
-        lines.append(f'FIGURE si_glitch_nets_{name.replace(" ", "_")} {counts[name]}')
+        lines.append(f'FIGURE {prefix}_nets_{name.replace(" ", "_")} {counts[name]}')
     for corner in CORNERS:
         entries = [entry for (net, at), entry in results.items() if at == corner]
         worst = max(entries, key=lambda entry: entry['ratio'])
-        lines.append(f'FIGURE si_glitch_worst_bound_{corner}_v {worst["bound"]["peak_v"]:.4f}')
-        lines.append(f'FIGURE si_glitch_worst_bound_ratio_{corner} {worst["ratio"]:.4f}')
+        lines.append(f'FIGURE {prefix}_worst_bound_{corner}_v {worst["bound"]["peak_v"]:.4f}')
+        lines.append(f'FIGURE {prefix}_worst_bound_ratio_{corner} {worst["ratio"]:.4f}')
         run = [entry for entry in entries if entry['simulated']]
-        lines.append(f'FIGURE si_glitch_simulated_{corner} {len(run)}')
+        lines.append(f'FIGURE {prefix}_simulated_{corner} {len(run)}')
         if run:
             peak = max(run, key=lambda entry: entry['worst']['ratio'])
-            lines.append(f'FIGURE si_glitch_worst_peak_{corner}_v {peak["worst"]["peak_v"]:.4f}')
-            lines.append(f'FIGURE si_glitch_worst_peak_ratio_{corner} {peak["worst"]["ratio"]:.4f}')
-    lines.append(f'FIGURE si_glitch_over_bound {len(over_bound)}')
-    lines.append(f'FIGURE si_glitch_over_margin {len(failed)}')
-    lines.append(f'FIGURE si_glitch_seconds {total:.0f}')
+            lines.append(f'FIGURE {prefix}_worst_peak_{corner}_v {peak["worst"]["peak_v"]:.4f}')
+            lines.append(f'FIGURE {prefix}_worst_peak_ratio_{corner} {peak["worst"]["ratio"]:.4f}')
+    lines.append(f'FIGURE {prefix}_over_bound {len(over_bound)}')
+    lines.append(f'FIGURE {prefix}_over_margin {len(failed)}')
+    lines.append(f'FIGURE {prefix}_seconds {total:.0f}')
     return lines
 
 
