@@ -144,7 +144,7 @@ endef
 # factors to fail hold. The copy also moves hold at factor 1 away from sign-off's, which the check reports too.
 SI_DELAY_BROKEN_DIR = $(CHECKS_DIR)/si_delay_broken
 SI_DELAY_BROKEN_LOG = $(SI_DELAY_BROKEN_DIR)/si_delay.log
-SI_DELAY_BROKEN_COUPLING := 200fF
+SI_DELAY_BROKEN_COUPLING := 400fF
 
 si-delay-check-broken:
 	$(call checks_need_kit,$(CHECKS_KIT),SI DELAY)
@@ -234,8 +234,9 @@ si-delay-kept-input-broken:
 	  --work $(SI_DELAY_KEPT_INPUT_DIR)/work --out $(SI_DELAY_KEPT_INPUT_DIR)/si_delay.txt \
 	  > $(SI_DELAY_KEPT_INPUT_DIR)/si_delay.log 2>&1 || status=$$?; \
 	grep -E '^SI DELAY' $(SI_DELAY_KEPT_INPUT_DIR)/si_delay.log; \
-	if [ $$status = 1 ] && grep -qxF 'SI DELAY FAIL: missing or empty $(abspath $(SI_DELAY_KEPT_INPUT_SPEF))' \
-	  $(SI_DELAY_KEPT_INPUT_DIR)/si_delay.log && [ ! -e $(SI_DELAY_KEPT_INPUT_DIR)/work ]; then \
+	expected="SI DELAY FAIL: missing or empty $$(cd $(SI_DELAY_KEPT_INPUT_DIR)/missing && pwd -P)/$(notdir $(SI_DELAY_KEPT_INPUT_SPEF))"; \
+	if [ $$status = 1 ] && grep -qxF "$$expected" $(SI_DELAY_KEPT_INPUT_DIR)/si_delay.log \
+	  && [ ! -e $(SI_DELAY_KEPT_INPUT_DIR)/work ]; then \
 	  echo "SI DELAY BROKEN: fails as expected, on the missing slow parasitics of the re-extraction"; \
 	else \
 	  echo "SI DELAY BROKEN FAIL: the check did not stop on the missing slow parasitics (exit $$status)"; exit 1; \

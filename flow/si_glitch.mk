@@ -16,12 +16,15 @@ SI_GLITCH_KEPT_PARASITICS = $(SI_KEPT_DIR)/parasitics
 SI_GLITCH_SDC_HELPER := /opt/signoff/sdc.tcl
 SI_GLITCH_SYNCHRONIZERS := u_core_rst.stage[1] u_ring_if.ring_reset.stage[1]
 SI_GLITCH_LAYOUT_TOOL = --layout-tool '$(PNR) -exit -no_splash -threads 1'
+# The trees are followed through buffers, inverters and the hold delay cells that the layout's repair puts on
+# them (the crosstalk stage puts one between a reset synchronizer and its tree).
+SI_GLITCH_TREE_CELLS = ($(KIT_BUFFER_PATTERN))|sg13g2_dlygate4sd\d_1
 SI_GLITCH_OPTIONS = --database $(CHECKS_PNR_DIR)/9_final.odb \
   --libs-slow $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_MACRO_LIB_SLOW) \
   --libs-fast $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_MACRO_LIB_FAST) \
   --modes func=constraints/func.sdc shift=constraints/shift.sdc --sdc-helper $(SI_GLITCH_SDC_HELPER) \
   --reset-synchronizers $(foreach register,$(SI_GLITCH_SYNCHRONIZERS),'$(register)') \
-  --macros $(KIT_MACROS) --macro-count $(CHECKS_MACROS) --buffer-pattern '$(KIT_BUFFER_PATTERN)' \
+  --macros $(KIT_MACROS) --macro-count $(CHECKS_MACROS) --buffer-pattern '$(SI_GLITCH_TREE_CELLS)' \
   --port-driver $(KIT_PORT_DRIVER):X --jobs $(CHECKS_THREADS)
 si_glitch_spefs = --spef-slow $(1)/slow_1p08V_125C.spef --spef-fast $(1)/fast_1p32V_m40C.spef
 
