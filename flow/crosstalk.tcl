@@ -80,16 +80,20 @@ foreach inst [$block getInsts] {
 # CONTROL NETS
 # A long net of the scan enable, reset or SRAM enable trees is held by the
 # strongest buffer, so that the glitch that its neighbours couple onto it
-# stays under the receivers' noise margin.
+# stays under the receivers' noise margin, and it is routed again with wide
+# spacing, since on a long net the wire's own resistance lies between the
+# holding driver and the far receivers.
 global_route -start_incremental
+create_ndr -name control_net -spacing [list Metal2:Metal5 $xtalk_control_spacing]
 set held 0
+set spaced {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { continue }
   set buffer [$driver getInst]
   set master [[$buffer getMaster] getName]
-  if {![string match $xtalk_control_buffers $master] || $master eq $xtalk_control_driver} { continue }
+  if {![string match $xtalk_control_buffers $master]} { continue }
   set control 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $xtalk_control_pins} { set control 1; break }
@@ -98,10 +102,19 @@ foreach net [$block getNets] {
   set box [$net getTermBBox]
   set span [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
   if {$span < $xtalk_control_span} { continue }
+  if {$master ne $xtalk_control_driver} {
+    incr held
+  } else {
+    # Already the strongest: a swap there and back marks the net for the
+    # incremental global route, which the new rule needs.
+    $buffer swapMaster [[ord::get_db] findMaster $xtalk_control_swap]
+  }
   $buffer swapMaster [[ord::get_db] findMaster $xtalk_control_driver]
-  incr held
+  assign_ndr -ndr control_net -net [$net getName]
+  dict set spaced [$net getName] $buffer
 }
-puts "crosstalk: $held control net drivers sized to $xtalk_control_driver"
+puts "crosstalk: $held control net drivers sized to $xtalk_control_driver,\
+  [dict size $spaced] control nets routed again at $xtalk_control_spacing um spacing"
 
 # REPAIR AT THE FACTORS
 # Only paths that miss with the factors are touched, so hold buffers go
@@ -134,6 +147,12 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+# The spaced control nets are routed again even where repair left their
+# cells as they were.
+dict for {name buffer} $spaced {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]

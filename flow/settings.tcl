@@ -299,7 +299,11 @@ set xtalk_hold_margin 0.08            ;# ns, on top of the factors
 set xtalk_control_pins {SCE RESET_B A_MEN A_REN A_WEN A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_WEN}
 set xtalk_control_buffers sg13g2_buf_*
 set xtalk_control_driver sg13g2_buf_16
+set xtalk_control_swap sg13g2_buf_8
 set xtalk_control_span 300.0          ;# um, half perimeter of the net's pins
+# Those nets are routed at the SRAM clock branches' spacing, which leaves
+# about 43% of the coupling that they have at 0.42 um.
+set xtalk_control_spacing $cts_sram_spacing
 
 # SIZE
 # Planned size of the specification, placed cells of the release 2.0 RTL with
