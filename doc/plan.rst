@@ -1626,15 +1626,30 @@ Fixes, each derived from these figures and made in the layout scripts:
   capacitance a side above its isolated value at 0.42 um (the tree's double spacing), 0.020 fF/um at 0.84 um and
   0.011 fF/um at 1.26 um, which the coupling-kept extraction keeps as coupling. A rule of 0.84 um spacing on Metal2 to
   Metal5 for the trunk to the SRAM gates, the gates' outputs and the branch chains to the nine macros cuts that
-  coupling to 43%, so the 90 ps on the ``g_cap[0]`` branch falls to about 40 ps. A rule of 1.26 um was tried first
-  (run r36). It passed the crosstalk analysis with more margin, but the profile SRAM's last branch net, which also
-  clocks ``u_prof.read_done`` 850 um away, then detoured by 330 um on Metal4, and that register's clock transition
-  reached 168 ps at typical against sign-off's 150 ps limit. At 0.84 um the worst clock transition is 146 ps, as in
-  release 2.1 (148 ps).
+  coupling to 43%, so the 90 ps on the ``g_cap[0]`` branch falls to about 40 ps. The last net of each branch, which
+  also clocks registers of the memory wrapper, keeps the default rule. A rule of 1.26 um on every branch net was tried
+  first (run r36): the profile SRAM's last net, which also clocks ``u_prof.read_done`` 850 um from the macro, then
+  detoured by 330 um on Metal4, and that register's clock transition reached 168 ps at typical against sign-off's
+  150 ps limit. At 0.84 um on that net it still reached 151.5 ps. With the last nets at the default rule the worst
+  clock transition is within the limit, as in release 2.1 (148 ps).
+- Strong drivers on long control nets. On the layout with the two fixes above, the scan enable net to
+  ``u_prof.read_gate.icg`` (982 um, 138 of 185 fF coupled at fast, driven by an ``sg13g2_buf_4`` that the transition
+  bound had added) reached 1.18 of its receiver's noise margin in the glitch simulation on the coupling-kept
+  extraction. The peak falls with the holding driver's resistance, so every buffer that drives a scan enable, reset or
+  SRAM enable pin over a net of more than 300 um half perimeter becomes an ``sg13g2_buf_16`` (106 nets), a quarter of
+  the ``sg13g2_buf_4``'s resistance.
 - Crosstalk repair on the routed layout. A stage after the routed ECO extracts the layout with couplings kept, as the
-  check does, and repairs setup and hold on that extraction at factors 2 and 0 at the slow and fast corners. The
-  factors are the hold margin: no margin is added on top, so hold buffers go only where the crosstalk change, as
-  measured on this layout, leaves a miss. The cells that this adds are counted in the stage's report.
+  check does, and repairs setup and hold on that extraction at factors 2 and 0 at the slow and fast corners. Hold
+  buffers therefore go only where the crosstalk change, as measured on this layout, leaves a miss. The repaired nets
+  are timed on their placement estimate until they are routed again. Without a margin, one BIST input of
+  ``g_cap[0]`` met hold with 54 ps to spare in the stage and missed it by 26 ps at fast on the routed extraction,
+  so the stage keeps 0.08 ns of hold in hand. The cells that it adds are counted in its report.
+- Spacing of the long control nets. On the layout with every fix above (run r37) the glitch check on the
+  coupling-kept extraction found the scan enable net ``net13412`` (115 of 181 fF coupled at fast, already driven by
+  an ``sg13g2_buf_16``) at 1.08 of the noise margin of ``u_prof.dout_q[15]/SCE``. The driver can do no more: the
+  wire's own resistance lies between it and the far receivers. The crosstalk stage therefore routes the 106 control
+  nets whose driver it sizes again at the SRAM clock branches' spacing of 0.84 um (run r38, a trial on the r37
+  build: both glitch checks and the delay check pass, worst peak 0.86 of the margin).
 
 Test
 ----
@@ -1966,7 +1981,7 @@ measured one of release 2.0: 38,169 synthesized and 44,310 placed cells (run r22
 of run r21 byte for byte).
 
 Release 2.2 keeps that RTL and netlist. Its repair holds data transitions to 0.5 ns at slow against crosstalk
-(section Signal integrity), which buffers long nets at placement: the block places at 46,567 cells (run r35), and
+(section Signal integrity), which buffers long nets at placement: the block places at 46,567 cells (runs r35 and r37), and
 that is the planned size from release 2.2 on.
 
 Buffers and inverters

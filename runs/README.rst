@@ -369,7 +369,8 @@ Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placem
 ``r14_clean_rebuild.rst``, ``r15_release.rst``, ``r16_eco1.rst``, ``r17_clean_rebuild.rst``, ``r18_release.rst``,
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
 and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
-``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34).
+``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34),
+``r36_crosstalk_layout.rst`` (r35 to r39).
 ``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
 ``bicske_sync`` are release 2.1's from r27 (written again, unchanged, by r31, r33 and r34), which replaced release
 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
