@@ -161,8 +161,15 @@ def driver_state(cell, output, inputs, quiet, corner, kit, work, simulator):
         ''.join(str(inputs[pin]) for pin in cell.inputs)
     paths, _ = run_simulator('\n'.join(lines) + '\n', ['state_0.txt'], work, name, kit, simulator)
     _, columns = read_vectors(paths, vectors)
+
+    # A state that holds the level from the start comes first. With an asynchronous reset asserted every state
+    # settles to the same level, and one that starts at the other level leaves the driver off it at the glitch.
+    deviations = [numpy.abs(columns[vector] - vdd * quiet) for vector in vectors]
     for index, state in enumerate(states):
-        if abs(columns[vectors[index]][-1] - vdd * quiet) < QUIET_TOLERANCE * vdd:
+        if deviations[index].max() < QUIET_TOLERANCE * vdd:
+            return dict(zip(cell.loops, state))
+    for index, state in enumerate(states):
+        if deviations[index][-1] < QUIET_TOLERANCE * vdd:
             return dict(zip(cell.loops, state))
     raise VictimError(f'{cell.name} with inputs {inputs} holds {output} at '
                       f'{quiet} in no state of its storage nodes {" ".join(cell.loops)}')
@@ -329,9 +336,16 @@ def line_victim(kit, quiet, driver):
     sections = 10
     nodes = [f'line:{index}' for index in range(sections + 1)]
     receiver_cap = kit.cell('sg13g2_buf_1').capacitance['A']
+    if driver == 'buf_1':
+        holder = {'cell': 'sg13g2_buf_1', 'output': 'X', 'node': nodes[0], 'inputs': {'A': quiet}}
+    elif driver == 'reset':
+        # A reset synchronizer's last stage held in reset: both storage states settle to 0, but only one starts there.
+        holder = {'cell': 'sg13g2_sdfrbpq_1', 'output': 'Q', 'node': nodes[0],
+                  'inputs': {'CLK': 0, 'D': 0, 'RESET_B': 0, 'SCD': 0, 'SCE': 0}}
+    else:
+        holder = {'hold_ohms': 1e6, 'node': nodes[0]}
     return {'net': f'line_{driver}_{quiet}', 'quiet': quiet,
-            'driver': ({'cell': 'sg13g2_buf_1', 'output': 'X', 'node': nodes[0], 'inputs': {'A': quiet}}
-                       if driver == 'buf_1' else {'hold_ohms': 1e6, 'node': nodes[0]}),
+            'driver': holder,
             'resistors': [[nodes[index], nodes[index + 1], 1000.0 / sections] for index in range(sections)],
             'grounded': [[node, 50e-15 / sections] for node in nodes[1:]],
             'couplings': [[node, 'aggressor', 50e-15 / sections] for node in nodes[1:]],
@@ -344,7 +358,7 @@ def self_test(corners, work, kit, simulator, broken=False):
     faults = []
     print(f'{"corner":8} {"driver":8} {"quiet":5} {"peak V":>8} {"time ps":>8} {"bound V":>8} {"ratio":>6}')
     for corner in corners:
-        for driver, quiet in itertools.product(('buf_1', 'hold'), (0, 1)):
+        for driver, quiet in list(itertools.product(('buf_1', 'hold'), (0, 1))) + [('reset', 0)]:
             victim = line_victim(kit, quiet, driver)
             (work / 'victims').mkdir(parents=True, exist_ok=True)
             (work / 'victims' / f'{victim["net"]}.json').write_text(json.dumps(victim, indent=1) + '\n')
