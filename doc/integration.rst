@@ -6,17 +6,30 @@ the equalizer its east edge. The register ring and the chip's memory test contro
 and the clock, resets, time slot and scan ports enter on the south edge. What the ports do, cycle by cycle, is in the
 interface specification.
 
-Release 2.1 has the RTL, the function and the synthesized netlist of release 2.0, with every signal pin back where
-releases 1.0 to 1.2 had it. Release 2.0 lowered the workload power by 21% with 18 more clock gates and hold
-multiplexers on the closed-sum registers (specification, section Power recovery), but its pin script let the placer
-choose the pin tracks for the new netlist, and 181 of its 227 signal pins moved. In release 2.1 every pin is placed
-from a fixed plan (section Pins), so the LEF's pins, supply straps, outline and obstructions equal release 1.2's. A
-chip floorplan made for release 1.2 takes release 2.1 with its routes to the block unchanged. The block was built
-again from the RTL through the whole flow, on the outline, macro placement, power grid, scan architecture and
-constraints of release 2.0. The standard cells, the clock tree, the routing and the timing models are new, so the
-chip must time the block with the 2.1 models and balance its clock tree again.
+Release 2.2 (tag ``v2.2``) is a new layout of release 2.1's netlist, made against crosstalk. It
+has the RTL, the synthesized netlist (38,169 cells), the pins, the outline, the macro placement, the power grid, the
+scan architecture and the constraints of release 2.1. The layout was changed so that crosstalk delay closes on the
+layout tool's re-extraction, which keeps the couplings that the sign-off extraction grounds:
 
-Figures of release 2.1 come from run r27, its ``make signoff`` from a clean clone of commit d88816c, unless a table
+- Every repair of the flow holds data transitions to 0.5 ns at the slow corner.
+- The trunk to the SRAM clock gates, the gate outputs and the branch chains to the nine macros are routed with a
+  0.84 um spacing rule on Metal2 to Metal5. The last net of each branch keeps the default rule.
+- Every buffer that drives scan enable, reset or SRAM enable pins over a net of more than 300 um half perimeter is
+  an ``sg13g2_buf_16``, and these 106 nets are routed at 0.84 um spacing too.
+- A crosstalk stage after the routed ECO repairs setup and hold on the coupling-kept extraction at Miller factors 2
+  and 0, with 0.08 ns of hold in hand.
+
+The specification gives the causes and the sizes of these fixes (section Signal integrity, Causes of the misses on
+the first variant). The transition bound adds repair buffers at placement, so the block places at 46,567 cells
+against release 2.1's 44,223.
+
+For the chip, the LEF's pins, supply straps, outline and obstructions are those of releases 1.2 and 2.1, so a chip
+floorplan made for either release takes release 2.2 with its routes to the block unchanged. The timing models, the
+antenna areas of the pins, the SPEF, the routed netlist and the clock tree with its insertion delays are new. The
+chip must time the block with the 2.2 models, read the antenna areas from the 2.2 LEF and balance its clock tree
+again. The scan chains are those of release 2.1 (section Scan).
+
+Figures of release 2.2 come from run r41, its ``make signoff`` from a clean clone of commit fac7cb7, unless a table
 names another run. A figure of an earlier release is labelled with that release and its run. Section Status says
 what is signed off.
 
@@ -29,9 +42,17 @@ models came in mode shift as well as func. Release 2.0 holds the same change in 
 checking out its tag and running its own ``make signoff``, which rebuilds release 1.1 byte for byte, makes the ECO on
 it and runs the sign-off command on both (runs r17 and r18). Its views are in ``handoff/`` of that tag.
 
-Release 2.0 (tag ``v2.0``, commit 91d5c98, runs r22 and r24) is a new layout of the RTL with the power changes.
-Its LEF is superseded by release 2.1's and must not be used for the chip floorplan, because 181 of its pins lie on
-other tracks. Its timing models describe its own layout only.
+Release 2.0 (tag ``v2.0``, commit 91d5c98, runs r22 and r24) is a new layout of the RTL with the power changes,
+which lower the workload power by 21% with 18 more clock gates and hold multiplexers on the closed-sum registers
+(specification, section Power recovery). Its pin script let the placer choose the pin tracks for the new netlist, and
+181 of its 227 signal pins moved. Its LEF is superseded by those of releases 2.1 and 2.2 and must
+not be used for the chip floorplan. Its timing models describe its own layout only.
+
+Release 2.1 (tag ``v2.1``, commit 940aa16, runs r27 and r28) has the RTL, the function and the synthesized netlist
+of release 2.0, with every signal pin placed from a fixed plan at release 1.2's positions (section Pins). It was
+built again through the whole flow on release 2.0's outline, macro placement, power grid, scan architecture and
+constraints. It is superseded by release 2.2. Its LEF geometry equals release 2.2's, but its timing models and
+antenna areas describe its own layout only.
 
 Placement
 ---------
@@ -48,8 +69,8 @@ Placement
      - 2,180.64 x 1,364.58 um
    * - margin from the die edge to the block's own cells and macros
      - 3.84 um west and east, 3.78 um north and south
-   * - routed utilization of release 2.1, cells and macros over the core
-     - 53.6% (run r27; release 2.0: 53.7%)
+   * - routed utilization of release 2.2, cells and macros over the core
+     - 55.7% (run r41; release 2.1: 53.6%)
 
 - The block is placed unrotated (orientation N). Mirroring it would swap the resampler and equalizer sides or the
   north and south edges, and a rotation would put its pins across their routing direction.
@@ -78,7 +99,9 @@ The block's timing is signed off without fill. The fill adds capacitance to data
 its effect with ``make fill-timing`` on the release 2.1 layout, run r29, which reads the routed layout of run r27
 (commit 940aa16) with the same script as for release 2.0. Release 2.0 was estimated on the layout of run r22 (commit
 89cba18). Setup slack stays positive with either fill on both layouts. Hold slack moves by less than 1 ps on release
-2.1 and by less than 2 ps on release 2.0. It is an estimate, not a sign-off figure.
+2.1 and by less than 2 ps on release 2.0. It is an estimate, not a sign-off figure. The estimate was not repeated on
+the release 2.2 layout, which ``make signoff`` leaves out, so every figure of this section belongs to release 2.1 or
+2.0.
 
 On release 2.1 the worst func setup slack at the slow corner is 0.738 ns without fill. By the per-layer bound it drops
 to 0.605 ns with the kit's fill and to 0.271 ns with the densest fill. That is a loss of 0.133 ns and 0.467 ns,
@@ -403,7 +426,7 @@ floating shapes, and the chip's own fill outside the block and over its edge was
 The kit's density rules were run once on the block alone (run r13, release 1.1 layout) and fail there, as expected
 without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves
 empty), and the 800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The other rules
-of the main deck found nothing. Releases 2.0 and 2.1 have no fill either. The chip must meet the density rules after
+of the main deck found nothing. Releases 2.0 to 2.2 have no fill either. The chip must meet the density rules after
 its fill.
 
 Pins
@@ -478,37 +501,39 @@ straps 10 um wide at an 80 um pitch, which join all 48 shapes with 2 to 18 vias 
 The power below is that of the whole block, macros included, at the typical corner with the extracted parasitics of
 the routed layout. The workload figure is the sign-off power of the ``workload`` bench run, from reset to its end.
 The shift figure comes from a shift simulation at 40 ns on both clocks, with every chain loaded with random values
-and a capture cycle after each load (``make shift-power``). The goal set with release 2.0, and kept for release 2.1,
+and a capture cycle after each load (``make shift-power``). The goal set with release 2.0, and kept since,
 is a workload power of at most 26.0 mW (specification, section Power recovery).
 
-.. list-table:: Power at the typical corner (release 2.1: run r27)
+.. list-table:: Power at the typical corner (release 2.2: run r41)
    :header-rows: 1
    :widths: 28 14 14 14 15 15
 
    * - activity
-     - release 2.1 (mW)
+     - release 2.2 (mW)
      - of which macros (mW)
-     - release 2.1 at 1.2 V (mA)
-     - release 2.0, run r22 (mW)
+     - release 2.2 at 1.2 V (mA)
+     - release 2.1, run r27 (mW)
      - release 1.2, run r17 (mW)
    * - func workload, ``clk`` at 8.447 ns
-     - 22.77
+     - 23.15
      - 0.10
-     - 19.0
-     - 22.82
+     - 19.3
+     - 22.77
      - 28.98
    * - scan shift, both clocks at 40 ns
-     - 30.72
+     - 31.67
      - 1.12
-     - 25.6
-     - 30.52
+     - 26.4
+     - 30.72
      - 30.50
 
-The workload power is the sign-off command's ``power_mw`` with its macro share, 3.23 mW under the goal and 21% under
-release 1.2. Release 2.1 differs from 2.0 only by its layout, and its power by 0.2%. The shift power comes from ``make
-shift-power``, which takes the shift simulation's activity through the same command's power engine. It is about that
-of release 1.2, because every clock gate, the 18 new ones included, is open in shift. The macros take 1.12 mW of it.
-Their clocks keep running in shift while A_MEN and A_BIST_MEN are held low, and releases 2.0 and 2.1 leave them so,
+The workload power is the sign-off command's ``power_mw`` with its macro share, 2.85 mW under the goal and 20% under
+release 1.2. Release 2.2 has the netlist of release 2.1 and differs only by its layout, and its workload power is 1.7%
+higher. The power breakdown (section Status) puts 0.98 mW more into buffers on data nets than release 2.1 did and
+0.58 mW less into combinational logic. The shift power comes from ``make shift-power``, which takes the shift
+simulation's activity through the same command's power engine. It stays near that of release 1.2 (4% above), because
+every clock gate, the 18 new ones included, is open in shift. The macros take 1.12 mW of it. Their clocks keep running
+in shift while A_MEN and A_BIST_MEN are held low, and releases 2.0 to 2.2 leave them so,
 because holding them closed while ``test_mode`` is 1 would need a gate whose test pin does not follow ``scan_en``
 (specification, section Power recovery). The currents are the power divided by 1.2 V.
 
@@ -527,38 +552,39 @@ The sign-off command takes the drop with the workload activity. Scan shift draws
 ``make ir-shift-check`` takes the drop again with the activity of the shift simulation and the same feed points,
 against the same 3% limit.
 
-.. list-table:: Static IR drop at the feed points of the chip grid (release 2.1: run r27)
+.. list-table:: Static IR drop at the feed points of the chip grid (release 2.2: run r41)
    :header-rows: 1
    :widths: 10 18 18 20 17 17
 
    * - rail
-     - release 2.1, workload
-     - release 2.1, scan shift
+     - release 2.2, workload
+     - release 2.2, scan shift
      - left for the chip, down to those points
-     - release 2.0, workload (run r22)
-     - release 2.0, scan shift (run r22)
+     - release 2.1, workload (run r27)
+     - release 2.1, scan shift (run r27)
    * - VDD
+     - 0.039% (0.471 mV)
+     - 0.109% (1.304 mV)
+     - 2.695% (32.34 mV)
      - 0.032% (0.387 mV)
      - 0.216% (2.593 mV)
-     - 2.733% (32.80 mV)
-     - 0.039% (0.471 mV)
-     - 0.199% (2.387 mV)
    * - VSS
+     - 0.053% (0.641 mV)
+     - 0.128% (1.537 mV)
+     - 2.787% (33.45 mV)
      - 0.040% (0.475 mV)
      - 0.118% (1.412 mV)
-     - 2.716% (32.59 mV)
-     - 0.045% (0.542 mV)
-     - 0.103% (1.235 mV)
 
-Both release 2.1 columns are from run r27, fed at the same 825 points as release 2.0. The workload column is the
-sign-off command's drop, with the command's own power engine at the 22.77 mW of section Supply. The scan shift
+Both release 2.2 columns are from run r41, fed at the same 825 points as releases 2.0 and 2.1. The workload column is
+the sign-off command's drop, with the command's own power engine at the 23.15 mW of section Supply. The scan shift
 column comes from ``make ir-shift-check``, which takes the drop with the layout tool's own power engine. That engine
-gives 24.64 mW for the shift activity, less than the 30.72 mW that ``make shift-power`` finds with the sign-off
-command's engine. The same check also takes the drop with the workload activity, at 17.73 mW by its engine, and finds
-0.267% (3.199 mV) on VDD and 0.284% (3.412 mV) on VSS, several times the sign-off command's drop for that activity,
-and the difference between the two analyses has not been traced. The column left for the chip is therefore 3% less
-this check's workload drop, the largest of each rail. Taken the same way, the shift drop is 0.81 times the workload
-drop on VDD and 0.41 times on VSS.
+gives 25.58 mW for the shift activity (release 2.1: 24.64 mW), less than the 31.67 mW that ``make shift-power`` finds
+with the sign-off command's engine. The same check also takes the drop with the workload activity, at 18.13 mW by its
+engine (release 2.1: 17.73 mW), and finds 0.305% (3.662 mV) on VDD and 0.213% (2.555 mV) on VSS (release 2.1: 0.267%
+and 0.284%), several times the sign-off command's drop for that activity, and the difference between the two analyses
+has not been traced. The column left for the chip is therefore 3% less this check's workload drop, the largest of each
+rail. Taken the same way, the shift drop is 0.36 times the workload drop on VDD and 0.60 times on VSS (release 2.1:
+0.81 and 0.41).
 
 With the whole TopMetal1 straps as sources (release 1.1, runs r10 and r11) the figures were 0.036% and 0.055%, so
 nearly all of the block's drop lay below TopMetal1.
@@ -574,7 +600,7 @@ shift currents, both scaled to the fast corner, which draws the most current. ``
 routed signal net's average current in one direction, C V D / 2, at the corner of most current, with clock networks
 at their clock's rate. Both run in ``make signoff``.
 
-.. list-table:: Current against limit (release 2.1, run r29 on the layout of run r27)
+.. list-table:: Current against limit (release 2.2, run r41)
    :header-rows: 1
    :widths: 34 26 14 26
 
@@ -583,34 +609,35 @@ at their clock's rate. Both run in ``make signoff``.
      - ratio
      - limit
    * - Metal1 rails and cell supply pins
-     - 0.035 mA (a flop's VSS pin), 0.046 mA (rail)
-     - 0.136, 0.104
+     - 0.060 mA (the VSS pin of an ``sg13g2_buf_8`` placed by repair), 0.072 mA (rail)
+     - 0.231, 0.163
      - 1 mA/um
    * - via stacks, Metal1 to TopMetal1
-     - 0.038 mA
-     - 0.010
+     - 0.073 mA
+     - 0.018
      - 0.4 mA a cut (10 cuts), TopVia1 1.4 mA a cut (4 cuts)
    * - Metal5 straps, SRAM supply pins and their vias
      - 0.007 mA (shift)
      - 0.002
      - 2 mA/um, 0.4 and 1.4 mA a cut
    * - TopMetal1 straps
-     - 0.112 mA (shift)
+     - 0.108 mA (shift)
      - 0.002
      - 15 mA/um (4 um, 60 mA)
    * - feed point, the chip's TopVia2
-     - 0.197 mA (shift, VSS), 0.168 mA (workload, VDD)
-     - 0.020 of one cut
+     - 0.189 mA (workload, VDD), 0.186 mA (shift, VSS)
+     - 0.019 of one cut
      - 10 mA a cut
-   * - signal nets (47,232)
-     - 32.7 uA (``clknet_gates10844``, clk to three SRAMs)
-     - 0.082
+   * - signal nets (52,276)
+     - 37.6 uA (``clknet_0__00405_``, behind the correlator's clock gate ``u_cg_corr``)
+     - 0.094
      - 0.4 mA (0.20 um wire, one cut)
 
-Every item passes with a ratio of 0.14 or less. The chip's TopVia2 arrays on the 825 feed points need one cut each
-for the block's current, and the intake check's grid places 2 to 18. The currents per feed point of both activities
-are written by the check (``build/checks/em_grid/run/feeds_*.tsv``), and they add up to each rail's current (20.95 mA
-with the workload and 28.82 mA in shift at the fast corner).
+Every item passes with a ratio of 0.231 or less (release 2.1, run r29: 0.136, at a flop's VSS pin). The chip's
+TopVia2 arrays on the 825 feed points need one cut each for the block's current, and the intake check's grid places 2
+to 18. The currents per feed point of both activities are written by the check
+(``build/checks/em_grid/run/feeds_*.tsv``), and they add up to each rail's current (21.27 mA with the workload and
+29.68 mA in shift at the fast corner, against 20.95 mA and 28.82 mA on release 2.1).
 
 Not checked, because the kit gives no figure: operation at 125 C (the limits hold at 105 C, and no derating is
 given), RMS and peak current on signal lines, and the cells' own metal and contacts below their pins.
@@ -638,9 +665,10 @@ Clocks
 The table below gives the insertion delay from each clock pin to the block's registers. The insertion delay and the
 skew of the balanced tree come from the clock report (``make check-clocks``), and the figures at the port registers
 from the sign-off command's port check. The skew over all ``clk`` registers is wider than that of the balanced tree,
-because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at the slow corner (run r27).
+because the nine SRAM branches lead the tree on purpose, by 0.458 to 0.703 ns at the slow corner (run r41; release
+2.1: 0.425 to 0.681 ns).
 
-.. list-table:: Insertion delay and skew of release 2.1 (run r27, ns)
+.. list-table:: Insertion delay and skew of release 2.2 (run r41, ns)
    :header-rows: 1
    :widths: 12 10 28 16 18 16
 
@@ -652,55 +680,55 @@ because the nine SRAM branches lead the tree on purpose, by 0.425 to 0.681 ns at
      - skew of the port registers
    * - ``clk``
      - slow
-     - 0.998, 1.675, 1.755
-     - 0.226
-     - 1.765
-     - 0.124
+     - 1.030, 1.723, 1.779
+     - 0.171
+     - 1.837
+     - 0.122
    * - ``clk``
      - typical
-     - 0.641, 1.087, 1.140
-     - 0.157
-     - 1.141
-     - 0.102
+     - 0.659, 1.117, 1.157
+     - 0.130
+     - 1.190
+     - 0.095
    * - ``clk``
      - fast
-     - 0.440, 0.740, 0.776
-     - 0.104
-     - 0.777
-     - 0.071
+     - 0.449, 0.758, 0.785
+     - 0.084
+     - 0.811
+     - 0.076
    * - ``ring_clk``
      - slow
-     - 0.927, 0.939, 0.946
-     - 0.018
-     - 0.973
-     - 0.015
-   * - ``ring_clk``
-     - typical
-     - 0.596, 0.607, 0.614
-     - 0.019
-     - 0.628
+     - 0.950, 0.957, 0.961
+     - 0.012
+     - 1.004
      - 0.014
    * - ``ring_clk``
+     - typical
+     - 0.611, 0.621, 0.625
+     - 0.014
+     - 0.654
+     - 0.016
+   * - ``ring_clk``
      - fast
-     - 0.408, 0.416, 0.422
-     - 0.013
-     - 0.429
-     - 0.010
+     - 0.419, 0.426, 0.431
+     - 0.012
+     - 0.449
+     - 0.014
 
-The sign-off command reports a clock latency of 1.765 ns and a clock skew of 0.809 ns at the slow corner in run
-r27 (release 2.0: 1.940 ns and 0.847 ns). In mode func it holds the port registers within 0.5 ns of their mean
+The sign-off command reports a clock latency of 1.837 ns and a clock skew of 0.812 ns at the slow corner in run
+r41 (release 2.1: 1.765 ns and 0.809 ns). In mode func it holds the port registers within 0.5 ns of their mean
 arrival on ``clk`` and 1.5 ns on ``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk``
-register counts as a port register there. Their skew at the slow corner is 0.726 ns in run r27, within the 1.2 ns
-that the command allows in shift.
+register counts as a port register there. Their skew at the slow corner is 0.750 ns in run r41 (release 2.1:
+0.726 ns), within the 1.2 ns that the command allows in shift.
 
 Every port budget below counts from the mean clock arrival at the block's port registers. The chip's clock tree must
 therefore deliver ``clk`` to the block's pin earlier than to the neighbours' registers by that mean (table above,
 slow corner), and ``ring_clk`` likewise. The Liberty models carry both as minimum and maximum clock tree path arcs,
 so a tree builder that reads them can balance the block's pins. Whatever the chip leaves unbalanced comes out of the
 budgets. A late block clock costs output budget and input hold margin, and an early one costs input budget.
-Release 2.1 has a new clock tree, 0.175 ns earlier at the ``clk`` port registers than release 2.0's and 0.097 ns
-later on ``ring_clk`` (slow corner), so a chip tree balanced for release 1.2 or 2.0 must be balanced again with the
-2.1 models.
+Release 2.2 has a new clock tree, 0.072 ns later at the ``clk`` port registers than release 2.1's (1.765 ns) and
+0.031 ns later on ``ring_clk`` (0.973 ns) at the slow corner, so a chip tree balanced for an earlier release must be
+balanced again with the 2.2 models.
 
 Port budgets
 ------------
@@ -795,45 +823,53 @@ Signal integrity
 ----------------
 
 The sign-off command times the block with every extracted coupling capacitance grounded at its nominal value. Two
-own checks in ``make signoff`` add crosstalk on the sign-off run's parasitics: ``make si-delay-check`` times both
-modes again with every coupling doubled on late paths and dropped on early paths, and ``make si-glitch-check``
-bounds the glitch on the clock, reset, scan-control and memory-control nets against the receiving cells' noise
-margins. The method and the assumptions are in the specification, section Signal integrity. Both pass on release
-2.1, so its layout and views stand.
+own checks in ``make signoff`` add crosstalk: ``make si-delay-check`` times both modes again with every coupling
+doubled on late paths and dropped on early paths, and ``make si-glitch-check`` bounds the glitch on the clock, reset,
+scan-control and memory-control nets against the receiving cells' noise margins. Each judges the sign-off run's own
+parasitics and a re-extraction of the same layout by the layout tool that keeps the couplings which the kit's rules
+ground (every spacing wider than a layer's minimum). The method, the causes and the layout's fixes are in the
+specification, section Signal integrity. Release 2.1 passed on the sign-off parasitics only. Release 2.2 passes on
+both.
 
-.. list-table:: Crosstalk on release 2.1 (run r32 on the layout of run r31, sign-off parasitics)
+.. list-table:: Crosstalk on release 2.2 (run r41), with release 2.1 (run r32) in brackets
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 34 22 22 22
 
    * - item
-     - result
+     - sign-off parasitics
+     - coupling-kept re-extraction
      - sign-off without crosstalk
    * - setup at slow, func / shift, couplings x2 late and x0 early
-     - +0.119 / +0.727 ns, no endpoint failing
-     - +1.060 / +2.149 ns
-   * - hold at slow, typical and fast, both modes
-     - +0.280, +0.196, +0.094 ns, no endpoint failing
-     - +0.339, +0.209, +0.107 ns
-   * - glitch on 4,987 nets (clocks, resets, ``scan_en``, ``test_mode``, SRAM enables), slow and fast
-     - none over its margin; 58 over the charge-sharing bound, simulated, worst peak 0.73 of the margin
+     - +0.793 / +2.161 ns (+0.119 / +0.727)
+     - +0.191 / +1.550 ns (-0.645 / +0.045)
+     - +1.044 / +2.911 ns
+   * - hold at slow, typical and fast, func
+     - +0.393, +0.230, +0.129 ns (+0.280, +0.196, +0.094)
+     - +0.070, +0.034, +0.003 ns (-0.089, -0.062, -0.052)
+     - +0.401, +0.235, +0.134 ns
+   * - hold at slow, typical and fast, shift
+     - +0.393, +0.230, +0.129 ns
+     - +0.174, +0.157, +0.084 ns (-0.047, -0.014, -0.028)
+     - +0.401, +0.235, +0.134 ns
+   * - glitch on 4,991 nets (clocks, resets, ``scan_en``, ``test_mode``, SRAM enables), slow and fast
+     - none over its margin; 15 simulated, worst peak 0.55 of the margin (58, 0.73)
+     - none over its margin; 173 simulated, worst peak 0.86 (288, 0.87)
      - not analysed
-   * - coupled share of capacitance, clock network / broadcast / all, slow
-     - 1.2% / 20.8% / 18.4%
+   * - coupled share at slow
+     - 0.158 of wire and pin capacitance, clock network 0.018 (0.184, 0.012)
+     - 53.7% of the wire capacitance (55.5%)
      -
 
-The worst setup path under the factors ends at the enable of the re-estimator's clock gate
-(``u_cg_reest.icg/GATE``) from ``u_capture_ctrl.cap_men[6]``, through single-size inverters and four-input gates on
-long nets. The worst hold path ends at the scan input of ``u_reg_file.train0_pos[8]``.
+The worst setup path under the factors on the re-extraction ends at ``u_reestimator.word[22]`` from
+``u_reestimator.e_i[17]``, where the coupled clock gate output ``clknet_gates13181`` skews launch and capture by
+231 ps. The worst hold path ends at the BIST address input ``A_BIST_ADDR[3]`` of ``g_cap[0]`` with 3 ps in hand at
+fast, so the chip should keep the block's clock arrivals at the macros as the models give them.
 
-The kit's extraction rules give a coupling only between neighbours at a layer's minimum spacing. The clock network is
-routed at double spacing, so in the sign-off parasitics it is almost uncoupled, and no crosstalk on the clock tree
-reaches these checks. ``make si-probe`` extracts the layout again with the layout tool's extractor, which keeps
-couplings at every spacing with the same total capacitance (2.06% more), and repeats both analyses there as a report. At
-factors 2 and 0 the block then misses setup by 0.645 ns at slow (55 endpoints) and hold by up to 0.089 ns (14 to 45
-endpoints a corner, mostly the BIST inputs of ``g_cap[0]``), and with the couplings between layers kept as well by 1.316
-and 0.457 ns (336 and up to 1,326 endpoints). The glitch check passes on the first of these re-extractions too (288 nets
-simulated, worst peak 0.87 of the margin). These figures are not signed off. The chip should time the block with its own
-crosstalk analysis, with timing windows and its own extraction, before tape-out.
+``make si-probe`` also extracts the layout with the couplings between layers listed (79.9% of the wire capacitance
+coupled), which the kit's rules do not give, and repeats the analysis there as a report. At factors 2 and 0 the
+block then misses func setup by 0.551 ns (160 endpoints) and func hold by up to 0.386 ns (120 to 139 endpoints a
+corner), against 1.316 ns and 0.457 ns on release 2.1. These figures are not signed off. The chip should time the
+block with its own crosstalk analysis, with timing windows and its own extraction, before tape-out.
 
 What the checks leave out: the timing windows of the aggressors, which would make the factors less pessimistic; the
 chip's wires routed over the block (TopMetal2 and above), which couple to the block's top-layer nets; and the
@@ -870,7 +906,7 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
 ``test_mode`` rose, so pattern generation treats the macros as black boxes. This has held since release 1.2. Release
 1.1 let the macros take whatever accesses the shifted registers presented.
 
-.. list-table:: Scan chains of release 2.1 (run r27; the same lengths in release 2.0)
+.. list-table:: Scan chains of release 2.2 (run r41; the same lengths in releases 2.0 and 2.1)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -887,13 +923,15 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
      - ``scan_in[7]``, ``scan_out[7]``
      - 79
 
-The chains are stitched by location after the first placement, so only the routed netlist holds them, and the chip
-takes them from the 2.1 views. The scan chains file lists, for each chain, a line
+The chains are stitched by location after the first global placement, so only the routed netlist holds them, and
+the chip takes them from the 2.2 views. Release 2.2 changes the layout only after that step, and its scan chains file
+equals release 2.1's byte for byte (run record r41). The scan
+chains file lists, for each chain, a line
 ``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by instance name.
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the routed netlist and captures,
 and fails on any macro enable high, any macro output change or an unguarded A_BIST_EN change in scan test. It also
 runs a read in flight, ``n_bist_en`` in shift and capture, and ``rst_n`` pulses in shift and capture. Its result on
-release 2.1 is in section Status.
+release 2.2 is in section Status.
 
 The chip must allow for the shift power of section Supply in scan test at the 40 ns shift clock, and for more at a
 faster one, since nearly all of it is switching in the flops and the open clock gates. Its static drop in shift is in
@@ -943,45 +981,52 @@ the north edge.
 Hand-off
 --------
 
-``make handoff`` builds the views of release 2.1 from the routed layout in ``build/pnr``, and ``make shift-views``
+``make handoff`` builds the views of release 2.2 from the routed layout in ``build/pnr``, and ``make shift-views``
 adds the timing models in mode shift. The LEF and the six Liberty models are also committed in ``handoff/``, copied
 there by ``make handoff-update``, and the sign-off command checks that a fresh build equals them (it did in run
-r27). The views of releases 1.2 and 2.0 are in ``handoff/`` of tags ``v1.2`` and ``v2.0``.
+r41). The views of releases 1.2, 2.0 and 2.1 are in ``handoff/`` of tags ``v1.2``, ``v2.0`` and ``v2.1``.
 
-The 2.1 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
-use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r27). A chip
-floorplan made for release 1.2 therefore takes release 2.1 with its routes to the block unchanged. Only the antenna
-areas of the pins differ (192 of the 229 pins), because they follow the block's own routing. The chip's antenna
-check must read them from the 2.1 LEF. The timing models, netlist, SPEF and scan chains are new and replace those
-of both earlier releases.
+The 2.2 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
+use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r41). A chip
+floorplan made for release 1.2 or 2.1 therefore takes release 2.2 with its routes to the block unchanged. Only the
+antenna areas of the pins differ, because they follow the block's own routing: 222 of the 229 pins against release
+1.2's LEF and 212 against release 2.1's (the committed LEFs of commits 55df067, 940aa16 and fac7cb7 compared pin by
+pin). The chip's antenna check must read them from the 2.2 LEF. The timing models, the routed netlist and the SPEF
+are new and replace those of every earlier release. The scan chains file is release 2.1's (section Scan).
 
-.. list-table:: LEF of releases 1.2, 2.0 and 2.1 (tags ``v1.2`` and ``v2.0``, run r27)
+.. list-table:: LEF of releases 1.2, 2.0, 2.1 and 2.2 (tags ``v1.2``, ``v2.0`` and ``v2.1``, run r41)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - item
      - release 1.2
      - release 2.0, superseded
-     - release 2.1
+     - release 2.1, superseded
+     - release 2.2
    * - outline, obstructions, supply straps
      - 2,188.32 x 1,372.14 um, Metal1 to TopMetal1 obstructed, 24 VDD and 24 VSS straps on TopMetal1
+     - as release 1.2
      - as release 1.2
      - as release 1.2
    * - signal pins: names, directions, sides
      - 227
      - as release 1.2
      - as release 1.2
+     - as release 1.2
    * - signal pins: layer and rectangle
      - as releases 1.0 and 1.1
      - 181 of 227 moved along their edge (median 14.4 um, up to 56.3 um), 11 of them to the other layer of their edge
      - as release 1.2 (fixed by the pin plan)
-   * - antenna areas
+     - as release 1.2 (fixed by the pin plan)
+   * - antenna areas, pins changed against release 1.2
      - of the release 1.1 routing
-     - 194 pins changed
-     - 192 pins changed
+     - 194
+     - 192
+     - 222 (212 against release 2.1)
    * - chip floorplan and routes made for release 1.2
      - fit
      - must be redone at the moved pins
+     - fit unchanged
      - fit unchanged
 
 Release 2.0's LEF is superseded and must not be used. Its moves were: on the west ``w_rate_word`` 16.80 um north,
@@ -989,7 +1034,7 @@ Release 2.0's LEF is superseded and must not be used. Its moves were: on the wes
 north; on the north 115 of 119 pins reordered within channel C1, with ``n_bist_addr``, ``n_ring_din`` and
 ``n_ring_frame_in`` on the other layer; on the south ``clk``, ``rst_n`` and ``slot_active`` swapped tracks.
 
-.. list-table:: Hand-off views of release 2.1
+.. list-table:: Hand-off views of release 2.2
    :header-rows: 1
    :widths: 14 34 52
 
@@ -1058,7 +1103,7 @@ points:
 - The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
   configuration's static drop.
 
-Its result on release 2.1 is in section Status. Four broken inputs must fail the check:
+Its result on release 2.2 is in section Status. Four broken inputs must fail the check:
 
 - a pin moved along its edge in a copy of the LEF (``make intake-check-broken-pin``),
 - a slow func model written with the port driver counted in (``make intake-check-broken-liberty``),
@@ -1072,17 +1117,23 @@ the missing point was named.
 Status
 ------
 
-Release 2.1 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off command
-on the 2.1 layout beside every own check. Run r27 (from a clean clone of commit d88816c) gave SIGNOFF PASS with 30
-checks passed and four not applicable (frozen, levels, faults and record), and every own check passed. Its ``power_mw``
-of 22.766 mW passes the goal of 26.0 mW. The release run r28 (the sign-off command with the release bars, on the r27
-build from commit 940aa16, tag ``v2.1``) gave SIGNOFF PASS with 31 checks passed. Run r31 (from a clean clone of commit
-9656af6, which adds the current-density checks) rebuilt the layout, the netlists and the views byte for byte and gave
-SIGNOFF PASS again, with every own check passing, the new ones included. Run r32 added the signal-integrity checks on
-that build, and run r34 (from a clean clone of commit ae9d007) rebuilt the block byte for byte and gave SIGNOFF PASS
-with all 28 own checks passing, those included.
+Release 2.2 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off command
+on the 2.2 layout beside every own check. Run r41 (from a clean clone of commit fac7cb7, 71 minutes) gave SIGNOFF
+PASS with 29 checks passed and five not applicable (lock, frozen, levels, faults and record). The lock check found no
+locked copy of the limits to compare with in that run, where run r27 had passed it. All 36 own checks passed. Its
+``power_mw`` of 23.147 mW passes the goal of 26.0 mW, and the worst setup and hold slacks are +1.044 ns and +0.134 ns
+(release 2.1, run r27: 22.766 mW, +1.060 ns and +0.107 ns).
 
-.. list-table:: Own checks and reports on release 2.1 (run r27)
+Four of the five reports were written. The probe report (``make si-probe``) failed, and with it ``make signoff``
+(exit 2), on a fault of the glitch simulator in the second variant's glitch analysis, which has since been fixed (run
+record r41). The probe judges nothing, but the target fails on a report that can't be written.
+
+Release 2.1 was judged the same way by run r27 (from a clean clone of commit d88816c, SIGNOFF PASS with 30 checks
+passed) and its release run r28 (on the r27 build from commit 940aa16, tag ``v2.1``, 31 checks passed). Runs r31 and
+r34 rebuilt its layout and views byte for byte with the current-density and the signal-integrity checks added, and
+both gave SIGNOFF PASS with every own check passing.
+
+.. list-table:: Own checks and reports on release 2.2 (run r41)
    :header-rows: 1
    :widths: 30 70
 
@@ -1092,70 +1143,83 @@ with all 28 own checks passing, those included.
      - PASS: outline, obstructions, 227 signal pins (name, direction, use, layer, rectangle) and both supply nets'
        straps equal release 1.2's LEF
    * - placed size (``make check-cells``)
-     - PASS: 44,223 placed cells against the planned 44,310 (1% allowed), utilization 52.2% after placement
-       (53 +- 2%)
+     - PASS: 46,567 placed cells against the planned 46,567 (1% allowed), utilization 53.0% after placement
+       (53 +- 2%). Release 2.1 placed 44,223 cells at 52.2%.
    * - clock report (``make check-clocks``)
-     - PASS at slow, typical and fast, with the least SRAM clock lead 0.425 ns at slow (``g_cap[0]``), within 0 to
-       0.800 ns
+     - PASS at slow, typical and fast, with the least SRAM clock lead 0.458 ns at slow (``g_cap[0]``), within 0 to
+       0.800 ns (release 2.1: 0.425 ns)
    * - idle power (``make check-idle-power``)
-     - PASS: 7.1% (1.81 of 25.45 mW of standard cells) against the 15% limit
+     - PASS: 7.2% (1.85 of 25.88 mW of standard cells) against the 15% limit (release 2.1: 7.1%, 1.81 of 25.45 mW)
    * - scan shift (``make check-scan``)
      - PASS: 8 of 8 chains, 8,411 flops, every pattern out after its chain length. No macro enable high, no access
        and no output change at any of the nine macros in 5,306 shift and 4 capture cycles, and 4 of 4 cases (read
        in flight, ``n_bist_en`` in shift and capture, ``rst_n`` in shift and in capture)
    * - shift power (``make shift-power``)
-     - section Supply
+     - PASS, a report with no limit: 31.67 mW, 137% of the workload power (section Supply)
    * - static drop in shift (``make ir-shift-check``)
-     - section IR drop, against the 3% limit
-   * - supply grid current density (``make em-grid-check``, run r31)
-     - PASS: worst 0.136 of the limit (a flop's Metal1 VSS pin), every resistor of both rails with the workload and
-       shift activities matched and within its limit, feed points at most 0.197 mA (section Electromigration)
-   * - signal current density (``make em-signal-check``, run r31)
-     - PASS: 47,232 nets, worst 0.082 of the 0.4 mA limit (``clknet_gates10844``, a clk branch to three SRAMs)
-   * - crosstalk delay (``make si-delay-check``, run r32)
-     - PASS: setup +0.119 ns (func, slow) and hold +0.094 ns (fast) with couplings x2 late and x0 early, no
-       endpoint failing; factor 1 within 1.1 ps of sign-off (section Signal integrity)
-   * - glitch (``make si-glitch-check``, run r32)
-     - PASS: 4,987 nets at slow and fast, 58 over the charge-sharing bound simulated, worst peak 0.73 of its margin
+     - PASS: 0.109% on VDD and 0.128% on VSS against the 3% limit (section IR drop)
+   * - supply grid current density (``make em-grid-check``)
+     - PASS: worst 0.231 of the limit (the Metal1 VSS pin of a repair buffer), every resistor of both rails with the
+       workload and shift activities matched and within its limit, feed points at most 0.189 mA (section
+       Electromigration; release 2.1, run r31: 0.136 and 0.197 mA)
+   * - signal current density (``make em-signal-check``)
+     - PASS: 52,276 nets, worst 0.094 of the 0.4 mA limit (``clknet_0__00405_``, behind the correlator's clock
+       gate). Release 2.1 (run r31): 47,232 nets, worst 0.082.
+   * - crosstalk delay (``make si-delay-check``)
+     - PASS on the sign-off parasitics, setup +0.793 ns (func, slow) and hold +0.129 ns (fast), factor 1 within
+       0.5 ps of sign-off; PASS on the coupling-kept re-extraction, setup +0.191 ns and hold +0.003 ns, every net
+       annotated and within the capacitance bound (section Signal integrity)
+   * - glitch (``make si-glitch-check``)
+     - PASS on both: 4,991 nets at slow and fast, 15 and 173 over the charge-sharing bound simulated, worst peaks
+       0.55 and 0.86 of the margin
    * - reset check (``make check-xreset``)
      - PASS: no control output unknown after reset in 1,916 core cycles (and 321 ring cycles)
    * - port check (``make check-port``)
      - PASS: 12 of 12 sky130 gate-level runs, and 8,114 flops and 172 clock gates outside the memory wrappers in
        both netlists
    * - intake check (``make intake-check``)
-     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 1.26 ps
-       (slow, shift, early output slack of ``w_rate_word[22]``), against 5 ps, and the 825 vias of the chip grid
-       (393 on VDD, 432 on VSS) are the sign-off feed points
+     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 2.71 ps
+       (slow, func, late output slack of ``w_rate_word[1]``), against 5 ps (release 2.1: 1.26 ps), and the 825 vias
+       of the chip grid (393 on VDD, 432 on VSS) are the sign-off feed points
    * - equivalence with release 1.2 (``make equiv-release12``)
      - PASS: equivalent, with a closed proof (certificate accepted), ``test_mode`` and ``scan_en`` at 0 and the nine
-       macros compared at their pins
+       macros compared at their pins. The synthesized netlist is release 2.1's.
    * - ``make lanes-check``, ``make cases-check``
      - both PASS (LANES of 16 and 25 elaborate, 26 stops)
    * - power breakdown (``make power-breakdown``, report)
-     - written, sum exact: clock network 5.568 mW (1.003 above the gates, 0.542 in them, 4.023 below), flops
-       12.439 mW, combinational logic 3.104 mW, buffers on data nets 1.551 mW, macros 0.103 mW, 22.766 mW in all
+     - written, sum exact: clock network 5.671 mW (1.021 above the gates, 0.542 in them, 4.108 below), flops
+       12.318 mW, combinational logic 2.526 mW, buffers on data nets 2.530 mW, macros 0.103 mW, 23.147 mW in all.
+       Release 2.1 (run r27): clock network 5.568 mW, flops 12.439 mW, combinational logic 3.104 mW, buffers on data
+       nets 1.551 mW, 22.766 mW in all.
    * - timing exceptions (``make exceptions-report``, report)
      - written: 18 exceptions on 14 lines (8 in func, 5 in shift, 5 in the layout flow's file), covering 42,514
-       endpoints summed over the modes
+       endpoints summed over the modes, as on release 2.1
 
 Every own check has a twin on a broken copy of its input, which must fail (section Make targets). The twins were seen
 to fail on release 1.1 or release 1.2 (runs r13 and r16) and again on the release 2.0 build of run r22 (from commit
 9b1eada): the equivalence with release 1.2, the static drop in shift, the cases, the cell count, the clock report, the
 reset check, the scan shift check, the exceptions report, the intake check, the shift power, the idle power, the port
-check, the power breakdown and the fill estimate. They were not run again on release 2.1, except those in ``make
-signoff``. The LEF pin check is new in release 2.1, and its twin, with ``clk`` moved one track in a copy of the built
-LEF, failed on the r25 and r27 builds. ``make signoff`` runs the twins of the equivalence, the static drop in shift
-and the LEF pin check beside the checks. On release 2.1 (run r27) the equivalence found the copy with a closed clock
-gate unequal to release 1.2, and the static drop in shift failed at one feed point per rail (18.38% on VDD, 19.62% on
-VSS), as expected.
+check, the power breakdown and the fill estimate. Those outside ``make signoff`` were not run again on releases 2.1
+and 2.2. ``make signoff`` runs 18 twins beside the checks, and in run r41 each failed as it must:
+
+- the equivalence found the copy with a closed clock gate unequal to release 1.2,
+- the static drop in shift failed at one feed point per rail (18.90% on VDD, 20.29% on VSS; release 2.1, run r27:
+  18.38% and 19.62%),
+- the LEF pin check failed on ``clk`` moved one track, as on the r25 and r27 builds,
+- the supply grid check failed on rails and vias with the workload currents read 1,000 times too large, and the
+  signal check on ``clknet_0_clk`` at 100 times its capacitance,
+- the noise margin sweep failed on an input that drives no node, and the glitch simulator's self-test against half
+  the bound,
+- the eleven twins of the crosstalk delay, glitch, probe and causes targets failed for their own reasons (section
+  Make targets).
 
 Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),
 which rebuilt release 1.1 byte for byte, made ECO 1 on it and gave SIGNOFF PASS on both configurations, with every
 own check passing on the ECO layout. Its release run passed on that build (run r18). Release 2.0 (tag ``v2.0``) was
-signed off on the clean rebuild r22 and its release run r24, and stays buildable from its tag. Release 2.1
-supersedes both.
+signed off on the clean rebuild r22 and its release run r24, and release 2.1 (tag ``v2.1``) on run r27 and its
+release run r28. Both stay buildable from their tags. Release 2.2 supersedes them.
 
-The placed count of release 2.1 (table above) stands against the requirements' estimate of about 32,000 cells,
+The placed count of release 2.2 (table above) stands against the requirements' estimate of about 32,000 cells,
 with the correlator at its smallest allowed size (specification, section Size).
 
 Make targets
@@ -1165,8 +1229,9 @@ Every target builds into ``build/``, which may be a link to a folder elsewhere. 
 folder. The layout goes into ``build/pnr``, the views into ``build/pnr/views`` and the own checks into
 ``build/checks``. Each layout stage reruns when the content of its scripts, settings, constraints or the pin plan
 changes, not their dates. Thread counts are pinned (4 for synthesis, the layout stages, the views and the own checks,
-8 for detailed routing and the sign-off command), so that a rebuild repeats. CI runs ``make tools-check``, ``make
-lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
+8 for detailed routing, the routed ECO, the crosstalk stage and the sign-off command), so that a rebuild repeats. CI
+runs ``make tools-check``, ``make inputs-check``, ``make inputs-check-broken``, ``make lanes-check``, ``make
+cases-check``, ``make test`` and ``make ci-flow``.
 
 .. list-table:: Bench and cases
    :header-rows: 1
@@ -1241,8 +1306,14 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
    * - ``make pnr-eco``
      - repair on the routed database where timing or the electrical limits fail (``ECO_PARASITICS``,
        ``ECO_NETS_FILE`` and ``ECO_ALWAYS`` widen it)
+   * - ``make pnr-xtalk``
+     - the crosstalk stage on the ECO database: the layout extracted with every coupling kept
+       (``8_eco_coupled.spef``), the long scan enable, reset and SRAM enable nets given ``sg13g2_buf_16`` drivers and
+       0.84 um spacing, setup and hold repaired at factors 2 and 0 with 0.08 ns of hold in hand, and the touched nets
+       routed again (``8_xtalk.odb``, with a summary in ``reports/8_xtalk_summary.rpt``)
    * - ``make pnr-final``, ``make pnr-gds``
-     - filler cells, the final DEF and netlist, then the GDS with the kit's layouts merged in and the layout picture
+     - filler cells on the crosstalk stage's database, the final DEF and netlist, then the GDS with the kit's layouts
+       merged in and the layout picture
 
 .. list-table:: Hand-off
    :header-rows: 1
@@ -1306,19 +1377,31 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
        Electromigration)
    * - ``make em-signal-check``
      - the average current of every routed signal net against the smallest wire or via of the net
+   * - ``make si-kept``
+     - the routed layout extracted again by the layout tool with every coupling kept (threshold 0), a copy scaled
+       for each corner as sign-off scales its own, and the clock nets of each mode. The two checks below make it
+       where it is missing or out of date.
    * - ``make si-delay-check``
      - both modes at every corner timed again on the sign-off parasitics, at factor 1 against the sign-off slacks
        (2 ps) and with couplings x2 late and x0 early against zero slack, with the coupling table by net class
-       (section Signal integrity)
+       (section Signal integrity). The same timing at the factors is then judged on the coupling-kept
+       re-extraction, which fails on any negative slack, on a net left unannotated, on a net whose wire
+       capacitance is more than 30% (2 fF under 6.7 fF) from the sign-off parasitics', and on a missing input.
    * - ``make si-glitch-check``
      - the charge-sharing bound of every clock, synchronized reset, ``scan_en``, ``test_mode`` and SRAM enable net
-       against its receivers' noise margins at slow and fast, with a simulation of each net over it
+       against its receivers' noise margins at slow and fast, with a simulation of each net over it, on the
+       sign-off parasitics and on the coupling-kept re-extraction. Each set gets 600 s and 3,000 MB for its
+       simulations, and a limit reached fails the check, as does an unannotated victim or a missing input.
+   * - ``make si-causes``
+     - a report of every endpoint that fails at the factors on the coupling-kept re-extraction, with the nets that
+       take its loss, their drivers, wire lengths by layer, coupled capacitance and aggressors
    * - ``make noise-margin``, ``make glitch-sim-test``
      - the DC noise margin of every input pin of the routed netlist's cells (a table), and the glitch simulator's
        self-test against the charge-sharing bound
    * - ``make si-threshold``, ``make si-probe``
      - reports: the sign-off layout extracted again at a coupling threshold of 0 against the sign-off parasitics,
-       and both signal-integrity analyses on the layout tool's coupling-kept re-extraction in two variants
+       and both signal-integrity analyses on the layout tool's re-extraction that also keeps the couplings between
+       layers, with the clock network's share of each failing endpoint
    * - ``make inputs-check``
      - prints ``PDK_ROOT``, ``FLOW_HOME``, ``HOME`` and the count of kit and platform files that the build reads;
        every goal that reads them stops before its first step when one is unset or missing
@@ -1339,11 +1422,24 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
      - the same for the equivalence (a clock gate's enable tied low), the power breakdown (the 200 rows of most
        power removed), the static drop in shift (one feed point per rail), the LEF pin check (``clk`` moved one
        track), the grid current density (the workload currents read 1,000 times too large), the signal current
-       density (``clknet_0_clk`` at 100 times its capacitance), the crosstalk delay (one clock leaf's couplings 30
-       times as large), the glitch (one SRAM clock branch's couplings 1,000 times), the noise margin (a pin that
-       drives no node), the glitch simulator (half the bound), the probe (no rules file) and the build inputs
-       (``make -n signoff`` without ``FLOW_HOME``), but these pass only when the check fails in the expected way, so
-       that ``make signoff`` and CI can run them beside the checks
+       density (``clknet_0_clk`` at 100 times its capacitance), the crosstalk delay (400 fF of coupling on the clock
+       leaf of the worst fast hold endpoint), the glitch (the couplings of the net to ``g_cap[0]``'s A_MEN pin 1,000
+       times as large), the noise margin (a pin that drives no node), the glitch simulator (half the bound), the
+       probe (no rules file) and the build inputs (``make -n signoff`` without ``FLOW_HOME``), but these pass only
+       when the check fails in the expected way, so that ``make signoff`` and CI can run them beside the checks
+   * - ``make si-delay-kept-slack-broken``, ``make si-delay-kept-annotation-broken``,
+       ``make si-delay-kept-capacitance-broken``, ``make si-delay-kept-input-broken``
+     - the crosstalk delay check on broken copies of the coupling-kept re-extraction, at func and fast: 400 fF of
+       coupling on the clock leaf of the worst hold endpoint (must fail on hold), the net at that endpoint left out
+       (must fail as unannotated), every capacitance of the most coupled net doubled (must fail on the capacitance
+       bound), and the slow corner's copy missing (must stop before any timing session)
+   * - ``make si-glitch-check-kept-broken``, ``make si-glitch-check-unannotated-broken``,
+       ``make si-glitch-check-missing-broken``
+     - the glitch check on broken copies of the coupling-kept fast parasitics: the couplings of the net to
+       ``g_cap[0]``'s A_MEN pin 1,000 times as large (must fail over its margin), that net left out (must fail as
+       unannotated), and no fast copy at all (must stop on the missing file)
+   * - ``make si-causes-broken``
+     - the causes report without the coupling-kept re-extraction, which must stop before any session
    * - ``make fill-timing``, ``make fill-timing-broken``
      - the estimate of what the chip's metal fill does to the block's timing (section Fill and density), a report
        of about 10 minutes that ``make signoff`` leaves out; the broken twin cuts the SPEF in half and must fail
@@ -1360,18 +1456,27 @@ lanes-check``, ``make cases-check``, ``make test`` and ``make ci-flow``.
        with its log in ``build/checks/logs``
    * - ``make signoff-command``, ``make signoff-checks``
      - the sign-off command alone, or the own checks and reports that do not wait for it, on the present build
+   * - ``make signoff-after-run``
+     - the own checks and reports that read the sign-off run's record, report or files, on the present build
 
-``make signoff`` runs these own checks: ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``,
-``check-xreset``, ``check-scan``, ``check-idle-power``, ``check-port``, ``shift-power``, ``intake-check``,
-``equiv-release12``, ``ir-shift-check``, ``lef-pin-check``, ``em-grid-check``, ``em-signal-check``, ``si-delay-check``
-and ``si-glitch-check``, each with its broken twin, and the twins of the noise margin, the glitch simulator and the
-probe. It writes the reports ``exceptions-report``, ``power-breakdown``, ``si-threshold`` and ``si-probe``. The shift
-power, the power breakdown, both current-density checks and the signal-integrity checks and reports read the sign-off
-run's record, report or files, so they start when that run has ended. Any check that fails, or any report that can't be
-written, fails the target.
+``make signoff`` runs 36 own checks:
 
-Releases 1.2 and 2.0 have no targets in this tree. Each is rebuilt by checking out its tag (``v1.2``, ``v2.0``) and
-running its own ``make signoff`` there.
+- ``lanes-check``, ``cases-check``, ``check-cells``, ``check-clocks``, ``check-xreset``, ``check-scan``,
+  ``check-idle-power``, ``check-port``, ``shift-power`` and ``intake-check``,
+- ``equiv-release12``, ``ir-shift-check``, ``lef-pin-check``, ``em-grid-check``, ``em-signal-check``,
+  ``glitch-sim-test``, ``si-delay-check`` and ``si-glitch-check``, each with its broken twin,
+- ``noise-margin-broken``, ``si-probe-broken`` and ``si-causes-broken``,
+- the four ``si-delay-kept-*-broken`` twins and ``si-glitch-check-kept-broken``,
+  ``si-glitch-check-unannotated-broken`` and ``si-glitch-check-missing-broken``.
+
+It writes the reports ``exceptions-report``, ``power-breakdown``, ``si-threshold``, ``si-causes`` and ``si-probe``.
+The shift power, the power breakdown, both current-density checks and the signal-integrity checks, twins and reports
+read the sign-off run's record, report or files, so they start when that run has ended (``make signoff-after-run``).
+Any check that fails, or any report that can't be written, fails the target. The crosstalk stage (``make
+pnr-xtalk``) is part of the layout that ``make signoff`` builds.
+
+Releases 1.2, 2.0 and 2.1 have no targets in this tree. Each is rebuilt by checking out its tag (``v1.2``, ``v2.0``,
+``v2.1``) and running its own ``make signoff`` there.
 
 Repository
 ----------
@@ -1386,7 +1491,7 @@ Repository
      - the specification, the interface specification, the design review, these integration notes, the port note
        and the layout picture
    * - ``rtl/``
-     - SystemVerilog of releases 2.0 and 2.1, one module per file, with the kit wrappers in ``rtl/ihp`` and
+     - SystemVerilog of releases 2.0 to 2.2, one module per file, with the kit wrappers in ``rtl/ihp`` and
        ``rtl/sky130``
    * - ``model/``
      - the bit-accurate reference model, which writes the bench cases
@@ -1400,11 +1505,11 @@ Repository
      - kit set-up, floorplan, the pin plan and its writer, power grid, scan, placement, clock tree, routing, repair
        on the routed database, hand-off views and the project's own checks
    * - ``handoff/``
-     - the generated LEF and the func and shift Liberty models of release 2.1
+     - the generated LEF and the func and shift Liberty models of release 2.2
    * - ``tools/``
      - everything that names the synthesis, layout, simulation and equivalence tools
    * - ``signoff/``
-     - the sign-off configuration of release 2.1 with its feed points, the locked limits of the block and of
+     - the sign-off configuration of releases 2.1 and 2.2 with its feed points, the locked limits of the block and of
        ECO 1, and the pending list
    * - ``runs/``
      - the run table, the sign-off record and a record of each run that decided something

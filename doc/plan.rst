@@ -1317,22 +1317,27 @@ Signal integrity
 The sign-off command times each corner with the extracted coupling capacitances taken as grounded at their nominal
 value. Two own checks in ``make signoff`` cover what that leaves out. ``make si-delay-check`` times the routed block
 again with every coupling capacitance at the worst Miller factor, and ``make si-glitch-check`` bounds the glitch that
-switching neighbours couple onto the nets where a glitch is a functional fault. Both read the sign-off run's own
-parasitics after the sign-off command. The RTL, pins and layout are those of release 2.1, and the figures below are
-from run r32, the checks on the release 2.1 build of run r31.
+switching neighbours couple onto the nets where a glitch is a functional fault. Both run after the sign-off command,
+first on its own parasitics and then on a re-extraction of the same layout that keeps the couplings which the sign-off
+rules ground (subsection Coupling-kept re-extraction), and a miss on either fails the check.
+
+Release 2.2 has the RTL, the synthesized netlist and the pins of release 2.1 and a new layout, made so that both checks
+pass on the re-extraction as well (subsection Causes of the misses on the first variant). The figures below are of
+release 2.2 from run r41, ``make signoff`` from a clean checkout, unless they name release 2.1, whose figures come
+from runs r32 and r34.
 
 Coupling in the parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off extraction (OpenRCX with the flow's IHP rules, one extraction scaled by 1.12 at slow and 0.88 at fast)
-writes 480,836 coupling capacitances, each under both of its nets. 158,738 of them are above zero. The other
-322,098 are the neighbours whose coupling the rules put into ground capacitance. The rules give a lateral coupling
+writes 535,161 coupling capacitances, each under both of its nets. 168,905 of them are above zero. The other
+366,256 are the neighbours whose coupling the rules put into ground capacitance. The rules give a lateral coupling
 only between neighbours on one layer at the layer's minimum spacing. At 0.42 um and wider, and between wires that
 cross on other layers, the whole capacitance is taken to ground. ``make si-threshold`` extracts the sign-off
 command's layout again with the same rules at a coupling threshold of 0, and every net's ground and coupled
 capacitance comes out the same, so no coupling is lost to the extraction's 0.1 fF threshold.
 
-.. list-table:: Coupled share of the total capacitance, wire and pins (run r32)
+.. list-table:: Coupled share of the total capacitance, wire and pins (run r41)
    :header-rows: 1
    :widths: 34 12 18 12 12 12
 
@@ -1343,42 +1348,41 @@ capacitance comes out the same, so no coupling is lost to the extraction's 0.1 f
      - typical
      - fast
    * - clock networks of ``clk`` and ``ring_clk``, both modes
-     - 1,721
-     - 871 fF
-     - 0.012
-     - 0.011
-     - 0.010
+     - 1,708
+     - 1,313 fF
+     - 0.018
+     - 0.016
+     - 0.014
    * - sample broadcast and reference chain to the lanes
-     - 350
-     - 3,858 fF
-     - 0.208
-     - 0.199
-     - 0.188
+     - 554
+     - 3,352 fF
+     - 0.178
+     - 0.169
+     - 0.159
    * - other signal nets
-     - 45,161
-     - 177,020 fF
-     - 0.198
-     - 0.183
-     - 0.166
+     - 50,014
+     - 154,263 fF
+     - 0.169
+     - 0.156
+     - 0.141
    * - all
-     - 47,232
-     - 181,750 fF
-     - 0.184
-     - 0.170
-     - 0.155
+     - 52,276
+     - 158,928 fF
+     - 0.158
+     - 0.146
+     - 0.132
 
-The twenty nets of most coupling are long data nets of the layout's repair buffering, most of them driven by
-``sg13g2_inv_2`` and ``sg13g2_inv_4``, with 204 to 260 fF coupled at slow (net725 has 260 of 408 fF). The clock network
-is routed with the tree's double-spacing rule (0.44 to 0.56 um), so its coupling is almost all grounded by the rules.
-The ``clk`` and ``ring_clk`` roots have none, and the nine SRAM clock branches 0.2 to 5.4 fF (best rank 6,376 of
-47,232). The broadcast ranks from 876 to 47,186, with a median share of 0.17.
+Release 2.1 had 47,232 nets, 181,750 fF coupled at slow and a share of 0.184. The 5,044 nets more of release 2.2
+come with the buffers of the transition bound and of the crosstalk stage, and the first of these cut the long data
+nets that coupled most. The twenty nets of
+most coupling are now data nets driven by ``sg13g2_buf_4`` and larger cells, with 98 to 135 fF coupled at slow
+(net11275 has 135 of 226 fF), where release 2.1 had ``sg13g2_inv_2`` and ``sg13g2_inv_4`` with 204 to 260 fF. The
+``clk`` and ``ring_clk`` roots have no coupling, and the nine SRAM clock branches 0.2 to 18.3 fF (best rank 1,596 of
+52,276). The broadcast's best rank is 701, with a median share of 0.12.
 
 Because the rules ground the coupling of every net that is not at minimum spacing, the clock network's crosstalk is
-not seen by this extraction. The layout tool's own extractor, with the same rules file, via resistances and corner
-scales, keeps a coupling at every spacing. It gives 2.06% more total capacitance than the sign-off extraction
-(median +1.6 to +2.1% a net over 10 fF), but 55.5% of the wire capacitance is coupled, and 79.6% when it also lists
-the couplings between layers. ``make si-probe`` repeats the delay analysis on both (section Coupling-kept
-re-extraction).
+not seen by this extraction. The clock tree is routed with a double-spacing rule (0.44 to 0.56 um), and the SRAM clock
+branches with 0.84 um.
 
 Crosstalk delay
 ~~~~~~~~~~~~~~~
@@ -1388,59 +1392,63 @@ the committed constraints, that corner's Liberty, 5% OCV, the clock uncertaintie
 session first reads the sign-off parasitics as sign-off does (factor 1). Its worst setup and hold slack must equal
 sign-off's within 2 ps, and its failing endpoints and total negative slack must match them. It then reads them again
 with every coupling capacitance multiplied by 2 for late (max) timing and by 0 for early (min) timing. The check reads
-the change of load of the most coupled net, which must equal that net's coupled capacitance.
+the change of load of the most coupled net, which must equal that net's coupled capacitance. The same sessions then
+read the coupling-kept re-extraction at factor 1 and at factors 2 and 0, and every slack at the factors must be
+positive there too.
 
 The factors assume that every neighbour switches against the victim (late) or with it (early) at the same moment.
 Where the neighbours' timing windows cannot meet the victim's, that is pessimistic. A neighbour with a much faster
 edge than the victim's can push it by more than factor 2 allows, which it then understates. Setup is therefore
 judged with a slowed launch clock and data path against a fast capture clock, and hold the other way.
 
-.. list-table:: Worst slack in ns, factor 1 against sign-off, and at factors 2 and 0 (run r32)
+.. list-table:: Worst slack in ns, factor 1 against sign-off, and at factors 2 and 0 (run r41)
    :header-rows: 1
-   :widths: 16 20 16 16 16 16
+   :widths: 14 18 17 17 17 17
 
    * - mode
      - check
      - sign-off
      - factor 1
      - factors 2 and 0
-     - change
+     - factors 2 and 0, coupling-kept
    * - func
      - setup, slow
-     - 1.0599
-     - 1.0592
-     - 0.1186
-     - -941 ps
+     - 1.0441
+     - 1.0436
+     - 0.7934
+     - 0.1912
    * - func
      - hold, slow, typical, fast
-     - 0.3389, 0.2090, 0.1072
-     - 0.3382, 0.2091, 0.1073
-     - 0.2802, 0.1959, 0.0936
-     - -58, -13, -14 ps
+     - 0.4005, 0.2346, 0.1335
+     - 0.4009, 0.2347, 0.1336
+     - 0.3932, 0.2299, 0.1285
+     - 0.0703, 0.0335, 0.0033
    * - shift
      - setup, slow
-     - 2.1487
-     - 2.1476
-     - 0.7273
-     - -1,420 ps
+     - 2.9113
+     - 2.9108
+     - 2.1610
+     - 1.5499
    * - shift
      - hold, slow, typical, fast
-     - 0.3389, 0.2090, 0.1072
-     - 0.3382, 0.2091, 0.1073
-     - 0.2802, 0.1959, 0.0936
-     - -58, -13, -14 ps
+     - 0.4005, 0.2345, 0.1335
+     - 0.4009, 0.2346, 0.1336
+     - 0.3932, 0.2299, 0.1285
+     - 0.1737, 0.1571, 0.0841
 
-No endpoint fails, and the total negative slack is zero in every mode and corner. Factor 1 is within 1.1 ps of
-sign-off everywhere, with the same 52,785 (func) and 67,835 (shift) endpoints. The factor acts: the load of
-net725 at slow moves from 408.1 fF to 668.2 fF (late) and 147.0 fF (early), by its 260.2 fF of coupling.
+No endpoint fails on either set of parasitics, and the total negative slack is zero in every mode and corner.
+Factor 1 is within 0.5 ps of sign-off everywhere, with the same 52,785 (func) and 67,835 (shift) endpoints. The
+factor acts: the load of net11275 at slow moves from 226.4 fF to 361.8 fF (late) and 90.5 fF (early), by its
+135.4 fF of coupling. On the sign-off parasitics the factors now cost 250 ps of func setup, against 941 ps on release
+2.1 (0.119 ns left), since repair holds every data transition to 0.5 ns at slow.
 
-The worst setup path after the factors runs from ``u_capture_ctrl.cap_men[6]`` to the enable of the re-estimator's
-clock gate, through two ``sg13g2_inv_1``, an ``sg13g2_nor4_1`` and an ``sg13g2_nand4_1`` on long nets. Its slack
-falls from 1.78 to 0.12 ns, since the slow edges of such small cells grow with their load (net8431 has 44 fF
-coupled). The
-worst shift setup path is the ``ring_clk`` to ``clk`` crossing under the 8 ns bound, into ``u_ring_if.read_hold``. The
-worst hold path, from ``u_sync_fsm.loss_event`` into the scan input of ``u_reg_file.train0_pos[8]``, loses 21 ps.
-Setup at typical and fast is listed in the check's report and is 2.37 ns (func) or more.
+The worst setup path on the sign-off parasitics runs from ``u_timing_loop.gap_msb[0]`` to the rate word, and on the
+re-extraction from ``u_reestimator.e_i[17]`` to ``u_reestimator.word[22]``, where the clock gate's output
+``clknet_gates13181`` (41 fF coupled) delays the launch clock by 122 ps and advances the capture clock by 109 ps.
+The worst hold path on the re-extraction ends at ``g_cap[0].u_mem.macro/A_BIST_ADDR[3]`` from ``u_bist_port.m_addr[3]``
+with 3 ps in hand at fast. Of the 234 ps that it loses from factor 1, 81 ps are the clock skew that the coupling makes
+and the rest lie on its data path (net8363 has 41 fF coupled). Across the whole clock network the couplings of the re-extraction move a clock arrival by
++217 / -201 ps at slow, +134 / -125 ps at typical and +83 / -75 ps at fast.
 
 Glitch
 ~~~~~~
@@ -1448,9 +1456,10 @@ Glitch
 A glitch is a functional fault on the nets below, and each is checked at slow (1.08 V) and fast (1.32 V):
 
 - every net of the ``clk`` and ``ring_clk`` networks in both modes, root, clock gate outputs and SRAM branches
-  included (1,721),
-- the reset nets from the two synchronizers' last stages to every reset pin (1,465),
-- the ``scan_en`` tree (1,725) and the ``test_mode`` tree (16), from the ports through buffers and inverters,
+  included (1,708),
+- the reset nets from the two synchronizers' last stages to every reset pin (1,449),
+- the ``scan_en`` tree (1,763) and the ``test_mode`` tree (11), from the ports through buffers, inverters and hold
+  delay cells,
 - the SRAMs' memory, read and write enables and the BIST enables of all nine macros (60).
 
 The peak of a glitch is bounded by charge sharing, VDD times the net's coupled capacitance over its total (wire and
@@ -1464,101 +1473,132 @@ smallest standard-cell margin of the corner, marked as an estimate.
 A net whose bound is over the smallest margin of its receivers is simulated. Its holding driver is the kit cell with
 its inputs at the quiet level, its wire is the extracted RC network, its receivers are their pin capacitances, and
 each aggressor is an ideal ramp at its fastest timed transition, all starting together against the quiet level. The
-net passes when the peak at every receiver stays below that receiver's margin.
+net passes when the peak at every receiver stays below that receiver's margin. The same victims are then judged on
+the coupling-kept re-extraction.
 
-.. list-table:: Glitch bound and simulated peak against the margin (run r32)
+.. list-table:: Glitch bound and simulated peak against the margin (run r41), sign-off parasitics and coupling-kept
    :header-rows: 1
-   :widths: 18 10 24 24 24
+   :widths: 16 10 25 25 24
 
    * - class
      - nets
-     - worst bound, slow / fast
-     - simulated (nets), worst peak
-     - margins, slow / fast
+     - worst bound, slow / fast (of margin)
+     - simulated nets, worst peak (of margin)
+     - coupling-kept: simulated nets, worst peak
    * - clock networks
-     - 1,721
-     - 0.317 / 0.317 V (0.68 / 0.56 of margin)
+     - 1,708
+     - 0.70 / 0.67
      - none needed
-     - 0.452 to 0.470 / 0.536 to 0.567 V
+     - 15 and 8, 0.50
    * - resets
-     - 1,465
-     - 0.460 / 0.483 V (1.01 / 0.90)
-     - 1 at slow, 0.210 V (0.46)
-     - 0.452 to 0.469 / 0.536 to 0.567 V
-   * - ``scan_en``
-     - 1,725
-     - 0.707 / 0.831 V (1.52 / 1.47)
-     - 26 and 21, 0.412 V at fast (0.73)
-     - 0.452 to 0.478 / 0.539 to 0.568 V
-   * - ``test_mode``
-     - 16
-     - 0.169 / 0.200 V (0.36 / 0.36)
+     - 1,449
+     - 0.90 / 0.81
      - none needed
-     - 0.452 to 0.476 / 0.539 to 0.568 V
+     - 7 and 4, 0.24
+   * - ``scan_en``
+     - 1,763
+     - 1.27 / 1.27
+     - 2 and 2, 0.55 (net13382, fast)
+     - 53 and 38, 0.86 (net13405, fast)
+   * - ``test_mode``
+     - 11
+     - 0.57 / 0.55
+     - none needed
+     - 4 and 4, 0.16
    * - SRAM enables
      - 60
-     - 0.750 / 0.900 V (1.66 / 1.68)
-     - 5 and 5, 0.245 V at fast (0.46)
-     - 0.452 / 0.536 V (estimate)
+     - 1.34 / 1.32
+     - 6 and 5, 0.49
+     - 21 and 19, 0.75
 
-Every net passes. 58 of them were over their margin by the bound, and their simulated peaks reach at most 0.73 of the
-margin (``net5738`` of the ``scan_en`` tree, 0.412 against 0.564 V at fast). The cells' margins lie between 0.42 and
-0.44 times VDD at slow and between 0.41 and 0.43 at fast. The smallest are ``sg13g2_buf_4`` A at slow (0.452 V) and
-``sg13g2_sdfrbpq_1`` RESET_B at fast (0.536 V) among the receivers here.
+Every net passes on both sets of parasitics. On the sign-off parasitics 15 of them were over their margin by the
+bound, and their simulated peaks reach at most 0.55 of the margin (``net13382`` of the ``scan_en`` tree, 0.314
+against 0.568 V at fast). On the re-extraction 173 were simulated, and the worst peak is 0.489 V against 0.567 V on
+``net13405`` of the ``scan_en`` tree at fast (70 of 114 fF coupled). The cells' margins lie between 0.42 and 0.44
+times VDD at slow and between 0.41 and 0.43 at fast. The smallest are ``sg13g2_buf_4`` A (0.452 V at slow, 0.539 V
+at fast) and ``sg13g2_sdfrbpq_1`` RESET_B at fast (0.536 V) among the receivers here. On release 2.1, 58 nets were
+simulated on the sign-off parasitics (worst 0.73 of the margin) and 288 on the re-extraction (worst 0.87).
 
 Nets that the constraints hold at one level in every mode are taken as quiet aggressors, grounded in the simulation.
 The nets from ``rst_n`` and ``ring_rst_n`` to the synchronizers' own reset pins lie ahead of the synchronizers and
 are not among the victims, nor are the 370 set and clear pins on the nets of tie cells.
 The margins are DC margins, with no allowance for the glitch's width. The aggressors' own wires are left out, which
-makes their edges faster than they are.
+makes their edges faster than they are. The glitch simulations of each check have a wall-time budget of 600 s and a
+disk limit of 3,000 MB, and a victim left unsimulated fails the check. In run r41 they took 88 s (346 runs) on the
+re-extraction.
 
 Coupling-kept re-extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make si-probe`` is a report, not a check. It times the block at factor 1 and at factors 2 and 0 on the layout tool's
-re-extraction in two variants, and it splits each failing endpoint's loss into what the clock network's coupling and
-the other nets' coupling cause alone. It also runs the glitch analysis on the first variant. The second variant's
-victims have hundreds of aggressors each, and its glitch analysis had not ended after 50 minutes, so it is left
-out.
+The layout tool's own extractor, with the sign-off rules file, the kit's via resistances and the sign-off corner scales,
+keeps a coupling at every spacing (``make si-kept``). This is the first variant. On release 2.2 it gives 2.32% more
+wire capacitance than the sign-off extraction at every corner (median +1.5 to +2.0% a net over 10 fF, 99th percentile
+12%, largest +21.9% on a short clock leaf), and 53.7% of the wire capacitance is coupled, against 2.06% and 55.5% on
+release 2.1. Both checks judge it as they judge the sign-off parasitics, with these conditions of their own:
 
-.. list-table:: Crosstalk delay on the re-extractions, worst slack in ns with failing endpoints (run r32)
+- every net of the layout with a driver and a load must be annotated at every corner,
+- each net's wire capacitance (ground and coupled, without pins) must stay within 30% of the same net's in the sign-off
+  parasitics, or within 2 fF for a net under 6.7 fF,
+- the extraction and each of its scaled copies must be there, and the extraction's log must end without an error.
+
+The bound was set on release 2.1, where the largest change of a net over 6.7 fF was +24.0% and no smaller net moved by
+more than 1.3 fF. It leaves a quarter of headroom over the first and half again over the second, and still catches a
+wrong scale, a wrong rules file or a net that lost its couplings. On release 2.2 the largest change is +21.9%. Factor
+1 on the re-extraction is not held to sign-off. It times within 67 ps of it (func setup 0.977 against 1.044 ns).
+
+``make si-probe`` is a report, not a check. It extracts the layout a second time with the couplings between layers
+listed as well (the second variant, 79.9% of the wire capacitance coupled, 1,836,032 coupling pairs), times it at
+factor 1 and at factors 2 and 0, splits each failing endpoint's loss into what the clock network's coupling and the
+other nets' coupling cause alone, and runs the glitch analysis on every victim with simulations inside a wall-time
+budget of 1,200 s. The rules give no coupling between layers, and factor 2 on hundreds of crossing aggressors at once
+is not a bound that a layout is held to, so the second variant is not signed off.
+
+.. list-table:: Crosstalk delay at factors 2 and 0, worst slack in ns with failing endpoints, release 2.1 (run r32) and 2.2 (run r41)
    :header-rows: 1
-   :widths: 28 18 27 27
+   :widths: 24 19 19 19 19
 
    * - check
-     - sign-off parasitics, factors 2 and 0
-     - re-extraction, 55.5% coupled
-     - re-extraction with layer couplings, 79.6% coupled
+     - first variant, 2.1
+     - first variant, 2.2
+     - second variant, 2.1
+     - second variant, 2.2
    * - func setup, slow
-     - 0.119
      - -0.645 (55)
+     - +0.191
      - -1.316 (336)
+     - -0.551 (160)
    * - func hold, slow / typical / fast
-     - 0.280 / 0.196 / 0.094
      - -0.089 / -0.062 / -0.052 (14 / 21 / 45)
+     - +0.070 / +0.034 / +0.003
      - -0.457 / -0.284 / -0.190 (976 / 1,162 / 1,326)
+     - -0.386 / -0.239 / -0.158 (139 / 132 / 120)
    * - shift setup, slow
-     - 0.727
-     - 0.045
+     - +0.045
+     - +1.550
      - -0.790 (4)
+     - +0.959
    * - shift hold, slow / typical / fast
-     - 0.280 / 0.196 / 0.094
      - -0.047 / -0.014 / -0.028 (1 / 3 / 18)
+     - +0.174 / +0.157 / +0.084
      - -0.335 / -0.190 / -0.141 (540 / 688 / 824)
+     - -0.208 / -0.091 / -0.062 (77 / 66 / 51)
 
-On the first variant every glitch victim passes. The clock network is 15 to 19% coupled there, 288 nets are over
-the bound, and the simulated peaks reach 0.87 of the margin at most (``scan_en`` tree, fast), 0.34 on the clock
-network.
+The glitch analysis of the second variant judges the same 4,991 victims at slow and fast. In run r41 it ended on a
+fault of the glitch simulator, since fixed, after simulating 1,202 of the 1,281 victims over the bound within its
+budget. Three of those were over their margin, the worst ``net13405`` of the ``scan_en`` tree at 1.05 of its margin
+at fast, which passes at 0.86 on the first variant (run record r41). Those figures are from the faulty run and are
+not complete.
 
-At factor 1 both re-extractions time within 83 ps of sign-off. With the factors, setup misses come from slow data
-nets: with only the data nets' coupling factored, 3 of the 55 setup endpoints fail, and with only the clock
-network's none. The hold misses of the first variant lie on the BIST inputs of ``g_cap[0]`` behind the coupled clock
-branch ``clknet_gates10844`` (68 fF coupled), and each needs both kinds of coupling. In the second variant the clock
-network alone fails 73 to 356 hold endpoints a corner, which is skew from coupling on the tree.
+In the second variant the clock network's coupling moves a clock arrival by +406 / -391 ps at slow, +254 / -241 ps at
+typical and +161 / -147 ps at fast. With only the clock network's coupling factored, no func endpoint fails at slow
+or typical and one fails at fast (one a corner in shift), where release 2.1 failed 73, 204 and 356 func hold
+endpoints that way. With only the other nets' coupling factored, 30 func setup endpoints fail and no hold endpoint.
+The remaining misses need both. The worst func setup path of the second variant loses 652 ps to skew, and the worst
+hold path at slow 488 ps.
 
-These results are not signed off. They show that the block passes the worst-case Miller bound on the kit's extraction
-rules, and that its timing does not on an extraction that keeps the couplings those rules ground. Which one holds in
-silicon depends on coupling that the rules do not model and on timing windows that the bound does not use.
+These results are not signed off. Which of the extractions holds in silicon depends on coupling that the rules do not
+model and on timing windows that the bound does not use. The block passes the worst-case Miller bound on the first
+variant, and on the second it does not.
 
 Causes of the misses on the first variant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1650,6 +1690,13 @@ Fixes, each derived from these figures and made in the layout scripts:
   wire's own resistance lies between it and the far receivers. The crosstalk stage therefore routes the 106 control
   nets whose driver it sizes again at the SRAM clock branches' spacing of 0.84 um (run r38, a trial on the r37
   build: both glitch checks and the delay check pass, worst peak 0.86 of the margin).
+
+On release 2.2 (run r41) no endpoint of the first variant fails, and ``make si-causes`` lists none. The fixes cost
+2,344 placed cells (the transition bound), 2,468 cells of the crosstalk stage (nearly all hold buffers, 3,045 hold
+repair cells routed against 459 on release 2.1), 6.7% of standard-cell area and 0.38 mW of workload power. Fast
+hold on the first variant keeps only 3 ps, at the BIST address input of ``g_cap[0]``. The stage repaired with
+0.08 ns in hand on the placement estimate of its new wires, and the routed extraction gives less. The second variant
+still fails (subsection Coupling-kept re-extraction), and the layout tool's own crosstalk repair was not tried.
 
 Test
 ----
@@ -1981,7 +2028,7 @@ measured one of release 2.0: 38,169 synthesized and 44,310 placed cells (run r22
 of run r21 byte for byte).
 
 Release 2.2 keeps that RTL and netlist. Its repair holds data transitions to 0.5 ns at slow against crosstalk
-(section Signal integrity), which buffers long nets at placement: the block places at 46,567 cells (runs r35 and r37), and
+(section Signal integrity), which buffers long nets at placement: the block places at 46,567 cells (runs r37 and r41), and
 that is the planned size from release 2.2 on.
 
 Buffers and inverters

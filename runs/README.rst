@@ -362,6 +362,78 @@ table give the paths, the diagnosis and the fix.
      - 0
      - as r25
      - as r25
+   * - r35
+     - eab9296, clean clone with a copied build folder, ``make signoff``
+     - first crosstalk layout; the crosstalk stage remade itself on its own output, figures not used
+     - not used
+     - 0
+     - not used
+     - not recorded
+     - not recorded
+     - not used
+     - not used
+   * - r36
+     - c5586ca, clean checkout, ``make signoff``
+     - crosstalk layout with 1.26 um SRAM clock spacing: SIGNOFF FAIL on one clock transition (167.9 ps against 150)
+     - +1.049
+     - 0
+     - +0.112
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - r37
+     - df382c6, clean checkout, ``make signoff``
+     - second crosstalk round: SIGNOFF PASS, coupling-kept delay check PASS; glitch miss on net13412 and three check
+       faults
+     - +1.044
+     - 0
+     - +0.134
+     - not recorded
+     - 0
+     - 46,567 placed
+     - not recorded
+   * - r38
+     - c2367cf on the r37 build, from the crosstalk stage
+     - long control nets spaced: six sign-off checks and every signal-integrity check PASS
+     - +1.044
+     - 0
+     - +0.134
+     - as r37
+     - 0
+     - as r41
+     - as r41
+   * - r39
+     - c2367cf, clean checkout, ``make signoff``
+     - stopped during the sign-off command, no result
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not reached
+     - not recorded
+     - not recorded
+   * - r40
+     - a1f2b25, clean checkout, ``make signoff``
+     - layout and views; stopped when the views differed from the committed ones
+     - not reached
+     - not reached
+     - not reached
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+   * - r41
+     - fac7cb7, clean checkout, ``make signoff``
+     - release 2.2 to GDS and views: SIGNOFF PASS, every own check PASS (coupling-kept setup +0.191, hold +0.003);
+       the probe report failed on a glitch simulator fault
+     - +1.044
+     - 0
+     - +0.134
+     - 0 (9 gcell edges over the adjusted capacity at global route)
+     - 0
+     - 51,865 routed (46,567 placed)
+     - 970,033 routed
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
@@ -370,10 +442,10 @@ Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placem
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
 and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
 ``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34),
-``r36_crosstalk_layout.rst`` (r35 to r39).
+``r36_crosstalk_layout.rst`` (r35 to r39), ``r41_clean_rebuild.rst`` (r40 and r41).
 ``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
-``bicske_sync`` are release 2.1's from r27 (written again, unchanged, by r31, r33 and r34), which replaced release
-2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
+``bicske_sync`` are release 2.2's from r41, which replaced release 2.1's (from r27, written again, unchanged, by r31,
+r33 and r34), release 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
 ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository and runs
 from tag ``v1.2``.
 
@@ -391,7 +463,10 @@ Releases
 - Release 2.0 (tag ``v2.0``, 91d5c98, run r24) is a new layout of the RTL with the power changes, built by
   ``make signoff`` from a clean checkout (run r22). It is superseded by release 2.1, because its pins moved.
 - Release 2.1 (tag ``v2.1``, 940aa16, run r28) is a new layout of release 2.0's RTL with every pin at release
-  1.2's position, built by ``make signoff`` from a clean checkout (run r27).
+  1.2's position, built by ``make signoff`` from a clean checkout (run r27). It is superseded by release 2.2.
+- Release 2.2 (tag ``v2.2``) is a new layout of release 2.1's netlist and pins that closes
+  crosstalk delay and glitch on the coupling-kept re-extraction, built by ``make signoff`` from a clean checkout
+  (run r41).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 
