@@ -868,7 +868,9 @@ fast, so the chip should keep the block's clock arrivals at the macros as the mo
 ``make si-probe`` also extracts the layout with the couplings between layers listed (79.9% of the wire capacitance
 coupled), which the kit's rules do not give, and repeats the analysis there as a report. At factors 2 and 0 the
 block then misses func setup by 0.551 ns (160 endpoints) and func hold by up to 0.386 ns (120 to 139 endpoints a
-corner), against 1.316 ns and 0.457 ns on release 2.1. These figures are not signed off. The chip should time the
+corner), against 1.316 ns and 0.457 ns on release 2.1, and the glitch simulation puts two ``scan_en`` nets and the
+BIST enable of ``g_cap[4]`` over their margin at fast, the worst at 1.05 of it (run r42). These figures are not
+signed off. The chip should time the
 block with its own crosstalk analysis, with timing windows and its own extraction, before tape-out.
 
 What the checks leave out: the timing windows of the aggressors, which would make the factors less pessimistic; the
@@ -1125,8 +1127,11 @@ locked copy of the limits to compare with in that run, where run r27 had passed 
 (release 2.1, run r27: 22.766 mW, +1.060 ns and +0.107 ns).
 
 Four of the five reports were written. The probe report (``make si-probe``) failed, and with it ``make signoff``
-(exit 2), on a fault of the glitch simulator in the second variant's glitch analysis, which has since been fixed (run
-record r41). The probe judges nothing, but the target fails on a report that can't be written.
+(exit 2), on a fault of the glitch simulator in the second variant's glitch analysis (run record r41). With the fault
+fixed, run r42 (from a clean clone of commit 8a0e7b9, tag ``v2.2``) rebuilt the layout, netlists and views byte for
+byte, gave SIGNOFF PASS with 30 checks passed (lock included) and every own check with the same figures, wrote all
+five reports and ended with exit 0. The release run r43 (the sign-off command with the release bars on the r42
+build) gave SIGNOFF PASS with 31 checks passed, the record check included.
 
 Release 2.1 was judged the same way by run r27 (from a clean clone of commit d88816c, SIGNOFF PASS with 30 checks
 passed) and its release run r28 (on the r27 build from commit 940aa16, tag ``v2.1``, 31 checks passed). Runs r31 and

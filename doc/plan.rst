@@ -1583,11 +1583,49 @@ is not a bound that a layout is held to, so the second variant is not signed off
      - -0.335 / -0.190 / -0.141 (540 / 688 / 824)
      - -0.208 / -0.091 / -0.062 (77 / 66 / 51)
 
-The glitch analysis of the second variant judges the same 4,991 victims at slow and fast. In run r41 it ended on a
-fault of the glitch simulator, since fixed, after simulating 1,202 of the 1,281 victims over the bound within its
-budget. Three of those were over their margin, the worst ``net13405`` of the ``scan_en`` tree at 1.05 of its margin
-at fast, which passes at 0.86 on the first variant (run record r41). Those figures are from the faulty run and are
-not complete.
+The glitch analysis of the second variant judges the same 4,991 victims at slow and fast. In run r42 all 1,281
+victims over the bound were simulated within the budget (1,188 s, 2,562 runs), and none was left unsimulated:
+
+.. list-table:: Glitch on the second variant (run r42, a report), worst peak of the margin, slow / fast
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - class
+     - nets
+     - simulated, slow / fast
+     - worst peak
+     - worst net
+   * - clock networks
+     - 1,708
+     - 399 / 160
+     - 0.55 / 0.71
+     - ``_00389_`` (profile SRAM branch)
+   * - resets
+     - 1,449
+     - 75 / 42
+     - 0.58 / 0.53
+     - ``net6678``
+   * - ``scan_en``
+     - 1,763
+     - 289 / 202
+     - 1.00 / 1.05
+     - ``net13327``, ``net13405``
+   * - ``test_mode``
+     - 11
+     - 6 / 6
+     - 0.20 / 0.23
+     - ``net11248``
+   * - SRAM enables
+     - 60
+     - 54 / 48
+     - 0.80 / 1.00
+     - ``net169``
+
+Three victims are over their margin at fast: ``net13405`` (0.597 V against 0.567 V, 84 of 114 fF coupled) and
+``net5100`` (0.588 against 0.564 V) of the ``scan_en`` tree, and ``net169`` to ``g_cap[4]``'s A_BIST_EN (0.5361
+against the estimated 0.5358 V). At slow ``net13327`` reaches its margin to within 0.1 mV. On the first variant the
+same nets peak at 0.86 of the margin at most. The second variant's glitch is a report, and the layout was not
+changed for it.
 
 In the second variant the clock network's coupling moves a clock arrival by +406 / -391 ps at slow, +254 / -241 ps at
 typical and +161 / -147 ps at fast. With only the clock network's coupling factored, no func endpoint fails at slow

@@ -434,6 +434,26 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 51,865 routed (46,567 placed)
      - 970,033 routed
+   * - r42
+     - 8a0e7b9, clean checkout, ``make signoff``
+     - release 2.2 rebuilt byte for byte: SIGNOFF PASS (lock included), every own check PASS, every report written
+     - +1.044
+     - 0
+     - +0.134
+     - as r41
+     - 0
+     - as r41
+     - as r41
+   * - r43
+     - 8a0e7b9 (r42 build), release 2.2
+     - whole sign-off with the release bars: SIGNOFF PASS, 31 passed
+     - +1.044
+     - 0
+     - +0.134
+     - as r41
+     - 0
+     - as r41
+     - as r41
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
@@ -442,9 +462,9 @@ Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placem
 ``r19_power_recovery.rst``, ``r20_flow_trial.rst``, ``r22_clean_rebuild.rst`` (r21 and r22), ``r23_release.rst`` (r23
 and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
 ``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34),
-``r36_crosstalk_layout.rst`` (r35 to r39), ``r41_clean_rebuild.rst`` (r40 and r41).
+``r36_crosstalk_layout.rst`` (r35 to r39), ``r41_clean_rebuild.rst`` (r40 and r41), ``r42_release.rst`` (r42 and r43).
 ``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
-``bicske_sync`` are release 2.2's from r41, which replaced release 2.1's (from r27, written again, unchanged, by r31,
+``bicske_sync`` are release 2.2's from r41 (written again, unchanged, by r42), which replaced release 2.1's (from r27, written again, unchanged, by r31,
 r33 and r34), release 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
 ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository and runs
 from tag ``v1.2``.
@@ -464,9 +484,9 @@ Releases
   ``make signoff`` from a clean checkout (run r22). It is superseded by release 2.1, because its pins moved.
 - Release 2.1 (tag ``v2.1``, 940aa16, run r28) is a new layout of release 2.0's RTL with every pin at release
   1.2's position, built by ``make signoff`` from a clean checkout (run r27). It is superseded by release 2.2.
-- Release 2.2 (tag ``v2.2``) is a new layout of release 2.1's netlist and pins that closes
+- Release 2.2 (tag ``v2.2``, 8a0e7b9, run r43) is a new layout of release 2.1's netlist and pins that closes
   crosstalk delay and glitch on the coupling-kept re-extraction, built by ``make signoff`` from a clean checkout
-  (run r41).
+  (runs r41 and r42).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 

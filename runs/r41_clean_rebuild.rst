@@ -74,8 +74,8 @@ when the aggressors started. The two checks met no such victim, since every one 
 self-test (``make glitch-sim-test``) has a line driven by a flop in reset, which failed with the old choice (1.067 V
 at slow) and passes with the new one. The analysis had then simulated 1,202 of the 1,281 victims over the bound,
 spent its 1,200 s budget and left 79 unsimulated. Three were over their margin, the worst ``net13405`` of the
-``scan_en`` tree at 1.05 of its margin (0.597 V against 0.567 V at fast). These figures come from the faulty run and
-are not a report.
+``scan_en`` tree at 1.05 of its margin (0.597 V against 0.567 V at fast). These figures come from the faulty run. The
+complete analysis is in run record r42.
 
 Release 2.2 against release 2.1
 -------------------------------
@@ -119,7 +119,7 @@ release 2.2 figures from run r41.
      - 173, 0.86
    * - glitch, second variant (report)
      - not run
-     - not finished in r41 (see above)
+     - 1,281 simulated, 3 over the margin, worst 1.05 (run r42)
    * - coupled share of the total capacitance at slow, sign-off parasitics (clock network / all)
      - 0.012 / 0.184
      - 0.018 / 0.158
