@@ -1,5 +1,5 @@
-r42 and r43: release 2.2
-========================
+r42 to r44: release 2.2
+=======================
 
 r42: commit 8a0e7b9, clean checkout
 -----------------------------------
@@ -68,3 +68,18 @@ DRC on the same GDS (1,737 s against 609 s here). Density was not checked in eit
 
 Not run here: the own checks, which ran in run r42 on the same build, the fill timing estimate, and the twins that
 ``make signoff`` leaves out.
+
+r44: closing run, commit aa8812c
+--------------------------------
+
+Run r44 is ``make signoff`` from a clean clone of commit aa8812c, which adds the records of runs r42 and r43 and the
+release commit to the documents, with ``HOME`` an empty folder. It ran from 20:37 to 21:47 UTC (70 minutes) and ended
+with exit 0: SIGNOFF PASS with 30 checks passed (lock included) and frozen, levels, faults and record not applicable,
+all 36 own checks and twins passed, and all five reports were written. The DEF, the routed netlist, the SPEF, the LEF,
+the Liberty models and the scan chains file are byte for byte those of run r42, and the sign-off record is unchanged.
+The GDS file differs, since it carries the date when it was written, and was not compared further. Every figure of
+both crosstalk checks and of the probe's second variant, timing and glitch, equals run r42's, apart from run times.
+CI (``.ci/run``) passed on a clean clone of the same commit with ``HOME`` unset, in 6 minutes, while r44 ran.
+
+The commit after aa8812c changes only this record, the runs table and the README. The release run was not repeated on
+the r44 build.
