@@ -258,9 +258,10 @@ Sample interval and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The resampler delivers a sample every 5 or 6 cycles (5.5 on average). A sample presented fewer than 5 cycles after the
-previous accepted sample is an overrun. It is still derotated, counted by the field timer, captured and sent east with
-the same 7-cycle latency, but the correlator skips it and ``STATUS.overrun`` is set. This holds whether or not
-``slot_active`` is high. The first sample after a core reset is never an overrun.
+previous accepted sample is an overrun. It is still counted by the field timer and, with ``slot_active`` high in its
+port cycle, derotated, captured and sent east with the same 7-cycle latency, but the correlator skips it.
+``STATUS.overrun`` is set whether or not ``slot_active`` is high. The first sample after a core reset is never an
+overrun.
 
 A sample presented one cycle after the previous one is rotated by *P*\ :sub:`n-1`, the previous sample's own
 accumulated phase (section Derotation), even when that sample was itself rotated by an earlier one's. From two cycles
@@ -322,8 +323,12 @@ Time slots
 ----------
 
 ``slot_active`` is registered every cycle. The run state follows it two cycles later and is forced low while memory
-test is active or being entered. A sample is correlated and captured if run is high in its S4 cycle. The NCO, the field timer, the loops, the ring and the register file keep running
-whatever the slot, so a sample's phase and flags do not depend on it.
+test is active or being entered. A sample is correlated and captured only if ``slot_active`` was high in its port
+cycle (so that it is sent east) and run is high in its S4 cycle. A sample presented while ``slot_active`` is low is
+never correlated or captured, even when ``slot_active`` rises in the next two cycles and run is therefore high in its
+S4 cycle: it counts as a sample with run low, so a span start, a search period start or a capture start on it is
+dropped. The NCO, the field timer, the loops, the ring and the register file keep running whatever the slot, so a
+sample's phase and flags do not depend on it.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +337,8 @@ whatever the slot, so a sample's phase and flags do not depend on it.
    * - event
      - behaviour
    * - ``slot_active`` low in cycle *t*
-     - the sample presented in cycle *t* is accepted (NCO, field timer, overrun) but not sent east
+     - the sample presented in cycle *t* is accepted (NCO, field timer, overrun) but not sent east, correlated or
+       captured
    * - samples already sent before the fall
      - leave normally, the last one 7 cycles after its port cycle; ``e_out_tvalid`` then stays low
    * - span being correlated when run falls
@@ -403,8 +409,9 @@ Each symbol covers two samples, and a symbol bit of 1 is +1 and 0 is -1.
 Correlation and sync state
 --------------------------
 
-Only correlated samples (accepted, not an overrun, run high) advance the correlator. A span start that falls on an
-overrun is taken at the next correlated sample. A start that falls on a sample with run low is dropped, so only an
+Only correlated samples (accepted with ``slot_active`` high, not an overrun, run high in S4) advance the correlator.
+A span start that falls on an overrun is taken at the next correlated sample. A start that falls on a sample with run
+low, or on a sample presented while ``slot_active`` is low (section Time slots), is dropped, so only an
 overrun defers a start. When overruns defer several span starts to one correlated sample, the latest of them is
 correlated, and the others are dropped and not counted.
 
@@ -486,7 +493,8 @@ Capture and re-estimate
 -----------------------
 
 In lock, with run high and no memory test, each span is captured into a free window (A before B) from its capture
-start at position *E* - 16. The window holds the *L* + 32 consecutive accepted samples from that start, word *k*
+start at position *E* - 16. A capture start on a sample presented while ``slot_active`` is low is dropped as with run
+low: the span is neither captured nor counted in ``SPAN_SKIP``. The window holds the *L* + 32 consecutive accepted samples from that start, word *k*
 the *k*-th of them (*k* = 0 to *L* + 31), even if the timer is loaded while the window is captured. A capture start
 that falls on a decision sample sees the state before that decision. A capture that is running, or a window that has
 closed, when the state leaves lock goes on as usual: the capture ends, and the window is re-estimated and applied.

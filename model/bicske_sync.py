@@ -154,6 +154,7 @@ class BicskeSync:
         self.overrun = False
         self.loss_event = False
         self.run = True
+        self.live = True
         self.flush = False
 
         self.n = 0
@@ -258,11 +259,13 @@ class BicskeSync:
 
     def step(self, gap, slot, tdata, run=None):
         """slot is slot_active in the sample's port cycle, which decides whether it is sent east.
-        run is slot_active two cycles later, which the run state holds when the sample reaches S4,
-        and decides whether it is correlated and captured. It is slot unless slot_active moves
-        within two cycles after the port cycle."""
+        run is slot_active two cycles later, which the run state holds when the sample reaches S4.
+        It is slot unless slot_active moves within two cycles after the port cycle. A sample is
+        correlated and captured only if both are high, and one with slot low counts as a sample
+        with run low, because run was low two cycles after its port cycle."""
         first = self.n == 0
         run = slot if run is None else run
+        live = bool(slot) and bool(run)
         self.cycle += gap
         if not first and gap < OVERRUN_INTERVAL - 1:
             raise TimingAmbiguity("sample %d follows after %d cycles, below the 4 the model handles"
@@ -284,22 +287,23 @@ class BicskeSync:
             self.outputs.append((tuser, word))
 
         # RUN STATE
-        if self.run and not run:
+        if self.live and not live:
             self.log("run low")
             self.guard_drop("run falls")
             if self.capture is not None:
                 self.log("capture into window %s dropped" % "AB"[self.capture.ident])
                 self.windows[self.capture.ident] = None
                 self.capture = None
-        elif run and not self.run:
+        elif live and not self.live:
             self.log("run high")
         self.run = bool(run)
+        self.live = live
 
         # SYNC DECISIONS AND SPAN STARTS
-        correlated = self.run and not overrun
-        if overrun and self.run and self.fsm.span is None and (state == SEARCH or self.starts_here(seg, smp)):
+        correlated = live and not overrun
+        if overrun and live and self.fsm.span is None and (state == SEARCH or self.starts_here(seg, smp)):
             raise TimingAmbiguity("span or search period start on the overrun sample %d" % self.n)
-        event = self.fsm.step(seg, smp, parity, not overrun, self.run, self.fsm_registers(), self.result)
+        event = self.fsm.step(seg, smp, parity, not overrun, live, self.fsm_registers(), self.result)
         if event["drop"]:
             if self.reference is not None or self.fsm.span is None:
                 self.log("correlation dropped")
@@ -328,13 +332,6 @@ class BicskeSync:
         if load is not None and event["decide"] != "search":
             self.guard_retime(seg, smp, load)
 
-        # A sample that is not sent east never reaches S4, so the correlator would take whatever S4
-        # last held. The interface specification gives no value for it.
-        if correlated and not slot:
-            if self.fsm.span is not None or self.fsm.periods or event["start"] or event["search_start"]:
-                raise TimingAmbiguity("sample %d is not sent east but is correlated with a reference "
-                                      "running" % self.n)
-
         # CORRELATOR
         if correlated:
             ref = OFF
@@ -352,7 +349,7 @@ class BicskeSync:
             self.cn += 1
 
         # CAPTURE
-        if self.run and state == LOCK:
+        if live and state == LOCK:
             segs = self.regs[A_FIELD_SEGS]
             for span in self.locked_spans():
                 if (seg, smp) == tuple(capture_start(span, segs)):

@@ -127,7 +127,7 @@ def idle():
     #   at 3649, and the next field sync and training span must be captured.
     # - 4861 to 5980: the long stretch for the idle power window, which opens after the update of
     #   the window that closed at 4801. slot_active rises one cycle after sample 5980, so that
-    #   sample is correlated but not sent.
+    #   sample is neither sent nor correlated, although run is high in its S4 cycle.
     # - From 6466: slot_active falls two cycles after the port cycle of sample 6465, the last word
     #   of the next training window, so that word is sent east but not captured. The window is
     #   dropped and no update comes at 6977. CAR_FREQ and then FIELD_SEGS are written between
