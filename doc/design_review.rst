@@ -168,7 +168,9 @@ the Top-level testbench document (section Gating review cases).
        pipeline, and the stage flags could load one stage late.
      - ambiguity
      - A sample is sent if ``slot_active`` is high in its port cycle and correlated and captured if it is high
-       two cycles later; flags load with the valid bit of the stage they come from. Plan and model changed.
+       two cycles later; flags load with the valid bit of the stage they come from. Plan and model changed. From
+       release 2.4 a sample must also have been sent to be correlated or captured (interface specification,
+       section Time slots).
      - ``idle``, ``doppler`` (slot edges at chosen cycles)
    * - G3
      - The capture gate's enable, capture busy, cannot start, skip or release a window.
