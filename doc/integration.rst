@@ -1416,10 +1416,12 @@ cases-check``, ``make test``, ``make bench-sky130`` and ``make ci-flow``.
      - repair on the routed database where timing or the electrical limits fail (``ECO_PARASITICS``,
        ``ECO_NETS_FILE`` and ``ECO_ALWAYS`` widen it)
    * - ``make pnr-xtalk``
-     - the crosstalk stage on the ECO database: the layout extracted with every coupling kept
-       (``8_eco_coupled.spef``), the long scan enable, reset and SRAM enable nets given ``sg13g2_buf_16`` drivers and
-       0.84 um spacing, setup and hold repaired at factors 2 and 0 with 0.08 ns of hold in hand, and the touched nets
-       routed again (``8_xtalk.odb``, with a summary in ``reports/8_xtalk_summary.rpt``)
+     - the crosstalk stage on the ECO database in two rounds. The first extracts the layout with every coupling kept
+       (``8_eco_coupled.spef``), gives the long scan enable, reset and SRAM enable nets the strongest buffer or
+       inverter (``sg13g2_buf_16``, ``sg13g2_inv_16``) and 0.84 um spacing, repairs setup and hold at factors 2 and 0
+       with 0.08 ns of hold in hand and routes the touched nets again (``8_xtalk.odb``). The second does the same on
+       the extraction of that result (``8_xtalk_coupled.spef``, ``8_xtalk2.odb``). Each writes a summary in
+       ``reports/``
    * - ``make pnr-final``, ``make pnr-gds``
      - filler cells on the crosstalk stage's database, the final DEF and netlist, then the GDS with the kit's layouts
        merged in and the layout picture

@@ -6,7 +6,9 @@ set results $::env(RESULTS_DIR)
 set started [clock seconds]
 set ::clock_tree_built 1
 
-read_stage 8_eco
+set from_stage $::env(XTALK_FROM)
+set stage $::env(XTALK_TO)
+read_stage $from_stage
 dict for {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -37,7 +39,7 @@ proc scaled_copy {source target scale} {
 proc read_factored {} {
   global view_cap_scale xtalk_late_factor xtalk_early_factor
   foreach scene {slow fast} {
-    set copy $::env(RESULTS_DIR)/8_eco_coupled_$scene.spef
+    set copy [file rootname $::env(XTALK_SPEF)]_$scene.spef
     scaled_copy $::env(XTALK_SPEF) $copy [dict get $view_cap_scale $scene]
     read_spef -corner $scene -max -coupling_reduction_factor $xtalk_late_factor $copy
     read_spef -corner $scene -min -coupling_reduction_factor $xtalk_early_factor $copy
@@ -84,7 +86,9 @@ foreach inst [$block getInsts] {
 # spacing, since on a long net the wire's own resistance lies between the
 # holding driver and the far receivers.
 global_route -start_incremental
-create_ndr -name control_net -spacing [list Metal2:Metal5 $xtalk_control_spacing]
+if {[$block findNonDefaultRule control_net] eq "NULL"} {
+  create_ndr -name control_net -spacing [list Metal2:Metal5 $xtalk_control_spacing]
+}
 set held 0
 set spaced {}
 foreach net [$block getNets] {
@@ -93,7 +97,11 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} { continue }
   set buffer [$driver getInst]
   set master [[$buffer getMaster] getName]
-  if {![string match $xtalk_control_buffers $master]} { continue }
+  set strongest ""
+  dict for {pattern sizes} $xtalk_control_drivers {
+    if {[string match $pattern $master]} { lassign $sizes strongest swap }
+  }
+  if {$strongest eq ""} { continue }
   set control 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $xtalk_control_pins} { set control 1; break }
@@ -102,18 +110,20 @@ foreach net [$block getNets] {
   set box [$net getTermBBox]
   set span [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
   if {$span < $xtalk_control_span} { continue }
-  if {$master ne $xtalk_control_driver} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "control_net" && $master eq $strongest} { continue }
+  if {$master ne $strongest} {
     incr held
   } else {
     # Already the strongest: a swap there and back marks the net for the
     # incremental global route, which the new rule needs.
-    $buffer swapMaster [[ord::get_db] findMaster $xtalk_control_swap]
+    $buffer swapMaster [[ord::get_db] findMaster $swap]
   }
-  $buffer swapMaster [[ord::get_db] findMaster $xtalk_control_driver]
+  $buffer swapMaster [[ord::get_db] findMaster $strongest]
   assign_ndr -ndr control_net -net [$net getName]
   dict set spaced [$net getName] $buffer
 }
-puts "crosstalk: $held control net drivers sized to $xtalk_control_driver,\
+puts "crosstalk: $held control net drivers sized to the strongest,\
   [dict size $spaced] control nets routed again at $xtalk_control_spacing um spacing"
 
 # REPAIR AT THE FACTORS
@@ -160,35 +170,35 @@ dict for {name net} $touched {
 }
 puts "crosstalk: $added cells added, $changed new, sized or moved, [dict size $touched] nets to route again"
 set after [list [worst max] [failing max] [worst min] [failing min]]
-global_route -end_incremental -congestion_report_file $reports/8_xtalk_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # ROUTE
-file delete $reports/8_xtalk_drc.rpt
+file delete $reports/${stage}_drc.rpt
 detailed_route \
   -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer \
-  -output_drc $reports/8_xtalk_drc.rpt
+  -output_drc $reports/${stage}_drc.rpt
 if {[check_antennas] > 0} {
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $route_antenna_margin
   detailed_placement
   detailed_route \
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer \
-    -output_drc $reports/8_xtalk_drc.rpt
+    -output_drc $reports/${stage}_drc.rpt
 }
 global_connect
-save_stage 8_xtalk
+save_stage $stage
 
 # REPORTS
 # The figures after repair hold the repaired nets at their placement
 # estimate, until the check extracts the routed layout again.
-set summary [open $reports/8_xtalk_summary.rpt w]
+set summary [open $reports/${stage}_summary.rpt w]
 puts $summary "parasitics: $::env(XTALK_SPEF), late factor $xtalk_late_factor, early factor $xtalk_early_factor"
 puts $summary "margins: setup $cts_setup_margin ns, hold $xtalk_hold_margin ns"
 puts $summary "cells added $added, new, sized or moved $changed, nets routed again [dict size $touched]"
 puts $summary [format "%-8s %10s %8s %10s %8s %8s" "" setup_ns failing hold_ns failing drc]
 puts $summary [format "%-8s %10.3f %8d %10.3f %8d %8s" before {*}$before -]
-puts $summary [format "%-8s %10.3f %8d %10.3f %8d %8d" repaired {*}$after [drc_count $reports/8_xtalk_drc.rpt]]
+puts $summary [format "%-8s %10.3f %8d %10.3f %8d %8d" repaired {*}$after [drc_count $reports/${stage}_drc.rpt]]
 close $summary
-time_extracted 8_xtalk
-report_stage 8_xtalk $started
+time_extracted $stage
+report_stage $stage $started

@@ -114,8 +114,11 @@ foreach port [$block getBTerms] {
   if {[$port getName] in $clock_ports} { continue }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $cts_buffers} { continue }
+  # A bus bit's brackets would stand inside the new instance's name, which the
+  # sign-off extraction does not match to the netlist.
+  set base [string map {[ _ ] _} [$port getName]]
   insert_buffer -buffer_cell $cts_port_buffer -net [$net getName] \
-    -buffer_name [$port getName]_buf -net_name [$port getName]_buffered
+    -buffer_name ${base}_buf -net_name ${base}_buffered
 }
 detailed_placement
 

@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 set started [clock seconds]
 set ::clock_tree_built 1
 
-read_stage 8_xtalk
+read_stage 8_xtalk2
 set block [ord::get_db_block]
 
 # FILL

@@ -34,7 +34,7 @@ pnr-cts: $(PNR_DIR)/6_cts.odb
 pnr-grt: $(PNR_DIR)/7_grt.odb
 pnr-route: $(PNR_DIR)/8_route.odb
 pnr-eco: $(PNR_DIR)/8_eco.odb
-pnr-xtalk: $(PNR_DIR)/8_xtalk.odb
+pnr-xtalk: $(PNR_DIR)/8_xtalk2.odb
 pnr-final: $(FINAL_DEF)
 pnr-gds: $(FINAL_GDS)
 pnr-views: $(VIEW_LIBS) $(VIEW_LIBS:.lib=.spef) $(addprefix $(VIEWS_DIR)/bicske_sync,.lef .v _func.sdc _shift.sdc) \
@@ -48,6 +48,7 @@ STAGE_INPUTS_8_route = flow/route.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_8_eco = flow/eco.tcl $(ROUTE_SETTINGS) $(ECO_INPUTS)
 STAGE_INPUTS_8_coupled = scripts/si_extract.tcl $(KIT_TECH_LEF) $(XTALK_RULES)
 STAGE_INPUTS_8_xtalk = flow/crosstalk.tcl $(ROUTE_SETTINGS)
+STAGE_INPUTS_8_xtalk2 = flow/crosstalk.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_9_final = flow/finish.tcl $(ROUTE_SETTINGS)
 STAGE_INPUTS_gds = flow/gds.py
 STAGE_INPUTS_congestion = flow/congestion.tcl
@@ -91,10 +92,26 @@ $(PNR_DIR)/8_eco_coupled.spef: $(PNR_DIR)/8_eco.odb $(PNR_STAMPS)/8_coupled.sha
 	mv $@.tmp $@
 
 $(PNR_DIR)/8_xtalk.odb $(PNR_DIR)/8_xtalk.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco_coupled.spef $(PNR_STAMPS)/8_xtalk.sha
-	XTALK_SPEF=$(PNR_DIR)/8_eco_coupled.spef $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk.log flow/crosstalk.tcl
+	XTALK_FROM=8_eco XTALK_TO=8_xtalk XTALK_SPEF=$(PNR_DIR)/8_eco_coupled.spef \
+	  $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk.log flow/crosstalk.tcl
+
+# The nets that the first round routes again couple anew, and on release 2.4
+# they left hold misses at the factors on SRAM inputs (run r54). A second round
+# on their extraction repairs what still misses.
+$(PNR_DIR)/8_xtalk_coupled.spef: $(PNR_DIR)/8_xtalk.odb $(PNR_STAMPS)/8_coupled.sha
+	SI_DATABASE=$(PNR_DIR)/8_xtalk.odb SI_TECH_LEF=$(KIT_TECH_LEF) SI_RULES=$(XTALK_RULES) \
+	  SI_EXTRACT_SPEF=$@.tmp SI_EXTRACT_OPTIONS= \
+	  $(PNR) -exit -no_splash -threads $(ROUTE_THREADS) -log $(PNR_DIR)/logs/8_xtalk_coupled.log scripts/si_extract.tcl
+	grep -q '^SI EXTRACT DONE' $(PNR_DIR)/logs/8_xtalk_coupled.log
+	mv $@.tmp $@
+
+$(PNR_DIR)/8_xtalk2.odb $(PNR_DIR)/8_xtalk2.def &: $(PNR_DIR)/8_xtalk.odb $(PNR_DIR)/8_xtalk_coupled.spef \
+  $(PNR_STAMPS)/8_xtalk2.sha
+	XTALK_FROM=8_xtalk XTALK_TO=8_xtalk2 XTALK_SPEF=$(PNR_DIR)/8_xtalk_coupled.spef \
+	  $(DROUTE_RUN) -log $(PNR_DIR)/logs/8_xtalk2.log flow/crosstalk.tcl
 
 # FILL AND FINAL FILES
-$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_xtalk.odb $(PNR_STAMPS)/9_final.sha
+$(PNR_DIR)/9_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/8_xtalk2.odb $(PNR_STAMPS)/9_final.sha
 	$(ROUTE_RUN) -log $(PNR_DIR)/logs/9_final.log flow/finish.tcl
 
 # GDS AND PICTURE

@@ -294,12 +294,14 @@ set eco_always 1                      ;# 0 repairs only when a limit or slack fa
 set xtalk_late_factor 2
 set xtalk_early_factor 0
 set xtalk_hold_margin 0.08            ;# ns, on top of the factors
-# Buffers of the control trees whose nets span more than this get the
-# strongest driver against coupled glitches.
+# Buffers and inverters of the control trees whose nets span more than this
+# get the strongest driver of their kind against coupled glitches (strongest,
+# then a second size for the swap that marks a net already at the strongest).
 set xtalk_control_pins {SCE RESET_B A_MEN A_REN A_WEN A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_WEN}
-set xtalk_control_buffers sg13g2_buf_*
-set xtalk_control_driver sg13g2_buf_16
-set xtalk_control_swap sg13g2_buf_8
+set xtalk_control_drivers {
+  sg13g2_buf_* {sg13g2_buf_16 sg13g2_buf_8}
+  sg13g2_inv_* {sg13g2_inv_16 sg13g2_inv_8}
+}
 set xtalk_control_span 300.0          ;# um, half perimeter of the net's pins
 # Those nets are routed at the SRAM clock branches' spacing, which leaves
 # about 43% of the coupling that they have at 0.42 um.
