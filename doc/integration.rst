@@ -6,35 +6,29 @@ the equalizer its east edge. The register ring and the chip's memory test contro
 and the clock, resets, time slot and scan ports enter on the south edge. What the ports do, cycle by cycle, is in the
 interface specification.
 
-Release 2.3 mends eight defects of the RTL that changed what the block does at its ports, and is laid out again
-through the flow of release 2.2 on its outline, pins, macro placement, power grid, scan architecture and
-constraints. The mends, each with its rule in the interface specification:
+Release 2.4 mends one defect of the RTL that changed what the block does at its ports. A sample presented while
+``slot_active`` is low is never correlated or captured, also when ``slot_active`` rises one or two cycles later so
+that run is high in the sample's S4 cycle. It counts as a sample with run low, so a span, search period or capture
+start on it is dropped (interface specification, section Time slots). Release 2.3 correlated such a sample with the
+value and overrun bit of the last sample sent east, and a capture that started on it left its window's first word
+unwritten.
 
-- The field-sync reference is the PN511 of ATSC A/53 Part 2, section 5.3.2.1. Release 2.2 correlated the sequence
-  read backwards and did not lock on a standard field sync (section Reference sequences).
-- A BIST access is performed only with ``n_bist_men`` high and exactly one of ``n_bist_wen`` and ``n_bist_ren``
-  (section Memory BIST).
-- A ring write whose data bits meet a core reset is not performed, and is answered not ready unless the reset
-  comes in its last two ring cycles. A write whose last data bit is in is performed whatever the ring reset does
-  after it (section The register crossing).
-- A window's loop update comes at the 512th sample after its last captured sample also when samples follow that
-  sample closely (section Capture and re-estimate).
-- A search period start always restarts the reference under overruns, and the interface names the period that
-  then gives up its decision (section Restarted search periods).
-- ``SPAN_SKIP`` counts every skipped span, also two that start at one sample (section Registers).
-- On the sky130 wrappers a BIST read in test mode returns the word that the macro last read, as on IHP.
+Release 2.4 is laid out again through the flow of release 2.3 on its outline, pins, macro placement, power grid,
+scan architecture and constraints, with three changes to the layout steps. A port buffer's name no longer holds a bus
+bit's brackets, the crosstalk stage holds long control nets driven by inverters as well as by buffers, and it repairs
+in a second round on the extraction of its first round's result (section Make targets, ``make pnr-xtalk``).
 
 The IHP set-up keeps every cell that the kit bars in its don't-use lists, but the design's clock gates are still
 instances of ``sg13g2_slgcp_1``, which the kit bars (port note, section Clock and library cells).
 
-For the chip, the LEF's pins, supply straps, outline and obstructions are those of releases 1.2 to 2.2, so a chip
-floorplan made for any of them takes release 2.3 with its routes to the block unchanged. The function, the timing
+For the chip, the LEF's pins, supply straps, outline and obstructions are those of releases 1.2 to 2.3, so a chip
+floorplan made for any of them takes release 2.4 with its routes to the block unchanged. The function, the timing
 models, the antenna areas of the pins, the SPEF, the routed netlist and the clock tree with its insertion delays are
-new. The chip must time the block with the 2.3 models, read the antenna areas from the 2.3 LEF, balance its clock
+new. The chip must time the block with the 2.4 models, read the antenna areas from the 2.4 LEF, balance its clock
 tree again and program the block for the mended function. The scan chains are built by the same stitch from the new
 netlist (section Scan).
 
-Figures of release 2.3 come from run r51, its ``make signoff`` from a clean clone of commit 505e1be, unless a table
+Figures of release 2.4 come from run r55, its ``make signoff`` from a clean clone of commit 353cd45, unless a table
 names another run. A figure of an earlier release is labelled with that release and its run. Section Status says
 what is signed off.
 
@@ -50,13 +44,13 @@ it and runs the sign-off command on both (runs r17 and r18). Its views are in ``
 Release 2.0 (tag ``v2.0``, commit 91d5c98, runs r22 and r24) is a new layout of the RTL with the power changes,
 which lower the workload power by 21% with 18 more clock gates and hold multiplexers on the closed-sum registers
 (specification, section Power recovery). Its pin script let the placer choose the pin tracks for the new netlist, and
-181 of its 227 signal pins moved. Its LEF is superseded by those of releases 2.1 to 2.3 and must
+181 of its 227 signal pins moved. Its LEF is superseded by those of releases 2.1 to 2.4 and must
 not be used for the chip floorplan. Its timing models describe its own layout only.
 
 Release 2.1 (tag ``v2.1``, commit 940aa16, runs r27 and r28) has the RTL, the function and the synthesized netlist
 of release 2.0, with every signal pin placed from a fixed plan at release 1.2's positions (section Pins). It was
 built again through the whole flow on release 2.0's outline, macro placement, power grid, scan architecture and
-constraints. It is superseded by releases 2.2 and 2.3. Its LEF geometry equals theirs, but its timing models and
+constraints. It is superseded by releases 2.2 to 2.4. Its LEF geometry equals theirs, but its timing models and
 antenna areas describe its own layout only.
 
 Release 2.2 (tag ``v2.2``, commit 8a0e7b9, runs r41 to r48) is a new layout of release 2.1's netlist, made against
@@ -64,8 +58,15 @@ crosstalk: every repair holds data transitions to 0.5 ns at the slow corner, the
 scan enable, reset and SRAM enable nets are routed at 0.84 um spacing, and a crosstalk stage repairs setup and hold
 on the coupling-kept extraction (specification, section Signal integrity). Release 2.3 keeps that flow. Release 2.2's
 RTL holds the eight defects that release 2.3 mends, and its views describe its own layout only. The equivalence of
-releases 2.0 to 2.2 with release 1.2 (``make equiv-release12``) runs at commit 93cd231 and is not part of release
-2.3's ``make signoff``, because the mends change the function.
+releases 2.0 to 2.2 with release 1.2 (``make equiv-release12``) runs at commit 93cd231 and is not part of ``make
+signoff`` from release 2.3 on, because the mends change the function.
+
+Release 2.3 (tag ``v2.3``, commit 0a05fa2, runs r49 to r52) mends eight defects of release 2.2's RTL: the
+field-sync reference is the A/53 PN511, a BIST access needs exactly one of its write and read enables, a ring write
+that meets a core reset in its data bits is not performed and one that a ring reset follows is, a loop update comes at
+its 512th sample also under overruns, a search period start always takes an entry, ``SPAN_SKIP`` counts every skipped
+span, and the sky130 memory wrappers hold their read word through scan shift. Its RTL holds the defect that release
+2.4 mends, and its views describe its own layout only.
 
 Placement
 ---------
