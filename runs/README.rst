@@ -545,6 +545,37 @@ table give the paths, the diagnosis and the fix.
      - 0
      - 46,865
      - as r51
+   * - r53
+     - eec551e, clean checkout, ``make handoff-update``
+     - release 2.4 RTL to views (layout tool's own figures)
+     - +0.770
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 38,312 synthesized
+     - not taken
+   * - r54
+     - 4bf3c8f, clean checkout, ``make signoff``
+     - SIGNOFF FAIL: a port buffer named with brackets broke parasitics, power and IR; coupling-kept hold -0.034 at
+       fast and one glitch at 1.012 of its margin
+     - +1.034
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 46,751
+     - not taken
+   * - r55
+     - 353cd45, clean checkout, ``make signoff``
+     - release 2.4: SIGNOFF PASS, all 36 own checks PASS, all seven reports written
+     - +1.051
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 46,751
+     - 988,572 (with macros)
 
 Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placement.rst``, ``r5_first_signoff.rst``,
 ``r6_frozen_outline.rst``, ``r7_routing_marker.rst``, ``r8_buffers.rst``, ``r9_constraints.rst``,
@@ -554,9 +585,9 @@ Records: ``r1_first_synthesis.rst``, ``r3_reestimator.rst``, ``r4_lanes16_placem
 and r24), ``r25_pin_plan.rst``, ``r27_clean_rebuild.rst`` (r26 and r27), ``r28_release.rst``, ``r29_em_fill.rst``,
 ``r31_clean_rebuild.rst`` (r30 and r31), ``r32_signal_integrity.rst``, ``r34_clean_rebuild.rst`` (r33 and r34),
 ``r36_crosstalk_layout.rst`` (r35 to r39), ``r41_clean_rebuild.rst`` (r40 and r41), ``r42_release.rst`` (r42 to r44),
-``r45_fill_and_drop.rst``, ``r47_clean_rebuild.rst`` (r46 to r48), ``r51_release23.rst`` (r49 to r52).
+``r45_fill_and_drop.rst``, ``r47_clean_rebuild.rst`` (r46 to r48), ``r51_release23.rst`` (r49 to r52), ``r53_release24.rst`` (r53 to r55).
 ``signoff.csv`` holds the main figures of each sign-off configuration, written by the sign-off command. The rows of
-``bicske_sync`` are release 2.3's from r51, which replaced release 2.2's from r41 (written again, unchanged, by r42 and r44), which replaced release 2.1's (from r27, written again, unchanged, by r31,
+``bicske_sync`` are release 2.4's from r55, which replaced release 2.3's from r51, which replaced release 2.2's from r41 (written again, unchanged, by r42 and r44), which replaced release 2.1's (from r27, written again, unchanged, by r31,
 r33 and r34), release 2.0's (from r22) and before them release 1.1's (from r11, written again by r14 and r17). The rows of
 ``bicske_sync_eco1`` are ECO 1's from r17, whose configuration is retired from the head of the repository and runs
 from tag ``v1.2``.
@@ -581,7 +612,11 @@ Releases
   (runs r41 and r42). It is superseded by release 2.3.
 - Release 2.3 (tag ``v2.3``, run r51 and its release run) mends eight RTL defects of release 2.2 and is a new
   layout of the mended netlist through release 2.2's flow and pins, built by ``make signoff`` from a clean checkout
-  (run r51). It supersedes release 2.2.
+  (run r51). It supersedes release 2.2 and is superseded by release 2.4.
+- Release 2.4 (run r55 and its release run) mends one RTL defect of release 2.3 (a sample presented while
+  ``slot_active`` is low is never correlated or captured) and is a new layout of the mended netlist through release
+  2.3's flow and pins, with the crosstalk stage in two rounds, built by ``make signoff`` from a clean checkout (run
+  r55).
 
 Closed after the first full pass (r5, r6), up to release 1.1:
 
