@@ -83,8 +83,8 @@ Placement
      - 2,180.64 x 1,364.58 um
    * - margin from the die edge to the block's own cells and macros
      - 3.84 um west and east, 3.78 um north and south
-   * - routed utilization of release 2.3, cells and macros over the core
-     - 56.3% (run r51; release 2.2, run r41: 55.7%)
+   * - routed utilization of release 2.4, cells and macros over the core
+     - 56.3% (run r55; release 2.3, run r51: 56.3%)
 
 - The block is placed unrotated (orientation N). Mirroring it would swap the resampler and equalizer sides or the
   north and south edges, and a rotation would put its pins across their routing direction.
@@ -111,23 +111,23 @@ fill scripts work inside the chip's seal ring, so the chip fills over the block 
 
 The block's timing is signed off without fill. The fill adds capacitance to data and clock wires alike, so we
 estimate its effect on every layout release with ``make fill-timing``, which ``make signoff`` runs on its own layout
-as a report beside the sign-off command. The release 2.3 figures below come from that report in run r51. Release
-2.2's come from run r45, ``make fill-timing`` at commit b29cdb3 on the build of run r44 (``make signoff`` from a
-clean clone of commit aa8812c, the release 2.2 layout). Release 2.1's (run r29) are in the integration notes of tag
-``v2.2`` and release 2.0's in those of tag ``v2.1``. Setup and hold slack stay positive with either fill on both
-layouts. It is an estimate, not a sign-off figure.
+as a report beside the sign-off command. The release 2.4 figures below come from that report in run r55, and
+release 2.3's from the same report in run r51 (``make signoff`` from a clean clone of commit 505e1be). Release 2.2's
+(run r45) are in the integration notes of tag ``v2.3``, release 2.1's (run r29) in those of tag ``v2.2`` and release
+2.0's in those of tag ``v2.1``. Setup and hold slack stay positive with either fill on both layouts. It is an
+estimate, not a sign-off figure.
 
-On release 2.3 the worst func setup slack at the slow corner is 0.728 ns without fill. By the per-layer bound it drops
-to 0.693 ns with the kit's fill and to 0.570 ns with the densest fill, a loss of 0.035 ns and 0.158 ns against 0.068
-ns and 0.252 ns on release 2.2. When each net takes its own extracted increase, the kit's fill leaves 0.724 ns and the
-densest 0.712 ns. The worst shift setup slack drops from 3.218 ns to 3.076 ns with the kit's fill and to 2.798 ns with
-the densest by the bound. The worst hold slack at the fast corner is 0.114 ns without fill and between 0.117 ns and
-0.120 ns with fill, because the fill slows the data paths of the least hold slack more than their clocks.
+On release 2.4 the worst func setup slack at the slow corner is 0.719 ns without fill. By the per-layer bound it drops
+to 0.677 ns with the kit's fill and to 0.509 ns with the densest fill, a loss of 0.042 ns and 0.211 ns against 0.035
+ns and 0.158 ns on release 2.3. When each net takes its own extracted increase, the kit's fill leaves 0.710 ns and the
+densest 0.692 ns. The worst shift setup slack drops from 3.194 ns to 3.090 ns with the kit's fill and to 2.876 ns with
+the densest by the bound. The worst hold slack at the fast corner is 0.127 ns without fill and between 0.127 ns and
+0.128 ns with fill, because the fill slows the data paths of the least hold slack more than their clocks.
 
 Note that the layout tool's timing for this estimate reads the Liberty that the block's kit set-up names, the kit's
 ``libs.ref`` copy (revision 0.1.4). Sign-off reads the flow platform's copy (revision 0.1.3), whose cells are faster.
-Without fill the estimate therefore gives 0.728 ns of func setup slack and 0.114 ns of hold slack on release 2.3,
-against sign-off's 1.061 ns and 0.123 ns in run r51. The change with fill is the result, not the absolute slack.
+Without fill the estimate therefore gives 0.719 ns of func setup slack and 0.127 ns of hold slack on release 2.4,
+against sign-off's 1.051 ns and 0.142 ns in run r55. The change with fill is the result, not the absolute slack.
 
 The estimate is made on a sealed copy of the block's GDS with the kit's own fill script, in these steps:
 
@@ -139,7 +139,7 @@ The estimate is made on a sealed copy of the block's GDS with the kit's own fill
 - The fill shapes are added to the routed database as one grounded net, and the block is extracted with the flow's
   rules with and without them. Grounded fill takes at least as much charge from a wire as floating fill does, so the
   increase is an upper bound for the real, floating fill. Without fill, this extraction is within 1% of the layout's
-  own parasitics on every routed net (53,035 on release 2.3, 52,276 on release 2.2).
+  own parasitics on every routed net (54,606 on release 2.4, 53,035 on release 2.3).
 - The capacitance factor of a layer is the 95th percentile of the extracted ratio over the nets that run at least
   70% on that layer (20 um of wire or more). Every net of the layout's parasitics is scaled by the mean of its
   layers' factors, weighted by its wire length on each (from the DEF), on top of sign-off's corner scaling (1.12 at
@@ -150,17 +150,17 @@ The estimate is made on a sealed copy of the block's GDS with the kit's own fill
 The report stops, and ``make signoff`` fails with it, when an input is missing, the seal ring, fill, extraction or a
 timing session fails or logs an error, a routed net has no value in the layout's parasitics or in either extraction,
 or a line of a timing report can't be parsed. Its twin cuts the parasitics in half and must see it stop on the nets
-left without a value. In run r51 it took 11.9 minutes with four threads. In batch mode the kit's script spaces Metal1
+left without a value. In run r55 it took 11.3 minutes with four threads. In batch mode the kit's script spaces Metal1
 to Metal5 fill 1.5 to 2.0 um apart. That leaves the block's Metal1 to Metal5 at 22 to 28%, below the global minimum of
 35% (M1.j, Mn.j), so the chip may have to fill denser over the block. We therefore also run the same script with fill
 shapes 0.42 um apart, the least its own dialog accepts ("densest" below). Even that leaves Metal1 at 34.2% and Metal2
-at 34.7%.
+at 34.1%.
 
 Fill stays at least 0.42 um from the block's own drawn metal on Metal1 to Metal5 (the kit's MFil.c) and more than
 3.2 um on TopMetal1 with both fills on both layouts. Metal1 and TopMetal1 carry no signal wires, so they get no
 factor of their own, and their fill acts through the factors of Metal2 and Metal5.
 
-.. list-table:: Density inside the die and capacitance bound, release 2.3 (run r51) and release 2.2 (run r45)
+.. list-table:: Density inside the die and capacitance bound, release 2.4 (run r55) and release 2.3 (run r51)
    :header-rows: 1
    :widths: 12 10 10 12 14 14 12 16
 
@@ -173,6 +173,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - densest, total (%)
      - densest, capacitance bound
    * - Metal1
+     - 2.4
+     - 27.5
+     - 28.1
+     - no signal wires
+     - no signal wires
+     - 34.2
+     - no signal wires
+   * - Metal1
      - 2.3
      - 27.5
      - 28.2
@@ -180,14 +188,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - no signal wires
      - 34.2
      - no signal wires
-   * - Metal1
-     - 2.2
-     - 27.3
-     - 28.0
-     - no signal wires
-     - no signal wires
+   * - Metal2
+     - 2.4
+     - 13.9
+     - 23.2
+     - 1.70%
+     - 1.040
      - 34.1
-     - no signal wires
+     - 1.166
    * - Metal2
      - 2.3
      - 13.7
@@ -196,14 +204,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - 1.046
      - 34.7
      - 1.160
-   * - Metal2
-     - 2.2
-     - 13.8
-     - 23.2
-     - 1.87%
-     - 1.045
-     - 34.5
-     - 1.170
+   * - Metal3
+     - 2.4
+     - 17.3
+     - 24.5
+     - 0.61%
+     - 1.046
+     - 35.7
+     - 1.186
    * - Metal3
      - 2.3
      - 17.4
@@ -212,14 +220,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - 1.046
      - 35.6
      - 1.189
-   * - Metal3
-     - 2.2
-     - 17.3
-     - 24.6
-     - 0.60%
-     - 1.048
-     - 35.6
-     - 1.197
+   * - Metal4
+     - 2.4
+     - 17.0
+     - 23.8
+     - 1.37%
+     - 1.124
+     - 39.3
+     - 1.328
    * - Metal4
      - 2.3
      - 17.2
@@ -228,14 +236,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - 1.113
      - 38.9
      - 1.326
-   * - Metal4
-     - 2.2
-     - 16.8
-     - 23.7
-     - 1.55%
-     - 1.122
-     - 39.9
-     - 1.334
+   * - Metal5
+     - 2.4
+     - 11.0
+     - 22.0
+     - 2.18%
+     - 1.143
+     - 44.1
+     - 1.268
    * - Metal5
      - 2.3
      - 11.0
@@ -244,14 +252,14 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - 1.147
      - 44.1
      - 1.262
-   * - Metal5
-     - 2.2
-     - 10.7
-     - 22.0
-     - 2.28%
-     - 1.151
-     - 45.0
-     - 1.277
+   * - TopMetal1
+     - 2.4
+     - 8.6
+     - 37.4
+     - no signal wires
+     - no signal wires
+     - 37.4
+     - no signal wires
    * - TopMetal1
      - 2.3
      - 8.6
@@ -260,20 +268,12 @@ factor of their own, and their fill acts through the factors of Metal2 and Metal
      - no signal wires
      - 37.4
      - no signal wires
-   * - TopMetal1
-     - 2.2
-     - 8.6
-     - 37.4
-     - no signal wires
-     - no signal wires
-     - 37.4
-     - no signal wires
 
-With the kit's fill the extracted capacitance of the whole block grows by a factor of 1.0292 on release 2.3 (1.0301 on
-release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gives 1.0804 (1.0854), with a median of
-1.0366 (1.0413).
+With the kit's fill the extracted capacitance of the whole block grows by a factor of 1.0288 on release 2.4 (1.0292 on
+release 2.3), and that of the median net by 1.0060 (1.0059). The densest fill gives 1.0794 (1.0804), with a median of
+1.0367 (1.0366).
 
-.. list-table:: Worst slack in ns, release 2.3 (run r51) and release 2.2 (run r45), kit Liberty
+.. list-table:: Worst slack in ns, release 2.4 (run r55) and release 2.3 (run r51), kit Liberty
    :header-rows: 1
    :widths: 10 9 11 10 12 12 12 12 12
 
@@ -286,6 +286,15 @@ release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gi
      - densest, layer bound
      - densest, per net
      - stays >= 0
+   * - 2.4
+     - func
+     - setup, slow
+     - 0.7191
+     - 0.6771
+     - 0.7100
+     - 0.5086
+     - 0.6923
+     - yes
    * - 2.3
      - func
      - setup, slow
@@ -295,14 +304,14 @@ release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gi
      - 0.5703
      - 0.7124
      - yes
-   * - 2.2
+   * - 2.4
      - func
-     - setup, slow
-     - 0.7389
-     - 0.6710
-     - 0.7273
-     - 0.4866
-     - 0.6256
+     - hold, fast
+     - 0.1266
+     - 0.1276
+     - 0.1271
+     - 0.1282
+     - 0.1271
      - yes
    * - 2.3
      - func
@@ -313,14 +322,14 @@ release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gi
      - 0.1185
      - 0.1201
      - yes
-   * - 2.2
-     - func
-     - hold, fast
-     - 0.1157
-     - 0.1169
-     - 0.1170
-     - 0.1171
-     - 0.1185
+   * - 2.4
+     - shift
+     - setup, slow
+     - 3.1941
+     - 3.0900
+     - 3.1793
+     - 2.8756
+     - 3.1574
      - yes
    * - 2.3
      - shift
@@ -331,14 +340,14 @@ release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gi
      - 2.7976
      - 3.1588
      - yes
-   * - 2.2
+   * - 2.4
      - shift
-     - setup, slow
-     - 2.7748
-     - 2.5693
-     - 2.7154
-     - 2.2470
-     - 2.6531
+     - hold, fast
+     - 0.1266
+     - 0.1276
+     - 0.1271
+     - 0.1282
+     - 0.1271
      - yes
    * - 2.3
      - shift
@@ -349,26 +358,21 @@ release 2.2), and that of the median net by 1.0059 (1.0067). The densest fill gi
      - 0.1185
      - 0.1201
      - yes
-   * - 2.2
-     - shift
-     - hold, fast
-     - 0.1157
-     - 0.1169
-     - 0.1170
-     - 0.1171
-     - 0.1185
-     - yes
 
-On release 2.3 the timing loop's ``u_timing_loop.rate_word[13]`` is the worst func endpoint with and without fill, by
-the bound and per net. It loses 35 ps to the kit's fill and 158 ps to the densest by the bound (4 ps and 15 ps per
-net). The shift paths with the least slack again end at the ring interface's read-hold registers, which lose up to
-0.42 ns to the densest fill by the bound and keep more than 2.7 ns. Hold at fast binds at the scan input of
-``u_timing_loop.gap[18]`` without fill and with the kit's fill, and at
-``u_corr_bank.g_lane[7].u_lane.g_slot[4].value_i[15]`` with the densest. It gains 3.4 ps with the kit's fill and 4.4
-ps with the densest by the bound (2.9 ps and 6.0 ps per net). On release 2.2 the lanes' closed-sum registers bound in
-func with either fill, and hold gained 1.2 ps to 2.8 ps.
+On release 2.4 the timing loop's ``u_timing_loop.rate_word[16]`` is the worst func endpoint without fill, with the
+kit's fill and with the densest fill per net. It loses 42 ps to the kit's fill and 160 ps to the densest by the bound
+(9 ps and 27 ps per net). By the densest fill's bound the lanes' closed-sum register
+``u_corr_bank.g_lane[7].u_lane.closed_i[19]`` binds instead, at 0.509 ns, although it is not among the five worst
+paths without fill. The shift paths with the least slack now end at the register file's threshold and training span
+registers (``u_reg_file.verify_thr[13]`` the worst), which lose up to 0.32 ns to the densest fill by the bound and
+keep more than 2.8 ns. Hold at fast binds at the scan input of ``u_corr_bank.g_lane[9].u_lane.g_slot[3].value_q[18]``
+without fill, at that of ``u_corr_bank.g_lane[14].u_lane.closed_q[19]`` with the kit's fill and with the densest per
+net, and at that of ``u_corr_bank.g_lane[8].u_lane.taps[1][5]`` with the densest by the bound. It gains 1.0 ps with
+the kit's fill and 1.6 ps with the densest by the bound (0.5 ps with either per net). On release 2.3 the timing loop's
+``u_timing_loop.rate_word[13]`` bound in func with and without fill, the ring interface's read-hold registers bound in
+shift, and hold gained 2.9 ps to 6.0 ps.
 
-.. list-table:: Five worst setup paths at the slow corner in ns, per-layer bound, release 2.3 (run r51)
+.. list-table:: Five worst setup paths at the slow corner in ns, per-layer bound, release 2.4 (run r55)
    :header-rows: 1
    :widths: 8 44 12 18 18
 
@@ -378,69 +382,69 @@ func with either fill, and hold gained 1.2 ps to 2.8 ps.
      - kit fill (change)
      - densest (change)
    * - func
-     - ``u_timing_loop.rate_word[13]``
-     - 0.7278
-     - 0.6927 (-0.0351)
-     - 0.5703 (-0.1575)
+     - ``u_timing_loop.rate_word[16]``
+     - 0.7191
+     - 0.6771 (-0.0420)
+     - 0.5592 (-0.1599)
    * - func
-     - ``u_timing_loop.rate_word[20]``
-     - 0.7381
-     - 0.7036 (-0.0345)
-     - 0.5826 (-0.1555)
-   * - func
-     - ``u_timing_loop.rate_word[6]``
-     - 0.7407
-     - 0.7063 (-0.0344)
-     - 0.5858 (-0.1549)
+     - ``u_timing_loop.rate_word[22]``
+     - 0.7222
+     - 0.6792 (-0.0430)
+     - 0.5581 (-0.1641)
    * - func
      - ``u_timing_loop.rate_word[23]``
-     - 0.7504
-     - 0.7132 (-0.0372)
-     - 0.5839 (-0.1665)
+     - 0.7257
+     - 0.6847 (-0.0410)
+     - 0.5686 (-0.1571)
    * - func
-     - ``u_timing_loop.rate_word[8]``
-     - 0.7568
-     - 0.7230 (-0.0338)
-     - 0.6048 (-0.1520)
+     - ``u_timing_loop.rate_word[18]``
+     - 0.7342
+     - 0.6913 (-0.0429)
+     - 0.5707 (-0.1635)
+   * - func
+     - ``u_timing_loop.rate_word[17]``
+     - 0.7353
+     - 0.6930 (-0.0423)
+     - 0.5745 (-0.1608)
    * - shift
-     - ``u_ring_if.read_hold[0]``
-     - 3.2178
-     - 3.0763 (-0.1415)
-     - 2.7976 (-0.4202)
+     - ``u_reg_file.verify_thr[13]``
+     - 3.1941
+     - 3.0900 (-0.1041)
+     - 2.8756 (-0.3185)
    * - shift
-     - ``u_ring_if.read_hold[3]``
-     - 3.2576
-     - 3.1288 (-0.1288)
-     - 2.8741 (-0.3835)
+     - ``u_reg_file.loss_thr[26]``
+     - 3.2269
+     - 3.1463 (-0.0806)
+     - 2.9339 (-0.2930)
    * - shift
-     - ``u_ring_if.read_hold[19]``
-     - 3.4005
-     - 3.2997 (-0.1008)
-     - 3.1009 (-0.2996)
+     - ``u_reg_file.loss_thr[31]``
+     - 3.2380
+     - 3.1547 (-0.0833)
+     - 2.9347 (-0.3033)
    * - shift
-     - ``u_ring_if.read_hold[20]``
-     - 3.4465
-     - 3.3471 (-0.0994)
-     - 3.1483 (-0.2982)
+     - ``u_reg_file.train1_pos[24]``
+     - 3.2541
+     - 3.1685 (-0.0856)
+     - 2.9558 (-0.2983)
    * - shift
-     - ``u_ring_if.read_hold[18]``
-     - 3.4919
-     - 3.3948 (-0.0971)
-     - 3.2111 (-0.2808)
+     - ``u_reg_file.loss_thr[24]``
+     - 3.2644
+     - 3.1810 (-0.0834)
+     - 2.9603 (-0.3041)
 
 Hold with fill on the coupling-kept re-extraction
 """"""""""""""""""""""""""""""""""""""""""""""""""
 
-The least hold slack of release 2.3 is on the coupling-kept re-extraction at the fast corner with the couplings
-dropped on early paths and doubled on late ones (section Signal integrity): +0.028 ns at
-``g_cap[3].u_mem.macro/A_BIST_BM[10]`` in run r51 (release 2.2: +0.003 ns at ``g_cap[0].u_mem.macro/A_BIST_ADDR[3]``
-in runs r41 and r44). ``make fill-hold-kept``, a report of ``make signoff``
+The least hold slack of release 2.4 is on the coupling-kept re-extraction at the fast corner with the couplings
+dropped on early paths and doubled on late ones (section Signal integrity): +0.064 ns at
+``g_cap[1].u_mem.macro/A_BIST_DIN[14]`` in run r55 (release 2.3: +0.028 ns at ``g_cap[3].u_mem.macro/A_BIST_BM[10]``
+in run r51). ``make fill-hold-kept``, a report of ``make signoff``
 after the crosstalk delay check, adds to each net of that re-extraction's fast copy the capacitance to ground that the
 kit's fill gives it in the estimate above (the net's own extracted increase, scaled by 0.88 as at fast), and times
 func and shift at fast with the same factors. The couplings are kept as extracted, although fill between two wires
-would shield part of them. On the r51 build it added 14.1 pF to the 53,035 routed nets.
+would shield part of them. On the r55 build it added 13.8 pF to the 54,606 routed nets.
 
-.. list-table:: Hold slack at fast on the coupling-kept re-extraction in ns, release 2.3 (run r51)
+.. list-table:: Hold slack at fast on the coupling-kept re-extraction in ns, release 2.4 (run r55)
    :header-rows: 1
    :widths: 10 15 15 15 15 30
 
@@ -451,23 +455,26 @@ would shield part of them. On the r51 build it added 14.1 pF to the 53,035 route
      - factors 2 and 0, kit fill
      - worst endpoint at factors 2 and 0, with and without fill
    * - func
-     - 0.1251
-     - 0.1281
-     - 0.0284
-     - 0.0383
-     - ``g_cap[3].u_mem.macro/A_BIST_BM[10]``
+     - 0.1424
+     - 0.1428
+     - 0.0639
+     - 0.0736
+     - ``g_cap[1].u_mem.macro/A_BIST_DIN[14]``
    * - shift
-     - 0.1251
-     - 0.1281
-     - 0.0517
-     - 0.0452
-     - ``g_cap[0].u_mem.read_gate.icg/GATE``, launched by ``g_cap[0].u_mem.read_done``
+     - 0.1424
+     - 0.1428
+     - 0.1160
+     - 0.1160
+     - scan input of ``u_corr_bank.g_lane[11].u_lane.g_slot[4].value_i[13]``, launched by
+       ``u_corr_bank.g_lane[11].u_lane.g_slot[3].value_i[13]``
 
 Hold stays positive with fill, and the worst endpoint of each mode is the same with and without it. In func the BIST
-byte mask path gains 9.9 ps, and the clock skew that the coupling adds on it stays at 86 ps. Its own slack at factor 1
-grows from 0.1897 ns to 0.1993 ns. In shift the enable of ``g_cap[0]``'s read clock gate loses 6.5 ps to the fill
-and keeps 45 ps. Its slack at factor 1 drops from 0.2092 ns to 0.2006 ns. We did not trace which nets of these paths
-cause the change. No hold endpoint goes negative, so no open item is raised. The densest fill was not timed this way.
+data path gains 9.7 ps, and the clock skew that the coupling adds on it stays at 75 ps. Its own slack at factor 1
+grows from 0.2823 ns to 0.2918 ns. In shift the lane's scan path keeps 0.1160 ns with and without fill, and its slack
+at factor 1 stays at 0.1561 ns. We did not trace which nets of these paths cause the change. No hold endpoint goes
+negative, so no open item is raised. The densest fill was not timed this way. On release 2.3 (run r51) the fill
+moved the worst hold slack at factors 2 and 0 from +0.0284 ns to +0.0383 ns in func and from +0.0517 ns to
++0.0452 ns in shift.
 
 What was not done: the fill was not checked against the kit's density deck on any layout, and no timing was signed
 off with fill in the layout. The extraction rules are the flow's pattern rules, which were not calibrated against wide
@@ -476,7 +483,7 @@ floating shapes, and the chip's own fill outside the block and over its edge was
 The kit's density rules were run once on the block alone (run r13, release 1.1 layout) and fail there, as expected
 without fill: the global minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (which the block leaves
 empty), and the 800 um window minimums of Metal1 (one window) and Metal2 to Metal5 (15 windows each). The other rules
-of the main deck found nothing. Releases 2.0 to 2.3 have no fill either. The chip must meet the density rules after
+of the main deck found nothing. Releases 2.0 to 2.4 have no fill either. The chip must meet the density rules after
 its fill.
 
 Pins
@@ -554,38 +561,39 @@ The shift figure comes from a shift simulation at 40 ns on both clocks, with eve
 and a capture cycle after each load (``make shift-power``). The goal set with release 2.0, and kept since,
 is a workload power of at most 26.0 mW (specification, section Power recovery).
 
-.. list-table:: Power at the typical corner (release 2.3: run r51)
+.. list-table:: Power at the typical corner (release 2.4: run r55)
    :header-rows: 1
    :widths: 28 14 14 14 15 15
 
    * - activity
-     - release 2.3 (mW)
+     - release 2.4 (mW)
      - of which macros (mW)
-     - release 2.3 at 1.2 V (mA)
-     - release 2.2, run r41 (mW)
+     - release 2.4 at 1.2 V (mA)
+     - release 2.3, run r51 (mW)
      - release 1.2, run r17 (mW)
    * - func workload, ``clk`` at 8.447 ns
-     - 23.62
+     - 23.34
      - 0.10
-     - 19.7
-     - 23.15
+     - 19.4
+     - 23.62
      - 28.98
    * - scan shift, both clocks at 40 ns
+     - 32.01
+     - 1.14
+     - 26.7
      - 31.94
-     - 1.12
-     - 26.6
-     - 31.67
      - 30.50
 
-The workload power is the sign-off command's ``power_mw`` with its macro share, 2.38 mW under the goal and 18% under
-release 1.2. Release 2.3 has a new netlist from the mended RTL (38,243 synthesized cells against 38,169), and its
-workload power is 2.0% higher than that of release 2.2. The power breakdown (section Status) puts 0.23 mW more into
-buffers on data nets than release 2.2 did, 0.11 mW more into the clock network and 0.10 mW more into flops. The shift
-power comes from ``make shift-power``, which takes the shift simulation's activity through the same command's power
-engine. It stays near that of release 1.2 (5% above), because every clock gate, the 18 new ones included, is open in
-shift. The macros take 1.12 mW of it. Their clocks keep running in shift while A_MEN and A_BIST_MEN are held low, and
-releases 2.0 to 2.3 leave them so, because holding them closed while ``test_mode`` is 1 would need a gate whose test
-pin does not follow ``scan_en`` (specification, section Power recovery). The currents are the power divided by 1.2 V.
+The workload power is the sign-off command's ``power_mw`` with its macro share, 2.66 mW under the goal and 19% under
+release 1.2. Release 2.4 has a new netlist from the mended RTL (38,303 synthesized cells against 38,243), and its
+workload power is 1.2% lower than that of release 2.3. The power breakdown (section Status) puts 0.14 mW less into the
+clock network above the clock gates than release 2.3 did, 0.08 mW less into buffers on data nets and 0.04 mW less into
+flops. The shift power comes from ``make shift-power``, which takes the shift simulation's activity through the same
+command's power engine. It stays near that of release 1.2 (5% above), because every clock gate, the 18 new ones
+included, is open in shift. The macros take 1.14 mW of it. Their clocks keep running in shift while A_MEN and
+A_BIST_MEN are held low, and releases 2.0 to 2.4 leave them so, because holding them closed while ``test_mode`` is 1
+would need a gate whose test pin does not follow ``scan_en`` (specification, section Power recovery). The currents are
+the power divided by 1.2 V.
 
 IR drop
 ~~~~~~~
@@ -603,7 +611,7 @@ The sign-off command takes the drop with the workload activity. Scan shift draws
 against the same 3% limit. It also takes the drop with the workload activity, as a second analysis of what sign-off
 judges.
 
-.. list-table:: Static IR drop at the feed points of the chip grid (release 2.3: run r51)
+.. list-table:: Static IR drop at the feed points of the chip grid (release 2.4: run r55)
    :header-rows: 1
    :widths: 10 17 17 17 19 20
 
@@ -612,24 +620,24 @@ judges.
      - workload, ``make ir-shift-check``
      - scan shift, ``make ir-shift-check``
      - left for the chip, down to those points
-     - release 2.2 (run r47): scan shift, left for the chip
+     - release 2.3 (run r51): scan shift, left for the chip
    * - VDD
-     - 0.033% (0.398 mV)
-     - 0.047% (0.570 mV)
-     - 0.026% (0.312 mV)
-     - 2.953% (35.43 mV)
-     - 0.026%, 2.951%
+     - 0.037% (0.438 mV)
+     - 0.049% (0.586 mV)
+     - 0.027% (0.321 mV)
+     - 2.951% (35.41 mV)
+     - 0.026%, 2.953%
    * - VSS
-     - 0.029% (0.346 mV)
-     - 0.047% (0.569 mV)
-     - 0.029% (0.344 mV)
-     - 2.953% (35.43 mV)
-     - 0.027%, 2.935%
+     - 0.032% (0.383 mV)
+     - 0.046% (0.548 mV)
+     - 0.028% (0.337 mV)
+     - 2.954% (35.45 mV)
+     - 0.029%, 2.953%
 
-The figures are of run r51, fed at the same 825 points as releases 2.0 to 2.2. The sign-off command takes the drop
-with its own power engine at the 23.62 mW of section Supply. ``make ir-shift-check`` takes it with the layout tool's
-own power engine, which gives 18.55 mW for the workload and 25.85 mW for the shift activity, against the 23.62 mW
-and the 31.94 mW (``make shift-power``) of the sign-off command's engine. The column left for the chip is 3% less the
+The figures are of run r55, fed at the same 825 points as releases 2.0 to 2.3. The sign-off command takes the drop
+with its own power engine at the 23.34 mW of section Supply. ``make ir-shift-check`` takes it with the layout tool's
+own power engine, which gives 18.29 mW for the workload and 25.91 mW for the shift activity, against the 23.34 mW
+and the 32.01 mW (``make shift-power``) of the sign-off command's engine. The column left for the chip is 3% less the
 largest drop of each rail.
 
 Until release 2.2's run r45 the check solved the grid with the layer resistances that the routed database holds,
@@ -660,15 +668,15 @@ by point:
   injects a cell's current at the centre of its pin, where OpenROAD spreads it over the pin. With the same
   resistances, currents and sources, OpenROAD's engine reproduced the sign-off command's drop within 2.4%.
 
-The shift drop stays below the workload drop although shift draws 1.39 times the power in run r51. The worst node is
+The shift drop stays below the workload drop although shift draws 1.42 times the power in run r55. The worst node is
 set by the largest single current on a long rail piece, and in shift the clocks run at 40 ns, so the clock root
 buffers draw a fraction of their workload power (0.21 times on release 2.2, ``clkbuf_0__00405_`` 61.0 against
-12.9 uW). The extra shift power is spread over 8,420 flops and the nine macros. On release 2.2 the mean drop over all
+12.9 uW). The extra shift power is spread over 8,419 flops and the nine macros. On release 2.2 the mean drop over all
 cell pins did follow the power (0.074 against 0.054 mV on VDD). Untraced (release 2.2, run r45): the 2.4% between the
 activity of the check's workload simulation and the sign-off command's, the layout tool's 4.8% lower switching power
 on the same activity, and how each engine turns a via array into resistance, which neither writes out. The check's
 drop is kept for the chip's budget because it is the larger. Scaled by the ratio of the two power engines as a bound
-(1.27 for the workload, 1.24 for shift in run r51), every drop stays below 0.1%.
+(1.28 for the workload, 1.24 for shift in run r55), every drop stays below 0.1%.
 
 With the whole TopMetal1 straps as sources (release 1.1, runs r10 and r11) the figures were 0.036% and 0.055%, so
 nearly all of the block's drop lay below TopMetal1.
@@ -684,7 +692,7 @@ shift currents, both scaled to the fast corner, which draws the most current. ``
 routed signal net's average current in one direction, C V D / 2, at the corner of most current, with clock networks
 at their clock's rate. Both run in ``make signoff``.
 
-.. list-table:: Current against limit (release 2.3, run r51)
+.. list-table:: Current against limit (release 2.4, run r55)
    :header-rows: 1
    :widths: 34 26 14 26
 
@@ -693,35 +701,35 @@ at their clock's rate. Both run in ``make signoff``.
      - ratio
      - limit
    * - Metal1 rails and cell supply pins
-     - 0.031 mA (the VDD pin of the clock buffer ``clkbuf_leaf_1__00405_``), 0.042 mA (rail)
-     - 0.119, 0.095
+     - 0.047 mA (the VDD pin of the clock buffer ``clkbuf_leaf_0__00545_``), 0.047 mA (rail)
+     - 0.181, 0.107
      - 1 mA/um
    * - via stacks, Metal1 to TopMetal1
-     - 0.039 mA (workload), 0.021 mA at a stack's Metal5 pad (shift)
-     - 0.010, 0.017
+     - 0.046 mA (workload), 0.019 mA at a stack's Metal5 pad (shift)
+     - 0.011, 0.015
      - 0.4 mA a cut (10 cuts), TopVia1 1.4 mA a cut (4 cuts), Metal5 pad 1.24 mA
    * - Metal5 straps, SRAM supply pins and their vias
      - 0.007 mA (shift)
      - 0.002
      - 2 mA/um, 0.4 and 1.4 mA a cut
    * - TopMetal1 straps
-     - 0.117 mA (shift)
+     - 0.106 mA (workload)
      - 0.002
      - 15 mA/um (4 um, 60 mA)
    * - feed point, the chip's TopVia2
-     - 0.167 mA (workload, VDD), 0.193 mA (shift, VSS)
+     - 0.183 mA (workload, VSS), 0.188 mA (shift, VSS)
      - 0.019 of one cut
      - 10 mA a cut
-   * - signal nets (53,035)
-     - 35.2 uA (``clknet_gates13219``, the clock trunk to three SRAM clock gates)
-     - 0.088
+   * - signal nets (54,606)
+     - 37.1 uA (``clknet_gates12986``, the clock trunk to three SRAM clock gates)
+     - 0.093
      - 0.4 mA (0.20 um wire, one cut)
 
-Every item passes with a ratio of 0.119 or less (release 2.2, run r47: 0.231, at the VSS pin of a repair buffer). The
+Every item passes with a ratio of 0.181 or less (release 2.3, run r51: 0.119, at the VDD pin of a clock buffer). The
 chip's TopVia2 arrays on the 825 feed points need one cut each for the block's current, and the intake check's grid
 places 2 to 18. The currents per feed point of both activities are written by the check
-(``build/checks/em_grid/run/feeds_*.tsv``), and they add up to each rail's current (21.72 mA with the workload and
-29.93 mA in shift at the fast corner, against 21.27 mA and 29.68 mA on release 2.2). On release 2.2, run r47 took the
+(``build/checks/em_grid/run/feeds_*.tsv``), and they add up to each rail's current (21.43 mA with the workload and
+29.99 mA in shift at the fast corner, against 21.72 mA and 29.93 mA on release 2.3). On release 2.2, run r47 took the
 shift currents from the corrected static drop check (section IR drop), which moved only the shift figures (the worst
 TopMetal1 strap from 0.108 to 0.098 mA, the worst feed point from 0.186 to 0.178 mA) and left the workload figures
 and the worst ratio as they were in run r41.
@@ -752,10 +760,10 @@ Clocks
 The table below gives the insertion delay from each clock pin to the block's registers. The insertion delay and the
 skew of the balanced tree come from the clock report (``make check-clocks``), and the figures at the port registers
 from the sign-off command's port check. The skew over all ``clk`` registers is wider than that of the balanced tree,
-because the nine SRAM branches lead the tree on purpose, by 0.448 to 0.754 ns at the slow corner (run r51; release
-2.2, run r41: 0.458 to 0.703 ns).
+because the nine SRAM branches lead the tree on purpose, by 0.448 to 0.721 ns at the slow corner (run r55; release
+2.3, run r51: 0.448 to 0.754 ns).
 
-.. list-table:: Insertion delay and skew of release 2.3 (run r51, ns)
+.. list-table:: Insertion delay and skew of release 2.4 (run r55, ns)
    :header-rows: 1
    :widths: 12 10 28 16 18 16
 
@@ -767,55 +775,55 @@ because the nine SRAM branches lead the tree on purpose, by 0.448 to 0.754 ns at
      - skew of the port registers
    * - ``clk``
      - slow
-     - 1.006, 1.726, 1.815
-     - 0.241
-     - 1.844
-     - 0.153
+     - 1.015, 1.716, 1.823
+     - 0.317
+     - 1.836
+     - 0.192
    * - ``clk``
      - typical
-     - 0.652, 1.116, 1.175
-     - 0.165
-     - 1.193
-     - 0.104
+     - 0.652, 1.116, 1.188
+     - 0.208
+     - 1.195
+     - 0.142
    * - ``clk``
      - fast
-     - 0.446, 0.756, 0.793
-     - 0.101
-     - 0.811
-     - 0.063
+     - 0.447, 0.761, 0.807
+     - 0.136
+     - 0.817
+     - 0.108
    * - ``ring_clk``
      - slow
-     - 0.921, 0.932, 0.948
-     - 0.027
-     - 0.967
-     - 0.018
+     - 0.822, 0.826, 0.832
+     - 0.010
+     - 0.871
+     - 0.008
    * - ``ring_clk``
      - typical
-     - 0.592, 0.599, 0.605
-     - 0.013
-     - 0.614
-     - 0.013
+     - 0.536, 0.537, 0.538
+     - 0.003
+     - 0.569
+     - 0.003
    * - ``ring_clk``
      - fast
-     - 0.398, 0.405, 0.409
-     - 0.012
-     - 0.412
-     - 0.014
+     - 0.367, 0.368, 0.370
+     - 0.004
+     - 0.391
+     - 0.004
 
-The sign-off command reports a clock latency of 1.844 ns and a clock skew of 0.882 ns at the slow corner in run
-r51 (release 2.2, run r41: 1.837 ns and 0.812 ns). In mode func it holds the port registers within 0.5 ns of their mean
+The sign-off command reports a clock latency of 1.836 ns and a clock skew of 0.894 ns at the slow corner in run
+r55 (release 2.3, run r51: 1.844 ns and 0.882 ns). In mode func it holds the port registers within 0.5 ns of their mean
 arrival on ``clk`` and 1.5 ns on ``ring_clk``. In mode shift ``scan_en`` reaches every flop, so every ``clk``
-register counts as a port register there. Their skew at the slow corner is 0.782 ns in run r51 (release 2.2:
-0.750 ns), within the 1.2 ns that the command allows in shift.
+register counts as a port register there. Their skew at the slow corner is 0.775 ns in run r55 (release 2.3:
+0.782 ns), within the 1.2 ns that the command allows in shift.
 
 Every port budget below counts from the mean clock arrival at the block's port registers. The chip's clock tree must
 therefore deliver ``clk`` to the block's pin earlier than to the neighbours' registers by that mean (table above,
 slow corner), and ``ring_clk`` likewise. The Liberty models carry both as minimum and maximum clock tree path arcs,
 so a tree builder that reads them can balance the block's pins. Whatever the chip leaves unbalanced comes out of the
 budgets. A late block clock costs output budget and input hold margin, and an early one costs input budget.
-Release 2.3 has a new clock tree, 0.007 ns later at the ``clk`` port registers than release 2.2's (1.837 ns) and
-0.037 ns earlier on ``ring_clk`` (1.004 ns) at the slow corner, so a chip tree balanced for an earlier release must
-be balanced again with the 2.3 models.
+Release 2.4 has a new clock tree, 0.008 ns earlier at the ``clk`` port registers than release 2.3's (1.844 ns) and
+0.096 ns earlier on ``ring_clk`` (0.967 ns) at the slow corner, so a chip tree balanced for an earlier release must
+be balanced again with the 2.4 models.
 
 Port budgets
 ------------
@@ -915,10 +923,10 @@ doubled on late paths and dropped on early paths, and ``make si-glitch-check`` b
 scan-control and memory-control nets against the receiving cells' noise margins. Each judges the sign-off run's own
 parasitics and a re-extraction of the same layout by the layout tool that keeps the couplings which the kit's rules
 ground (every spacing wider than a layer's minimum). The method, the causes and the layout's fixes are in the
-specification, section Signal integrity. Release 2.1 passed on the sign-off parasitics only. Releases 2.2 and 2.3
+specification, section Signal integrity. Release 2.1 passed on the sign-off parasitics only. Releases 2.2 to 2.4
 pass on both.
 
-.. list-table:: Crosstalk on release 2.3 (run r51), with release 2.2 (run r41) in brackets
+.. list-table:: Crosstalk on release 2.4 (run r55), with release 2.3 (run r51) in brackets
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -927,40 +935,39 @@ pass on both.
      - coupling-kept re-extraction
      - sign-off without crosstalk
    * - setup at slow, func / shift, couplings x2 late and x0 early
-     - +0.854 / +2.707 ns (+0.793 / +2.161)
-     - +0.241 / +2.237 ns (+0.191 / +1.550)
-     - +1.061 / +3.358 ns
+     - +0.816 / +2.915 ns (+0.854 / +2.707)
+     - +0.261 / +2.487 ns (+0.241 / +2.237)
+     - +1.051 / +3.391 ns
    * - hold at slow, typical and fast, func
-     - +0.338, +0.206, +0.122 ns (+0.393, +0.230, +0.129)
-     - +0.059, +0.044, +0.028 ns (+0.070, +0.034, +0.003)
-     - +0.398, +0.223, +0.123 ns
+     - +0.401, +0.236, +0.139 ns (+0.338, +0.206, +0.122)
+     - +0.132, +0.091, +0.064 ns (+0.059, +0.044, +0.028)
+     - +0.421, +0.243, +0.142 ns
    * - hold at slow, typical and fast, shift
-     - +0.367, +0.217, +0.122 ns (+0.393, +0.230, +0.129)
-     - +0.259, +0.094, +0.052 ns (+0.174, +0.157, +0.084)
-     - +0.398, +0.223, +0.123 ns
-   * - glitch on 5,206 nets (clocks, resets, ``scan_en``, ``test_mode``, SRAM enables), slow and fast
-     - none over its margin; 12 simulated, worst peak 0.69 of the margin (15, 0.55)
-     - none over its margin; 204 simulated, worst peak 0.85 (173, 0.86)
+     - +0.401, +0.236, +0.139 ns (+0.367, +0.217, +0.122)
+     - +0.309, +0.190, +0.116 ns (+0.259, +0.094, +0.052)
+     - +0.421, +0.243, +0.142 ns
+   * - glitch on 5,115 nets (clocks, resets, ``scan_en``, ``test_mode``, SRAM enables), slow and fast
+     - none over its margin; 16 simulated, worst peak 0.53 of the margin (12, 0.69)
+     - none over its margin; 222 simulated, worst peak 0.78 (204, 0.85)
      - not analysed
    * - coupled share at slow
-     - 0.173 of wire and pin capacitance, clock network 0.018 (0.158, 0.018)
-     - 54.5% of the wire capacitance (53.7%)
+     - 0.160 of wire and pin capacitance, clock network 0.022 (0.173, 0.018)
+     - 53.6% of the wire capacitance (54.5%)
      -
 
 The worst setup path under the factors on the re-extraction ends at ``u_reestimator.p1_q[25]`` from
-``u_reestimator.op[3]``, where the coupled clock net ``clknet_gates13219`` on both clock paths skews launch and
-capture by 254 ps. The worst hold path ends at the BIST byte mask input ``A_BIST_BM[10]`` of ``g_cap[3]`` with 28 ps
+``u_reestimator.count[0]``, where the coupled clock net ``clknet_gates12986`` on both clock paths skews launch and
+capture by 230 ps. The worst hold path ends at the BIST data input ``A_BIST_DIN[14]`` of ``g_cap[1]`` with 64 ps
 in hand at fast, so the chip should keep the block's clock arrivals at the macros as the models give them.
 
-``make si-probe`` also extracts the layout with the couplings between layers listed (80.5% of the wire capacitance
+``make si-probe`` also extracts the layout with the couplings between layers listed (80.4% of the wire capacitance
 coupled), which the kit's rules do not give, and repeats the analysis there as a report. At factors 2 and 0 the
-block then misses func setup by 0.383 ns (101 endpoints) and func hold by up to 0.326 ns (125 to 139 endpoints a
-corner), against 0.551 ns and 0.386 ns on release 2.2 (run r41). The glitch simulation puts the clock net of
-``g_cap[4]``'s branch (``_00385_``), two ``scan_en`` nets and the BIST enable of the profile memory over their margin
-at fast, the worst at 1.17 of it, and its 1,200 s budget ran out with 470 of the 1,506 victims over the bound not
-simulated (release 2.2, run r42: all 1,281 simulated, three over, the worst at 1.05). These figures are not signed
-off. The chip should time the block with its own crosstalk analysis, with timing windows and its own extraction,
-before tape-out.
+block then misses func setup by 0.508 ns (124 endpoints) and func hold by up to 0.206 ns (24 to 45 endpoints a
+corner), against 0.383 ns and 0.326 ns on release 2.3 (run r51). The glitch simulation puts no victim over its margin,
+the worst at 0.96 of it on a ``scan_en`` net at fast, but its 1,200 s budget ran out with 72 of the 1,404 victims
+over the bound not simulated, so the glitch is not shown to pass there (release 2.3, run r51: four victims over
+their margin, the worst at 1.17, and 470 of 1,506 not simulated). These figures are not signed off. The chip should
+time the block with its own crosstalk analysis, with timing windows and its own extraction, before tape-out.
 
 What the checks leave out: the timing windows of the aggressors, which would make the factors less pessimistic; the
 chip's wires routed over the block (TopMetal2 and above), which couple to the block's top-layer nets; and the
@@ -998,7 +1005,7 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
 ``test_mode`` rose, so pattern generation treats the macros as black boxes. This has held since release 1.2. Release
 1.1 let the macros take whatever accesses the shifted registers presented.
 
-.. list-table:: Scan chains of release 2.3 (run r51)
+.. list-table:: Scan chains of release 2.4 (run r55)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -1009,20 +1016,21 @@ one ``clk`` cycle before the first shift edge and lower it only while ``rst_n`` 
    * - 0 to 6
      - ``clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 1,191 (chains 0, 2 and 4), 1,192 (chains 1, 3, 5 and 6)
+     - 1,191 (chains 0, 1, 3 and 5), 1,192 (chains 2, 4 and 6)
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 79
 
 The chains are stitched by location after the first global placement, so only the routed netlist holds them, and
-the chip takes them from the 2.3 views. Release 2.3 has a new netlist, so its chains differ from those of releases 2.0
-to 2.2 (1,190 and 1,191 flops on ``clk``) in order and length. The scan chains file lists, for each chain, a line
+the chip takes them from the 2.4 views. Release 2.4 has a new netlist with one flop fewer than release 2.3 (8,419
+against 8,420), so its chains differ from those of release 2.3 (run r51: 1,191 flops in chains 0, 2 and 4, 1,192 in
+chains 1, 3, 5 and 6) in order and length. The scan chains file lists, for each chain, a line
 ``chain N clock C in PORT out PORT length L`` and then its flops from ``scan_in`` to ``scan_out`` by instance name.
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the routed netlist and captures,
 and fails on any macro enable high, any macro output change or an unguarded A_BIST_EN change in scan test. It also
 runs a read in flight, ``n_bist_en`` in shift and capture, and ``rst_n`` pulses in shift and capture. Its result on
-release 2.3 is in section Status.
+release 2.4 is in section Status.
 
 The chip must allow for the shift power of section Supply in scan test at the 40 ns shift clock, and for more at a
 faster one, since nearly all of it is switching in the flops and the open clock gates. Its static drop in shift is in
@@ -1077,28 +1085,30 @@ the north edge.
 Hand-off
 --------
 
-``make handoff`` builds the views of release 2.3 from the routed layout in ``build/pnr``, and ``make shift-views``
+``make handoff`` builds the views of release 2.4 from the routed layout in ``build/pnr``, and ``make shift-views``
 adds the timing models in mode shift. The LEF and the six Liberty models are also committed in ``handoff/``, copied
 there by ``make handoff-update``, and the sign-off command checks that a fresh build equals them (it did in run
-r51). The views of releases 1.2 to 2.2 are in ``handoff/`` of tags ``v1.2``, ``v2.0``, ``v2.1`` and ``v2.2``.
+r55). The views of releases 1.2 to 2.3 are in ``handoff/`` of tags ``v1.2``, ``v2.0``, ``v2.1``, ``v2.2`` and
+``v2.3``.
 
-The 2.3 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
-use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r51). A chip
-floorplan made for release 1.2, 2.1 or 2.2 therefore takes release 2.3 with its routes to the block unchanged. Only
-the antenna areas of the pins differ, because they follow the block's own routing: 223 of the 229 pins against
-release 1.2's LEF and 212 against release 2.2's (the committed LEFs of commits 55df067, fac7cb7 and 505e1be compared
-pin by pin). The chip's antenna check must read them from the 2.3 LEF. The timing models, the routed netlist, the
-SPEF and the scan chains file are new and replace those of every earlier release (section Scan).
+The 2.4 LEF has release 1.2's outline, obstructions, supply straps and signal pins: every pin's name, direction,
+use, layer and rectangle are equal (``make lef-pin-check`` against the LEF of commit 55df067, run r55). A chip
+floorplan made for release 1.2 or any of releases 2.1 to 2.3 therefore takes release 2.4 with its routes to the block
+unchanged. Only the antenna areas of the pins differ, because they follow the block's own routing: 212 of the 229
+pins against release 1.2's LEF and 217 against release 2.3's (the LEF built in run r55 compared pin by pin with the
+committed LEFs of commits 55df067 and 505e1be). The chip's antenna check must read them from the 2.4 LEF. The timing
+models, the routed netlist, the SPEF and the scan chains file are new and replace those of every earlier release
+(section Scan).
 
-.. list-table:: LEF of releases 1.2 to 2.3 (tags ``v1.2``, ``v2.0``, ``v2.1`` and ``v2.2``, run r51)
+.. list-table:: LEF of releases 1.2 to 2.4 (tags ``v1.2``, ``v2.0``, ``v2.1``, ``v2.2`` and ``v2.3``, run r55)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - item
      - release 1.2
      - release 2.0, superseded
-     - releases 2.1 and 2.2, superseded
-     - release 2.3
+     - releases 2.1 to 2.3, superseded
+     - release 2.4
    * - outline, obstructions, supply straps
      - 2,188.32 x 1,372.14 um, Metal1 to TopMetal1 obstructed, 24 VDD and 24 VSS straps on TopMetal1
      - as release 1.2
@@ -1117,8 +1127,8 @@ SPEF and the scan chains file are new and replace those of every earlier release
    * - antenna areas, pins changed against release 1.2
      - of the release 1.1 routing
      - 194
-     - 192 (release 2.1), 222 (release 2.2)
-     - 223 (212 against release 2.2)
+     - 192 (release 2.1), 222 (release 2.2), 223 (release 2.3)
+     - 212 (217 against release 2.3)
    * - chip floorplan and routes made for release 1.2
      - fit
      - must be redone at the moved pins
@@ -1130,7 +1140,7 @@ Release 2.0's LEF is superseded and must not be used. Its moves were: on the wes
 north; on the north 115 of 119 pins reordered within channel C1, with ``n_bist_addr``, ``n_ring_din`` and
 ``n_ring_frame_in`` on the other layer; on the south ``clk``, ``rst_n`` and ``slot_active`` swapped tracks.
 
-.. list-table:: Hand-off views of release 2.3
+.. list-table:: Hand-off views of release 2.4
    :header-rows: 1
    :widths: 14 34 52
 
@@ -1199,7 +1209,7 @@ points:
 - The TopVia2 points of its chip grid on the block's supply straps are the feed points of the sign-off
   configuration's static drop.
 
-Its result on release 2.3 is in section Status. Four broken inputs must fail the check:
+Its result on release 2.4 is in section Status. Four broken inputs must fail the check:
 
 - a pin moved along its edge in a copy of the LEF (``make intake-check-broken-pin``),
 - a slow func model written with the port driver counted in (``make intake-check-broken-liberty``),
@@ -1213,14 +1223,22 @@ the missing point was named.
 Status
 ------
 
-Release 2.3 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off command
-on the 2.3 layout beside every own check. Run r51 (from a clean clone of commit 505e1be, 82 minutes) gave SIGNOFF
-PASS with 30 checks passed and four not applicable (frozen, levels, faults and record). All 36 own checks passed and
-all seven reports were written. Its ``power_mw`` of 23.617 mW passes the goal of 26.0 mW, and the worst setup and hold
-slacks are +1.061 ns and +0.123 ns (release 2.2, run r41: 23.147 mW, +1.044 ns and +0.134 ns). The sign-off command with
-the release bars on the r51 build gave SIGNOFF PASS with 31 checks passed, the record check included. Run r52,
-``make signoff`` from a clean clone of commit b3dda29, rebuilt the netlists, layout and views byte for byte and gave
-SIGNOFF PASS with every own check passing.
+Release 2.4 is judged by ``make signoff`` from a clean checkout (section Make targets), which runs the sign-off command
+on the 2.4 layout beside every own check. Run r55 (from a clean clone of commit 353cd45, 78 minutes, exit 0) gave
+SIGNOFF PASS with 30 checks passed and four not applicable (frozen, levels, faults and record). All 36 own checks
+passed and all seven reports were written, each named in the run's log (the table and the twins below). Its
+``power_mw`` of 23.338 mW passes the goal of 26.0 mW, and the worst setup and hold slacks are +1.051 ns and +0.142 ns
+(release 2.3, run r51: 23.617 mW, +1.061 ns and +0.123 ns). The built LEF and the six Liberty models equal those
+committed in ``handoff/`` (the sign-off command's rebuilt check).
+
+.. note::
+
+   The release run on the r55 build (the sign-off command with ``--release``): result to be added.
+
+Release 2.3 was judged the same way by run r51 (from a clean clone of commit 505e1be, SIGNOFF PASS with 30 checks
+passed, all 36 own checks passing and all seven reports written), and its release run on the r51 build gave SIGNOFF
+PASS with 31 checks passed, the record check included. Run r52, ``make signoff`` from a clean clone of commit
+b3dda29, rebuilt its netlists, layout and views byte for byte and gave SIGNOFF PASS with every own check passing.
 
 Release 2.2 was judged the same way by run r41 (from a clean clone of commit fac7cb7, SIGNOFF PASS with 29 checks
 passed), whose probe report failed on a fault of the glitch simulator, and by run r42 (from a clean clone of commit
@@ -1234,7 +1252,7 @@ passed) and its release run r28 (on the r27 build from commit 940aa16, tag ``v2.
 r34 rebuilt its layout and views byte for byte with the current-density and the signal-integrity checks added, and
 both gave SIGNOFF PASS with every own check passing.
 
-.. list-table:: Own checks and reports on release 2.3 (run r51)
+.. list-table:: Own checks and reports on release 2.4 (run r55)
    :header-rows: 1
    :widths: 30 70
 
@@ -1244,70 +1262,80 @@ both gave SIGNOFF PASS with every own check passing.
      - PASS: outline, obstructions, 227 signal pins (name, direction, use, layer, rectangle) and both supply nets'
        straps equal release 1.2's LEF
    * - placed size (``make check-cells``)
-     - PASS: 46,865 placed cells against the planned 46,567 (1% allowed), utilization 52.8% after placement
-       (53 +- 2%). Release 2.2 placed 46,567 cells at 53.0%.
+     - PASS: 46,751 placed cells against the planned 46,567 (1% allowed), utilization 52.9% after placement
+       (53 +- 2%). Release 2.3 placed 46,865 cells at 52.8%.
    * - clock report (``make check-clocks``)
      - PASS at slow, typical and fast, with the least SRAM clock lead 0.448 ns at slow (``g_cap[0]``), within 0 to
-       0.800 ns (release 2.2: 0.458 ns)
+       0.800 ns (release 2.3: 0.448 ns)
    * - idle power (``make check-idle-power``)
-     - PASS: 7.7% (2.04 of 26.39 mW of standard cells) against the 15% limit (release 2.2: 7.2%, 1.85 of 25.88 mW)
+     - PASS: 7.2% (1.87 of 26.09 mW of standard cells) against the 15% limit (release 2.3: 7.7%, 2.04 of 26.39 mW)
    * - scan shift (``make check-scan``)
-     - PASS: 8 of 8 chains, 8,420 flops, every pattern out after its chain length. No macro enable high, no access
+     - PASS: 8 of 8 chains, 8,419 flops, every pattern out after its chain length. No macro enable high, no access
        and no output change at any of the nine macros in 5,310 shift and 4 capture cycles, and 4 of 4 cases (read
        in flight, ``n_bist_en`` in shift and capture, ``rst_n`` in shift and in capture)
    * - shift power (``make shift-power``)
-     - PASS, a report with no limit: 31.94 mW, 135% of the workload power (section Supply)
+     - PASS, a report with no limit: 32.01 mW, 137% of the workload power (section Supply)
    * - static drop in shift (``make ir-shift-check``)
-     - PASS: 0.026% on VDD and 0.029% on VSS against the 3% limit, with the kit's grid resistances (section IR drop).
-       Release 2.2 (run r47): 0.026% and 0.027%.
+     - PASS: 0.027% on VDD and 0.028% on VSS against the 3% limit, with the kit's grid resistances (section IR drop).
+       Release 2.3 (run r51): 0.026% and 0.029%.
    * - supply grid current density (``make em-grid-check``)
-     - PASS: worst 0.119 of the limit (the Metal1 VDD pin of a clock buffer), every resistor of both rails with the
-       workload and shift activities matched and within its limit, feed points at most 0.193 mA (section
-       Electromigration; release 2.2, run r47: 0.231 and 0.189 mA)
+     - PASS: worst 0.181 of the limit (the Metal1 VDD pin of a clock buffer), every resistor of both rails with the
+       workload and shift activities matched and within its limit, feed points at most 0.188 mA (section
+       Electromigration; release 2.3, run r51: 0.119 and 0.193 mA)
    * - signal current density (``make em-signal-check``)
-     - PASS: 53,035 nets, worst 0.088 of the 0.4 mA limit (``clknet_gates13219``, the clock trunk to three SRAM
-       clock gates). Release 2.2 (run r41): 52,276 nets, worst 0.094.
+     - PASS: 54,606 nets, worst 0.093 of the 0.4 mA limit (``clknet_gates12986``, the clock trunk to three SRAM
+       clock gates). Release 2.3 (run r51): 53,035 nets, worst 0.088.
    * - crosstalk delay (``make si-delay-check``)
-     - PASS on the sign-off parasitics, setup +0.854 ns (func, slow) and hold +0.122 ns (fast), factor 1 within
-       0.9 ps of sign-off; PASS on the coupling-kept re-extraction, setup +0.241 ns and hold +0.028 ns, every net
+     - PASS on the sign-off parasitics, setup +0.816 ns (func, slow) and hold +0.139 ns (fast), factor 1 within
+       0.9 ps of sign-off; PASS on the coupling-kept re-extraction, setup +0.261 ns and hold +0.064 ns, every net
        annotated and within the capacitance bound (section Signal integrity)
    * - glitch (``make si-glitch-check``)
-     - PASS on both: 5,206 nets at slow and fast, 12 and 204 over the charge-sharing bound simulated, worst peaks
-       0.69 and 0.85 of the margin
+     - PASS on both: 5,115 nets at slow and fast, 16 and 222 over the charge-sharing bound simulated, worst peaks
+       0.53 and 0.78 of the margin
+   * - glitch simulator (``make glitch-sim-test``)
+     - PASS: the self-test against the charge-sharing bound
    * - reset check (``make check-xreset``)
      - PASS: no control output unknown after reset in 1,916 core cycles (and 321 ring cycles)
    * - port check (``make check-port``)
-     - PASS: 12 of 12 sky130 gate-level runs, and 8,123 flops and 172 clock gates outside the memory wrappers in
+     - PASS: 12 of 12 sky130 gate-level runs, and 8,122 flops and 172 clock gates outside the memory wrappers in
        both netlists
    * - intake check (``make intake-check``)
-     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 3.73 ps
-       (typical, func, input setup slack of ``n_bist_en``), against 5 ps (release 2.2: 2.71 ps), and the 825 vias
-       of the chip grid (393 on VDD, 432 on VSS) are the sign-off feed points
+     - PASS in func and shift at slow, typical and fast. The worst difference between model and block is 2.68 ps
+       (slow, late output slack of ``n_bist_dout[4]``, in func and in shift), against 5 ps (release 2.3: 3.73 ps),
+       and the 825 vias of the chip grid (393 on VDD, 432 on VSS) are the sign-off feed points
    * - ``make lanes-check``, ``make cases-check``
      - both PASS (LANES of 16 and 25 elaborate, 26 stops)
    * - power breakdown (``make power-breakdown``, report)
-     - written, sum exact: clock network 5.779 mW (1.189 above the gates, 0.539 in them, 4.051 below), flops
-       12.421 mW, combinational logic 2.557 mW, buffers on data nets 2.758 mW, macros 0.103 mW, 23.617 mW in all.
-       Release 2.2 (run r41): clock network 5.671 mW, flops 12.318 mW, combinational logic 2.526 mW, buffers on data
-       nets 2.530 mW, 23.147 mW in all.
+     - written, sum exact: clock network 5.647 mW (1.052 above the gates, 0.544 in them, 4.051 below), flops
+       12.384 mW, combinational logic 2.523 mW, buffers on data nets 2.681 mW, macros 0.103 mW, 23.338 mW in all.
+       Release 2.3 (run r51): clock network 5.779 mW, flops 12.421 mW, combinational logic 2.557 mW, buffers on data
+       nets 2.758 mW, 23.617 mW in all.
    * - timing exceptions (``make exceptions-report``, report)
-     - written: 18 exceptions on 14 lines (8 in func, 5 in shift, 5 in the layout flow's file), covering 42,550
-       endpoints summed over the modes (release 2.2: 42,514)
+     - written: 18 exceptions on 14 lines (8 in func, 5 in shift, 5 in the layout flow's file), covering 42,545
+       endpoints summed over the modes (release 2.3: 42,550)
    * - fill timing (``make fill-timing``, report)
      - written: setup and hold slack stay positive with the kit's and the densest fill, worst func setup at slow
-       0.693 ns and 0.570 ns by the layer bound against 0.728 ns without fill (section Fill and density)
+       0.677 ns and 0.509 ns by the layer bound against 0.719 ns without fill (section Fill and density)
    * - hold with fill on the coupling-kept re-extraction (``make fill-hold-kept``, report)
-     - written: hold at fast with the kit's fill +0.0383 ns in func and +0.0452 ns in shift at factors 2 and 0,
-       against +0.0284 ns and +0.0517 ns without fill
+     - written: hold at fast with the kit's fill +0.0736 ns in func and +0.1160 ns in shift at factors 2 and 0,
+       against +0.0639 ns and +0.1160 ns without fill
+   * - coupling threshold (``make si-threshold``, report)
+     - written: the re-extraction at threshold 0 holds the same ground and coupled capacitance on all 54,606 nets
+       as the sign-off parasitics
+   * - causes (``make si-causes``, report)
+     - written: no endpoint fails at factors 2 and 0 on the coupling-kept re-extraction, so no net is named
+   * - probe (``make si-probe``, report)
+     - written: func setup -0.508 ns and func hold down to -0.206 ns at factors 2 and 0, no glitch over its margin
+       with 72 victims not simulated when the budget ran out (section Signal integrity)
 
 Every own check has a twin on a broken copy of its input, which must fail (section Make targets). The twins were seen
 to fail on release 1.1 or release 1.2 (runs r13 and r16) and again on the release 2.0 build of run r22 (from commit
 9b1eada): the equivalence with release 1.2, the static drop in shift, the cases, the cell count, the clock report, the
 reset check, the scan shift check, the exceptions report, the intake check, the shift power, the idle power, the port
 check, the power breakdown and the fill estimate. Those outside ``make signoff`` were not run again on releases 2.1
-to 2.3. ``make signoff`` runs 19 twins beside the checks, and in run r51 each failed as it must:
+to 2.4. ``make signoff`` runs 19 twins beside the checks, and in run r55 each failed as it must:
 
-- the static drop in shift failed at one feed point per rail (5.16% on VDD, 5.38% on VSS),
+- the static drop in shift failed at one feed point per rail (5.17% on VDD, 5.40% on VSS),
 - the LEF pin check failed on ``clk`` moved one track, as on the r25 and r27 builds,
 - the supply grid check failed on rails and vias with the workload currents read 1,000 times too large, and the
   signal check on ``clknet_0_clk`` at 100 times its capacitance,
@@ -1315,17 +1343,17 @@ to 2.3. ``make signoff`` runs 19 twins beside the checks, and in run r51 each fa
   the bound,
 - the eleven twins of the crosstalk delay, glitch, probe and causes targets failed for their own reasons (section
   Make targets),
-- the fill estimate stopped on 17,647 routed nets left without parasitics, and the hold copy with fill on a net
+- the fill estimate stopped on 18,728 routed nets left without parasitics, and the hold copy with fill on a net
   that the layout does not have.
 
 Release 1.2 was signed off on the clean rebuild r17 (``make signoff`` from a clean checkout of commit cd19c22),
 which rebuilt release 1.1 byte for byte, made ECO 1 on it and gave SIGNOFF PASS on both configurations, with every
 own check passing on the ECO layout. Its release run passed on that build (run r18). Release 2.0 (tag ``v2.0``) was
 signed off on the clean rebuild r22 and its release run r24, release 2.1 (tag ``v2.1``) on run r27 and its release
-run r28, and release 2.2 (tag ``v2.2``) on run r42 and its release run r43. They stay buildable from their tags.
-Release 2.3 supersedes them.
+run r28, release 2.2 (tag ``v2.2``) on run r42 and its release run r43, and release 2.3 (tag ``v2.3``) on run r51
+and its release run. They stay buildable from their tags. Release 2.4 supersedes them.
 
-The placed count of release 2.3 (table above) stands against the requirements' estimate of about 32,000 cells,
+The placed count of release 2.4 (table above) stands against the requirements' estimate of about 32,000 cells,
 with the correlator at its smallest allowed size (specification, section Size).
 
 Make targets
@@ -1612,7 +1640,7 @@ Repository
      - the specification, the interface specification, the design review, these integration notes, the port note
        and the layout picture
    * - ``rtl/``
-     - SystemVerilog of release 2.3, one module per file, with the kit wrappers in ``rtl/ihp`` and
+     - SystemVerilog of release 2.4, one module per file, with the kit wrappers in ``rtl/ihp`` and
        ``rtl/sky130``
    * - ``model/``
      - the bit-accurate reference model, which writes the bench cases
@@ -1626,11 +1654,11 @@ Repository
      - kit set-up, floorplan, the pin plan and its writer, power grid, scan, placement, clock tree, routing, repair
        on the routed database, hand-off views and the project's own checks
    * - ``handoff/``
-     - the generated LEF and the func and shift Liberty models of release 2.3
+     - the generated LEF and the func and shift Liberty models of release 2.4
    * - ``tools/``
      - everything that names the synthesis, layout, simulation and equivalence tools
    * - ``signoff/``
-     - the sign-off configuration of releases 2.1 to 2.3 with its feed points, the locked limits of the block and of
+     - the sign-off configuration of releases 2.1 to 2.4 with its feed points, the locked limits of the block and of
        ECO 1, and the pending list
    * - ``runs/``
      - the run table, the sign-off record and a record of each run that decided something
