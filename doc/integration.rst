@@ -1231,9 +1231,8 @@ passed and all seven reports were written, each named in the run's log (the tabl
 (release 2.3, run r51: 23.617 mW, +1.061 ns and +0.123 ns). The built LEF and the six Liberty models equal those
 committed in ``handoff/`` (the sign-off command's rebuilt check).
 
-.. note::
-
-   The release run on the r55 build (the sign-off command with ``--release``): result to be added.
+The sign-off command with the release bars (``--release``) on the r55 build gave SIGNOFF PASS with 31 checks passed,
+the record check included, and frozen, levels and faults not applicable.
 
 Release 2.3 was judged the same way by run r51 (from a clean clone of commit 505e1be, SIGNOFF PASS with 30 checks
 passed, all 36 own checks passing and all seven reports written), and its release run on the r51 build gave SIGNOFF

@@ -55,7 +55,11 @@ Runs
       SIGNOFF PASS bicske_sync: 30 passed; not applicable: frozen, levels, faults, record
 
   All 36 own checks passed and all seven reports were written. The built views equal the committed ones (rebuilt,
-  7 of 7), and the layout's crosstalk summaries equal the trial's.
+  7 of 7), and the layout's crosstalk summaries equal the trial's. The release run on its build passed as well::
+
+      SIGNOFF PASS bicske_sync: 31 passed; not applicable: frozen, levels, faults    (--release)
+
+- CI (``.ci/run`` with ``HOME`` unset) passed on a clean clone of 353cd45 in 7.2 minutes.
 
 .. list-table:: Crosstalk stage of r55 (reports ``8_xtalk_summary.rpt`` and ``8_xtalk2_summary.rpt``), hold at factors 2 and 0 on the stage's own extraction
    :header-rows: 1
