@@ -305,8 +305,8 @@ and ports. Every other RTL file is shared by both kits.
   1.5 ns of the cycle. Every macro output is therefore registered in flops placed against its pin edge, with no logic
   before them. Read data of a read in cycle *t* are in the read register from cycle *t* + 2.
 - The macro inputs need about 0.9 ns of hold at the slow corner, so the macro clock pins were planned to lead the
-  registers that feed and capture them by about 0.75 ns. On the routed layout of release 2.3 (run r51) the lead is
-  0.45 to 0.75 ns at the slow corner, against a mean register arrival of 1.73 ns, and 0.21 to 0.34 ns at the fast
+  registers that feed and capture them by about 0.75 ns. On the routed layout of release 2.4 (run r55) the lead is
+  0.45 to 0.72 ns at the slow corner, against a mean register arrival of 1.72 ns, and 0.22 to 0.33 ns at the fast
   corner (mean 0.76 ns), from ``make check-clocks``. The macros farthest
   from the root (cap_a0, cap_a3 and the profile memory) get the least lead, so hold repair keeps a margin of 0.1 ns
   at the macro pins, and hold into every macro is met with it.
@@ -694,6 +694,10 @@ one, and ``make check-idle-power`` on the routed netlist decides.
      - 26.39
      - 2.04
      - 7.7%
+   * - release 2.4, routed (run r55)
+     - 26.09
+     - 1.87
+     - 7.2%
 
 The check counts the standard cells alone over the busy part of the workload run, from the first east transfer
 until the stream is quiet (38,694 cycles), whereas the sign-off power of that run (28.98 mW in run r11) counts the
@@ -755,6 +759,16 @@ The group gates are 23 clock gates, which take the place of the 6 that synthesis
      - 9,462
      - 191
      - 8,123 flops, 172 gated groups
+   * - IHP, release 2.4 (run r55)
+     - 38,303
+     - 8,419
+     - 191
+     - 8,122 flops, 172 gated groups
+   * - sky130, release 2.4 (run r55)
+     - 38,262
+     - 9,461
+     - 191
+     - 8,122 flops, 172 gated groups
 
 In release 2.0 the port check counts the clock gates that clock flops of their own. The stream gate now drives only
 the six stage gates of the derotator, so 173 gates outside the wrappers make 172 such groups in both kits.
@@ -1011,44 +1025,44 @@ The clean rebuild of release 2.0 (run r22) draws 22.82 mW in the workload, 21% u
 the goal, with the flow of release 1.2 and one closure change in its ECO stage (runs r19 to r21). The savings came
 out larger than predicted, because the clock tree below the new gates shrank more than the estimate allowed.
 
-.. list-table:: Workload power by group, releases 1.2 (run r17), 2.0 (run r22), 2.2 (run r41) and 2.3 (run r51), typical corner
+.. list-table:: Workload power by group, releases 1.2 (run r17), 2.0 (run r22), 2.3 (run r51) and 2.4 (run r55), typical corner
    :header-rows: 1
 
    * - group
      - 1.2, mW
      - 2.0, mW
-     - 2.2, mW
      - 2.3, mW
+     - 2.4, mW
    * - clock network above the clock gates
      - 0.977
      - 0.890
-     - 1.021
      - 1.189
+     - 1.052
    * - clock gates
      - 0.483
      - 0.543
-     - 0.542
      - 0.539
+     - 0.544
    * - clock network below the clock gates
      - 5.741
      - 4.244
-     - 4.108
+     - 4.051
      - 4.051
    * - flops
      - 17.046
      - 12.426
-     - 12.318
      - 12.421
+     - 12.384
    * - combinational logic
      - 3.065
      - 3.073
-     - 2.526
      - 2.557
+     - 2.523
    * - buffers and inverters on data nets
      - 1.564
      - 1.546
-     - 2.530
      - 2.758
+     - 2.681
    * - SRAM macros
      - 0.103
      - 0.103
@@ -1057,61 +1071,74 @@ out larger than predicted, because the clock tree below the new gates shrank mor
    * - total
      - 28.979
      - 22.823
-     - 23.147
      - 23.617
+     - 23.338
 
-.. list-table:: Workload power by unit, releases 1.2 (run r17), 2.0 (run r22) and 2.3 (run r51)
+.. list-table:: Workload power by unit, releases 1.2 (run r17), 2.0 (run r22), 2.3 (run r51) and 2.4 (run r55)
    :header-rows: 1
 
    * - unit
      - 1.2, mW
      - 2.0, mW
      - 2.3, mW
+     - 2.4, mW
    * - correlator lanes
      - 17.064
      - 15.223
      - 15.611
+     - 15.528
    * - sample and reference broadcast
      - 0.838
      - 0.491
      - 0.532
+     - 0.535
    * - derotator, NCO and sine table
      - 3.411
      - 1.508
      - 1.541
+     - 1.477
    * - capture wrappers and controller
      - 1.189
      - 1.149
      - 1.232
+     - 1.197
    * - profile memory, peak search and sync state machine
      - 2.789
      - 1.005
      - 0.957
+     - 1.009
    * - re-estimator
      - 2.262
      - 2.122
      - 2.093
+     - 2.088
    * - timing and carrier loops
      - 0.085
      - 0.082
      - 0.085
+     - 0.082
    * - field timer
      - 0.192
      - 0.181
      - 0.186
+     - 0.178
    * - ring interface and register file
      - 0.119
      - 0.119
+     - 0.135
      - 0.135
    * - BIST port
      - 0.038
      - 0.038
      - 0.040
+     - 0.041
    * - clock tree above the unit gates
      - 0.977
      - 0.890
      - 1.189
+     - 1.052
    * - reset synchronizer and run control
+     - 0.016
      - 0.016
      - 0.016
      - 0.016
@@ -1121,8 +1148,8 @@ draw 7.2 mW. Idle power is 6.7% of full load (1.70 of 25.49 mW of standard cells
 because full load fell and idle did not. Shift power is unchanged at 30.52 mW (run r22), since every gate is open in
 shift.
 
-Release 2.3 draws 23.62 mW in the workload (run r51), against 23.15 mW for release 2.2 (run r41), and stays 2.38 mW
-under the goal. Its shift power is 31.94 mW (release 2.2: 31.67 mW).
+Release 2.4 draws 23.34 mW in the workload (run r55), against 23.62 mW for release 2.3 (run r51), and stays 2.66 mW
+under the goal. Its shift power is 32.01 mW (release 2.3: 31.94 mW).
 
 The hold arms of the load conditions that P1 to P6 keep behind gates with the same enable are never reached, because
 their gate gives no edge without the condition. They show as uncovered branches, so branch coverage by the design's
@@ -1133,7 +1160,7 @@ Electromigration
 
 The block's wires and vias are held to the kit's current-density limits. Two own checks in ``make signoff`` apply
 them, one to the supply grid (``make em-grid-check``) and one to every routed signal net (``make
-em-signal-check``). The figures below are of release 2.3, from run r51.
+em-signal-check``). The figures below are of release 2.4, from run r55.
 
 Limits
 ~~~~~~
@@ -1180,10 +1207,10 @@ These choices follow from the kit's figures:
   checks do not use it, since the density times the width is lower for those widths.
 - The LEF format gives a cut layer's density per square micron of cut, but the kit's figures equal the Process
   Specification's, whose unit is mA per via. The checks take them per cut. Read per area, a 0.19 um cut of Via1 to
-  Via4 would carry 14.4 uA, and the worst signal net (35.2 uA through one cut) would exceed it.
+  Via4 would carry 14.4 uA, and the worst signal net (37.1 uA through one cut) would exceed it.
 - The limits hold at 105 C. The block's reliability temperature would be the slow corner's 125 C, but the kit gives
   no limit and no derating for it. Operation at 125 C over the lifetime is therefore unchecked. The worst ratio of
-  current to limit (0.12) is given so that the chip can apply its own derating.
+  current to limit (0.18) is given so that the chip can apply its own derating.
 - The kit gives no RMS (self-heating) or peak limit for signal lines. Those cases are unchecked.
 
 Supply grid
@@ -1197,21 +1224,21 @@ array of its layers, and held to that shape's limit. A resistor that matches no 
 
 Currents are taken at the corner that draws the most supply current. The layout tool's power of each corner, with
 the same activity and the sign-off command's parasitics of that corner, divided by the corner's supply, gives the
-ratio to the typical corner. The fast corner draws the most, 1.104 times the typical current with the workload and
+ratio to the typical corner. The fast corner draws the most, 1.102 times the typical current with the workload and
 1.124 times in shift, and the currents are scaled by these factors.
 
-Scan shift draws more than the workload (31.94 against 23.62 mW). Its currents come from the layout tool's own
-solution of the shift drop (``make ir-shift-check``), scaled by 31.94 / 25.85 mW, the sign-off engine's shift power
+Scan shift draws more than the workload (32.01 against 23.34 mW). Its currents come from the layout tool's own
+solution of the shift drop (``make ir-shift-check``), scaled by 32.01 / 25.91 mW, the sign-off engine's shift power
 over the layout tool's, and then by the corner factor. From run r47 on, that solution takes the technology LEF's sheet
 and cut resistances instead of the routed database's timing values (integration notes, section IR drop), which moved
 only the shift currents. The layout tool's model of the rails is coarser than the sign-off command's: 6,094 Metal1
-pieces on VDD and no cell pins, against 270,075 rail pieces and 34,325 cell pin pieces. The shift figures for
+pieces on VDD and no cell pins, against 266,444 rail pieces and 33,014 cell pin pieces. The shift figures for
 Metal1 are therefore not comparable with the workload's. Above Metal1 both models have the same shapes.
 
 The current entering each of the 825 feed points is what leaves the solver's sources there. Their sum must equal the
 rail's current, which the check holds within 1%. The chip's TopVia2 on a feed point carries it.
 
-.. list-table:: Worst current against limit by class (run r51, fast corner)
+.. list-table:: Worst current against limit by class (run r55, fast corner)
    :header-rows: 1
    :widths: 34 14 14 12 13 13
 
@@ -1222,29 +1249,29 @@ rail's current, which the check holds within 1%. The chip's TopVia2 on a feed po
      - shift (mA)
      - shift ratio
    * - Metal1 cell supply pin
-     - 0.0310
+     - 0.0471
      - 0.26
-     - 0.119
+     - 0.181
      - not modelled
      - not modelled
    * - Metal1 rail
-     - 0.0420
+     - 0.0471
      - 0.44
-     - 0.095
-     - 0.0135
-     - 0.031
+     - 0.107
+     - 0.0109
+     - 0.025
    * - Via1 to Via4 rail stack, 10 cuts
-     - 0.0392
+     - 0.0457
      - 4.0
-     - 0.0098
-     - 0.0209
-     - 0.0052
+     - 0.0114
+     - 0.0189
+     - 0.0047
    * - TopVia1 rail stack, 4 cuts
-     - 0.0392
+     - 0.0457
      - 5.6
-     - 0.0070
-     - 0.0209
-     - 0.0037
+     - 0.0082
+     - 0.0189
+     - 0.0034
    * - Metal4 SRAM supply pin
      - 0.0004
      - 5.62
@@ -1258,36 +1285,36 @@ rail's current, which the check holds within 1%. The chip's TopVia2 on a feed po
      - 0.0009
      - 0.0001
    * - Metal5 strap
-     - 0.0005
+     - 0.0008
      - 4.0
-     - 0.0001
-     - 0.0066
+     - 0.0002
+     - 0.0067
      - 0.0017
    * - TopVia1 Metal5 strap to TopMetal1, 4 cuts
-     - 0.0006
+     - 0.0009
      - 5.6
-     - 0.0001
-     - 0.0047
-     - 0.0008
+     - 0.0002
+     - 0.0048
+     - 0.00085
    * - TopMetal1 strap
-     - 0.0908
+     - 0.1056
      - 60
-     - 0.0015
-     - 0.1169
-     - 0.0019
+     - 0.0018
+     - 0.1017
+     - 0.0017
    * - feed point (TopVia2, per cut)
-     - 0.167
+     - 0.183
      - 10
-     - 0.017
-     - 0.193
+     - 0.018
+     - 0.188
      - 0.019
 
-The worst item is the Metal1 supply pin of a clock buffer (``clkbuf_leaf_1__00405_``, on VDD) where the solver
-joins it to the rail, at 0.119 of its limit. The worst rail piece carries 0.042 mA, 0.095 of its limit. A
+The worst item is the Metal1 supply pin of a clock buffer (``clkbuf_leaf_0__00545_``, on VDD) where the solver
+joins it to the rail, at 0.181 of its limit. The worst rail piece carries 0.047 mA, 0.107 of its limit. A
 piece that runs along a rail is judged at the rail's width even where a cell's narrower pin overlaps it, and a piece
-that joins two shapes at the narrower of them. The rail stacks carry under 1% of their limit, and the TopMetal1 straps
-under 0.2%. One TopVia2 cut at each feed point carries fifty times the largest feed current. The layout tool's shift
-solution also splits the via stacks' own metal into pieces, which stay under 0.017 of their limit.
+that joins two shapes at the narrower of them. The rail stacks carry about 1.1% of their limit, and the TopMetal1
+straps under 0.2%. One TopVia2 cut at each feed point carries fifty times the largest feed current. The layout tool's
+shift solution also splits the via stacks' own metal into pieces, which stay under 0.016 of their limit.
 
 Signal nets
 ~~~~~~~~~~~
@@ -1311,7 +1338,7 @@ drawn 0.20 um wide on Metal2 to Metal5 and every signal via has one cut, so ever
 router's patches, which add metal beside a wire or a via landing for minimum area, are not counted as the path. The
 cells' own pins and contacts belong to the library and are not checked.
 
-.. list-table:: Named signal nets (run r51)
+.. list-table:: Named signal nets (run r55)
    :header-rows: 1
    :widths: 34 30 12 12 12
 
@@ -1320,50 +1347,50 @@ cells' own pins and contacts belong to the library and are not checked.
      - C (fF), corner
      - I (uA)
      - ratio
-   * - ``clknet_gates13219``
+   * - ``clknet_gates12986``
      - clk branch to three SRAMs, worst net
-     - 225.2, fast
-     - 35.2
-     - 0.088
+     - 237.3, fast
+     - 37.1
+     - 0.093
    * - ``clknet_0_clk``
      - clk root, first buffer
-     - 143.6, fast
-     - 22.4
+     - 143.8, fast
+     - 22.5
      - 0.056
    * - ``clk``
      - clk port
-     - 29.1, fast
-     - 4.6
-     - 0.011
+     - 23.9, fast
+     - 3.7
+     - 0.009
    * - ``clknet_0_ring_clk``
      - ring_clk root, first buffer
-     - 96.6, typical
-     - 2.3
-     - 0.006
-   * - ``u_corr_bank.root_q[5]``
-     - sample broadcast root, worst of 29 nets
-     - 25.4, fast
-     - 0.16
-     - 0.0004
-   * - ``net10993``
-     - sample broadcast group (a buffer of group 3), worst of 419 nets
-     - 89.9, fast
-     - 0.56
+     - 109.1, fast
+     - 2.9
+     - 0.007
+   * - ``u_corr_bank.root_q[2]``
+     - sample broadcast root, worst of 31 nets
+     - 20.8, fast
+     - 0.13
+     - 0.0003
+   * - ``net10452``
+     - sample broadcast group (a buffer of group 1), worst of 433 nets
+     - 93.1, fast
+     - 0.57
      - 0.0014
-   * - ``u_corr_bank.g_lane[1].u_lane.taps[4][0]``
-     - reference chain, worst of 111 nets
-     - 46.8, fast
-     - 0.091
-     - 0.0002
+   * - ``u_corr_bank.g_lane[13].u_lane.taps[4][0]``
+     - reference chain, worst of 126 nets
+     - 59.4, fast
+     - 0.113
+     - 0.0003
 
-All 53,035 routed nets pass. The ten worst are clock tree nets driven by ``sg13g2_buf_16``, at 0.057 to 0.088 of
-their limit. The SRAM branches behind their clock gates are held at the full clock rate although the workload opens
-those gates rarely. The broadcast and reference chain nets stay below 0.0015.
+All 54,606 routed nets pass. The ten worst are clock tree nets, nine of them driven by ``sg13g2_buf_16`` and one by
+``sg13g2_buf_8``, at 0.056 to 0.093 of their limit. The SRAM branches behind their clock gates are held at the full
+clock rate although the workload opens those gates rarely. The broadcast and reference chain nets stay below 0.0015.
 
 The checks fail on any item over its limit, a missing or empty input, a layer without a limit, a resistor or net
 that matches no shape, and a net without an annotated driver. Each has a broken twin in ``make signoff``: the grid
 check on the workload currents read 1,000 times too large fails on rails and via stacks, and the signal check with
-``clknet_0_clk`` at 100 times its capacitance fails on that net (2,244 uA).
+``clknet_0_clk`` at 100 times its capacitance fails on that net (2,247 uA).
 
 Signal integrity
 ----------------
@@ -1376,23 +1403,24 @@ first on its own parasitics and then on a re-extraction of the same layout that 
 rules ground (subsection Coupling-kept re-extraction), and a miss on either fails the check.
 
 Release 2.2 kept the RTL, the synthesized netlist and the pins of release 2.1 in a new layout, made so that both
-checks pass on the re-extraction as well (subsection Causes of the misses on the first variant). Release 2.3 has the
-mended RTL and a new layout through the same flow. The figures below are of release 2.3 from run r51, ``make
-signoff`` from a clean clone of commit 505e1be, unless they name an earlier release. Release 2.2's figures come from
-runs r41 and r42, and release 2.1's from runs r32 and r34.
+checks pass on the re-extraction as well (subsection Causes of the misses on the first variant). Releases 2.3 and 2.4
+each mend the RTL and are laid out through the same flow, and release 2.4's crosstalk stage repairs in two rounds
+(same subsection). The figures below are of release 2.4 from run r55, ``make signoff`` from a clean clone of commit
+353cd45, unless they name an earlier release. Release 2.3's figures come from run r51, release 2.2's from runs r41
+and r42, and release 2.1's from runs r32 and r34.
 
 Coupling in the parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off extraction (OpenRCX with the flow's IHP rules, one extraction scaled by 1.12 at slow and 0.88 at fast)
-writes 545,167 coupling capacitances, each under both of its nets. 179,319 of them are above zero. The other
-365,848 are the neighbours whose coupling the rules put into ground capacitance. The rules give a lateral coupling
+writes 565,683 coupling capacitances, each under both of its nets. 184,489 of them are above zero. The other
+381,194 are the neighbours whose coupling the rules put into ground capacitance. The rules give a lateral coupling
 only between neighbours on one layer at the layer's minimum spacing. At 0.42 um and wider, and between wires that
 cross on other layers, the whole capacitance is taken to ground. ``make si-threshold`` extracts the sign-off
 command's layout again with the same rules at a coupling threshold of 0, and every net's ground and coupled
 capacitance comes out the same, so no coupling is lost to the extraction's 0.1 fF threshold.
 
-.. list-table:: Coupled share of the total capacitance, wire and pins (run r51)
+.. list-table:: Coupled share of the total capacitance, wire and pins (run r55)
    :header-rows: 1
    :widths: 34 12 18 12 12 12
 
@@ -1403,36 +1431,36 @@ capacitance comes out the same, so no coupling is lost to the extraction's 0.1 f
      - typical
      - fast
    * - clock networks of ``clk`` and ``ring_clk``, both modes
-     - 1,734
-     - 1,324 fF
+     - 1,696
+     - 1,619 fF
+     - 0.022
+     - 0.020
      - 0.018
-     - 0.016
-     - 0.015
    * - sample broadcast and reference chain to the lanes
-     - 567
-     - 4,456 fF
-     - 0.219
-     - 0.209
-     - 0.196
-   * - other signal nets
-     - 50,734
-     - 173,250 fF
+     - 601
+     - 3,957 fF
+     - 0.193
      - 0.184
-     - 0.170
-     - 0.155
-   * - all
-     - 53,035
-     - 179,030 fF
      - 0.173
+   * - other signal nets
+     - 52,309
+     - 158,722 fF
+     - 0.170
+     - 0.157
+     - 0.142
+   * - all
+     - 54,606
+     - 164,298 fF
      - 0.160
-     - 0.145
+     - 0.148
+     - 0.134
 
-Release 2.2 had 52,276 nets, 158,928 fF coupled at slow and a share of 0.158, and release 2.1 had 47,232 nets,
-181,750 fF and 0.184. The twenty nets of most coupling on release 2.3 are data nets driven by ``sg13g2_buf_8``,
-``sg13g2_buf_16`` and ``sg13g2_inv_8``, with 114 to 237 fF coupled at slow (net11237 has 237 of 360 fF), where
-release 2.2 had ``sg13g2_buf_4`` and larger cells with 98 to 135 fF. The ``clk`` and ``ring_clk`` roots have no
-coupling, and the nine SRAM clock branches 0.3 to 12.4 fF (best rank 2,784 of 53,035). The broadcast's best rank is
-556, with a median share of 0.16.
+Release 2.3 had 53,035 nets, 179,030 fF coupled at slow and a share of 0.173. Release 2.2 had 52,276 nets, 158,928 fF
+and 0.158, and release 2.1 had 47,232 nets, 181,750 fF and 0.184. The twenty nets of most coupling on release 2.4 are
+data nets driven by ``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_inv_8`` and ``sg13g2_inv_16``, with 98 to 157 fF
+coupled at slow (net11085 has 157 of 280 fF), where release 2.3 had ``sg13g2_buf_8``, ``sg13g2_buf_16`` and
+``sg13g2_inv_8`` with 114 to 237 fF. The ``clk`` and ``ring_clk`` roots have no coupling, and the nine SRAM clock
+branches 0.4 to 17.5 fF (best rank 1,731 of 54,606). The broadcast's best rank is 659, with a median share of 0.14.
 
 Because the rules ground the coupling of every net that is not at minimum spacing, the clock network's crosstalk is
 not seen by this extraction. The clock tree is routed with a double-spacing rule (0.44 to 0.56 um), and the SRAM clock
@@ -1455,7 +1483,7 @@ Where the neighbours' timing windows cannot meet the victim's, that is pessimist
 edge than the victim's can push it by more than factor 2 allows, which it then understates. Setup is therefore
 judged with a slowed launch clock and data path against a fast capture clock, and hold the other way.
 
-.. list-table:: Worst slack in ns, factor 1 against sign-off, and at factors 2 and 0 (run r51)
+.. list-table:: Worst slack in ns, factor 1 against sign-off, and at factors 2 and 0 (run r55)
    :header-rows: 1
    :widths: 14 18 17 17 17 17
 
@@ -1467,43 +1495,44 @@ judged with a slowed launch clock and data path against a fast capture clock, an
      - factors 2 and 0, coupling-kept
    * - func
      - setup, slow
-     - 1.0613
-     - 1.0604
-     - 0.8539
-     - 0.2409
+     - 1.0513
+     - 1.0507
+     - 0.8159
+     - 0.2608
    * - func
      - hold, slow, typical, fast
-     - 0.3977, 0.2232, 0.1234
-     - 0.3978, 0.2231, 0.1233
-     - 0.3377, 0.2058, 0.1225
-     - 0.0586, 0.0440, 0.0284
+     - 0.4211, 0.2434, 0.1422
+     - 0.4212, 0.2435, 0.1422
+     - 0.4008, 0.2358, 0.1386
+     - 0.1323, 0.0914, 0.0639
    * - shift
      - setup, slow
-     - 3.3577
-     - 3.3573
-     - 2.7065
-     - 2.2374
+     - 3.3905
+     - 3.3897
+     - 2.9146
+     - 2.4868
    * - shift
      - hold, slow, typical, fast
-     - 0.3977, 0.2232, 0.1234
-     - 0.3978, 0.2231, 0.1233
-     - 0.3671, 0.2165, 0.1225
-     - 0.2593, 0.0941, 0.0517
+     - 0.4211, 0.2434, 0.1422
+     - 0.4212, 0.2435, 0.1422
+     - 0.4008, 0.2358, 0.1386
+     - 0.3091, 0.1900, 0.1160
 
 No endpoint fails on either set of parasitics, and the total negative slack is zero in every mode and corner.
-Factor 1 is within 0.9 ps of sign-off everywhere, with the same 52,833 (func) and 67,901 (shift) endpoints. The
-factor acts: the load of net11237 at slow moves from 360.1 fF to 596.7 fF (late) and 123.0 fF (early), by its
-236.6 fF of coupling. On the sign-off parasitics the factors cost 206 ps of func setup, against 250 ps on release
-2.2 and 941 ps on release 2.1 (0.119 ns left), since repair holds every data transition to 0.5 ns at slow.
+Factor 1 is within 0.9 ps of sign-off everywhere, with the same 52,827 (func) and 67,893 (shift) endpoints. The
+factor acts: the load of net11085 at slow moves from 279.5 fF to 436.5 fF (late) and 120.6 fF (early), by its
+157.0 fF of coupling. On the sign-off parasitics the factors cost 235 ps of func setup, against 206 ps on release
+2.3, 250 ps on release 2.2 and 941 ps on release 2.1 (0.119 ns left), since repair holds every data transition to
+0.5 ns at slow.
 
-The worst setup path on the sign-off parasitics runs from ``u_timing_loop.gap_msb[0]`` to the rate word, and on the
-re-extraction from ``u_reestimator.op[3]`` to ``u_reestimator.p1_q[25]``, where the clock gate's output
-``clknet_gates13219`` (52.7 fF coupled) delays the launch clock by 144 ps and advances the capture clock by 110 ps.
-The worst hold path on the re-extraction ends at ``g_cap[3].u_mem.macro/A_BIST_BM[10]`` from ``u_bist_port.m_bm[10]``
-with 28 ps in hand at fast. Of the 161 ps that it loses from factor 1, 86 ps are the clock skew that the coupling makes
-and the rest lie on its data path (net10931 has 59.9 fF coupled). Across the whole clock network the couplings of
-the re-extraction move a clock arrival by +232 / -217 ps at slow, +140 / -134 ps at typical and +94 / -88 ps at
-fast.
+The worst setup path on the sign-off parasitics runs from ``u_reg_file.tim_ki[0]`` to the rate word, and on the
+re-extraction from ``u_reestimator.count[0]`` to ``u_reestimator.p1_q[25]``, where the clock gate's output
+``clknet_gates12986`` (59.2 fF coupled) delays the launch clock by 116 ps and advances the capture clock by 114 ps.
+The worst hold path on the re-extraction ends at ``g_cap[1].u_mem.macro/A_BIST_DIN[14]`` from
+``u_bist_port.m_din[14]`` with 64 ps in hand at fast. Of the 218 ps that it loses from factor 1, 75 ps are the clock
+skew that the coupling makes and the rest lie on its data path (net1400 has 75.7 fF coupled). Across the whole clock
+network the couplings of the re-extraction move a clock arrival by +248 / -232 ps at slow, +151 / -141 ps at typical
+and +95 / -87 ps at fast.
 
 Glitch
 ~~~~~~
@@ -1511,11 +1540,11 @@ Glitch
 A glitch is a functional fault on the nets below, and each is checked at slow (1.08 V) and fast (1.32 V):
 
 - every net of the ``clk`` and ``ring_clk`` networks in both modes, root, clock gate outputs and SRAM branches
-  included (1,734),
-- the reset nets from the two synchronizers' last stages to every reset pin (1,539),
-- the ``scan_en`` tree (1,855) and the ``test_mode`` tree (16), from the ports through buffers, inverters and hold
+  included (1,696),
+- the reset nets from the two synchronizers' last stages to every reset pin (1,494),
+- the ``scan_en`` tree (1,852) and the ``test_mode`` tree (13), from the ports through buffers, inverters and hold
   delay cells,
-- the SRAMs' memory, read and write enables and the BIST enables of all nine macros (62).
+- the SRAMs' memory, read and write enables and the BIST enables of all nine macros (60).
 
 The peak of a glitch is bounded by charge sharing, VDD times the net's coupled capacitance over its total (wire and
 receiver pins). The bound ignores the driver that holds the net, so it cannot understate the peak. Each receiving
@@ -1531,7 +1560,7 @@ each aggressor is an ideal ramp at its fastest timed transition, all starting to
 net passes when the peak at every receiver stays below that receiver's margin. The same victims are then judged on
 the coupling-kept re-extraction.
 
-.. list-table:: Glitch bound and simulated peak against the margin (run r51), sign-off parasitics and coupling-kept
+.. list-table:: Glitch bound and simulated peak against the margin (run r55), sign-off parasitics and coupling-kept
    :header-rows: 1
    :widths: 16 10 25 25 24
 
@@ -1541,56 +1570,56 @@ the coupling-kept re-extraction.
      - simulated nets, worst peak (of margin)
      - coupling-kept: simulated nets, worst peak
    * - clock networks
-     - 1,734
-     - 0.92 / 0.88
+     - 1,696
+     - 0.82 / 0.78
      - none needed
-     - 11 and 9, 0.74
+     - 17 and 13, 0.68
    * - resets
-     - 1,539
-     - 0.77 / 0.65
+     - 1,494
+     - 0.77 / 0.73
      - none needed
-     - 22 and 19, 0.47
+     - 9 and 6, 0.32
    * - ``scan_en``
-     - 1,855
-     - 1.04 / 0.95
-     - 2 and 0, 0.53 (net13539, slow)
-     - 59 and 41, 0.81 (net13285, fast)
+     - 1,852
+     - 1.22 / 1.18
+     - 5 and 5, 0.53 (net11156, fast)
+     - 77 and 49, 0.78 (net11156, fast)
    * - ``test_mode``
-     - 16
-     - 0.37 / 0.35
+     - 13
+     - 0.91 / 0.87
      - none needed
-     - 3 and 3, 0.19
+     - 6 and 4, 0.31
    * - SRAM enables
-     - 62
-     - 1.51 / 1.55
-     - 5 and 5, 0.69 (net2209, fast)
-     - 20 and 17, 0.85 (``_00636_``, fast)
+     - 60
+     - 1.14 / 1.11
+     - 3 and 3, 0.34 (net3598, fast)
+     - 21 and 20, 0.67 (net3829, fast)
 
-Every net passes on both sets of parasitics. On the sign-off parasitics 12 of them were over their margin by the
-bound, and their simulated peaks reach at most 0.69 of the margin (``net2209`` to ``g_cap[3]``'s A_WEN, 0.361
-against the estimated 0.525 V at fast). On the re-extraction 204 were simulated, and the worst peak is 0.448 V
-against the estimated 0.525 V on ``_00636_`` to ``g_cap[0]``'s A_MEN at fast (48 of 75 fF coupled). The cells'
-margins lie between 0.42 and 0.44 times VDD at slow and between 0.40 and 0.43 at fast. The smallest among the
-receivers here are ``sg13g2_buf_4`` A at slow (0.452 V) and ``sg13g2_nand4_1`` A at fast (0.525 V), which the SRAM
-pins take as their estimate. On release 2.2, 15 nets were simulated on the sign-off parasitics (worst 0.55 of the
-margin) and 173 on the re-extraction (worst 0.86).
+Every net passes on both sets of parasitics. On the sign-off parasitics 16 of them were over their margin by the
+bound, and their simulated peaks reach at most 0.53 of the margin (``net11156`` of the ``scan_en`` tree at fast, 0.300
+against 0.565 V at the SCE pin of ``g_cap[7].u_mem.dout_q[18]``). On the re-extraction 222 were simulated, and the
+worst peak is 0.443 V against 0.565 V on the same net and pin at fast (39 of 55 fF coupled). The cells' margins lie
+between 0.42 and 0.44 times VDD at slow and between 0.40 and 0.43 at fast. The smallest among the receivers here are
+``sg13g2_buf_4`` A at slow (0.452 V) and ``sg13g2_nand4_1`` A at fast (0.525 V), which the SRAM pins take as their
+estimate. On release 2.3, 12 nets were simulated on the sign-off parasitics (worst 0.69 of the margin) and 204 on the
+re-extraction (worst 0.85).
 
 Nets that the constraints hold at one level in every mode are taken as quiet aggressors, grounded in the simulation.
 The nets from ``rst_n`` and ``ring_rst_n`` to the synchronizers' own reset pins lie ahead of the synchronizers and
 are not among the victims, nor are the 373 set and clear pins on the nets of tie cells.
 The margins are DC margins, with no allowance for the glitch's width. The aggressors' own wires are left out, which
 makes their edges faster than they are. The glitch simulations of each check have a wall-time budget of 600 s and a
-disk limit of 3,000 MB, and a victim left unsimulated fails the check. In run r51 they took 122 s (408 runs) on the
+disk limit of 3,000 MB, and a victim left unsimulated fails the check. In run r55 they took 107 s (444 runs) on the
 re-extraction.
 
 Coupling-kept re-extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool's own extractor, with the sign-off rules file, the kit's via resistances and the sign-off corner scales,
-keeps a coupling at every spacing (``make si-kept``). This is the first variant. On release 2.3 it gives 2.16% more
+keeps a coupling at every spacing (``make si-kept``). This is the first variant. On release 2.4 it gives 2.35% more
 wire capacitance than the sign-off extraction at every corner (median +1.4 to +1.9% a net over 10 fF, 99th percentile
-12%, largest +22.5% on a short clock leaf), and 54.5% of the wire capacitance is coupled, against 2.32% and 53.7% on
-release 2.2. Both checks judge it as they judge the sign-off parasitics, with these conditions of their own:
+12%, largest +23.1% on a short clock leaf), and 53.6% of the wire capacitance is coupled, against 2.16% and 54.5% on
+release 2.3. Both checks judge it as they judge the sign-off parasitics, with these conditions of their own:
 
 - every net of the layout with a driver and a load must be annotated at every corner,
 - each net's wire capacitance (ground and coupled, without pins) must stay within 30% of the same net's in the sign-off
@@ -1599,53 +1628,54 @@ release 2.2. Both checks judge it as they judge the sign-off parasitics, with th
 
 The bound was set on release 2.1, where the largest change of a net over 6.7 fF was +24.0% and no smaller net moved by
 more than 1.3 fF. It leaves a quarter of headroom over the first and half again over the second, and still catches a
-wrong scale, a wrong rules file or a net that lost its couplings. On release 2.3 the largest change of a net over
-6.7 fF is +25.5% (a clock leaf of 9.8 fF), 0.85 of the bound. Factor 1 on the re-extraction is not held to sign-off.
-It times within 81 ps of it (func setup 0.981 against 1.061 ns).
+wrong scale, a wrong rules file or a net that lost its couplings. On release 2.4 the largest change of a net over
+6.7 fF is +23.1% (a clock leaf of 12.3 fF), 0.77 of the bound. Factor 1 on the re-extraction is not held to sign-off.
+It times within 77 ps of it (func setup 0.974 against 1.051 ns).
 
 ``make si-probe`` is a report, not a check. It extracts the layout a second time with the couplings between layers
-listed as well (the second variant, 80.5% of the wire capacitance coupled, 1,924,169 coupling pairs), times it at
+listed as well (the second variant, 80.4% of the wire capacitance coupled, 1,968,637 coupling pairs), times it at
 factor 1 and at factors 2 and 0, splits each failing endpoint's loss into what the clock network's coupling and the
 other nets' coupling cause alone, and runs the glitch analysis on every victim with simulations inside a wall-time
 budget of 1,200 s. The rules give no coupling between layers, and factor 2 on hundreds of crossing aggressors at once
 is not a bound that a layout is held to, so the second variant is not signed off.
 
-.. list-table:: Crosstalk delay at factors 2 and 0, worst slack in ns with failing endpoints, release 2.2 (run r41) and 2.3 (run r51)
+.. list-table:: Crosstalk delay at factors 2 and 0, worst slack in ns with failing endpoints, release 2.3 (run r51) and 2.4 (run r55)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - check
-     - first variant, 2.2
      - first variant, 2.3
-     - second variant, 2.2
+     - first variant, 2.4
      - second variant, 2.3
+     - second variant, 2.4
    * - func setup, slow
-     - +0.191
      - +0.241
-     - -0.551 (160)
+     - +0.261
      - -0.383 (101)
+     - -0.508 (124)
    * - func hold, slow / typical / fast
-     - +0.070 / +0.034 / +0.003
      - +0.059 / +0.044 / +0.028
-     - -0.386 / -0.239 / -0.158 (139 / 132 / 120)
+     - +0.132 / +0.091 / +0.064
      - -0.326 / -0.182 / -0.121 (133 / 139 / 125)
+     - -0.206 / -0.123 / -0.071 (24 / 45 / 33)
    * - shift setup, slow
-     - +1.550
      - +2.237
-     - +0.959
+     - +2.487
      - +1.689
+     - +2.026
    * - shift hold, slow / typical / fast
-     - +0.174 / +0.157 / +0.084
      - +0.259 / +0.094 / +0.052
-     - -0.208 / -0.091 / -0.062 (77 / 66 / 51)
+     - +0.309 / +0.190 / +0.116
      - -0.047 / -0.134 / -0.058 (5 / 18 / 20)
+     - +0.034 / -0.073 / -0.031 (0 / 27 / 15)
 
-The glitch analysis of the second variant judges the same 5,206 victims at slow and fast. In run r51 the budget of
-1,200 s was spent first: of the 1,506 victims over the bound, 1,036 were simulated (664 at slow, 372 at fast) and 470
-were not. The analysis takes the worst bounds first, so each victim left out has a bound of at most 1.105 times its
-margin. Release 2.2 (run r42) simulated all 1,281 of its victims over the bound within the budget.
+The glitch analysis of the second variant judges the same 5,115 victims at slow and fast. In run r55 the budget of
+1,200 s was spent first: of the 1,404 victims over the bound, 1,332 were simulated (834 at slow, 498 at fast) and 72
+were not. The analysis takes the worst bounds first, so each victim left out has a bound of at most 1.017 times its
+margin. Release 2.3 (run r51) left 470 of its 1,506 victims over the bound unsimulated, with bounds of at most 1.105
+times the margin, and release 2.2 (run r42) simulated all 1,281 of its victims within the budget.
 
-.. list-table:: Glitch on the second variant (run r51, a report), worst peak of the margin, slow / fast
+.. list-table:: Glitch on the second variant (run r55, a report), worst peak of the margin, slow / fast
    :header-rows: 1
    :widths: 22 12 22 22 22
 
@@ -1655,45 +1685,44 @@ margin. Release 2.2 (run r42) simulated all 1,281 of its victims over the bound 
      - worst peak
      - worst net
    * - clock networks
-     - 1,734
-     - 256 / 102
-     - 0.85 / 1.17
-     - ``_00385_`` (``g_cap[4]`` SRAM branch)
+     - 1,696
+     - 381 / 167
+     - 0.63 / 0.93
+     - ``_00389_`` (profile SRAM branch)
    * - resets
-     - 1,539
-     - 96 / 70
-     - 0.55 / 0.54
-     - ``net6640``, ``net7121``
+     - 1,494
+     - 75 / 50
+     - 0.59 / 0.58
+     - ``net7265``
    * - ``scan_en``
-     - 1,855
-     - 254 / 148
-     - 0.86 / 1.02
-     - ``net11517``, ``net13604``
+     - 1,852
+     - 312 / 217
+     - 0.88 / 0.96
+     - ``net16341``, ``net13077``
    * - ``test_mode``
-     - 16
-     - 8 / 7
-     - 0.43 / 0.33
-     - ``net16125``, ``net16124``
+     - 13
+     - 9 / 8
+     - 0.41 / 0.41
+     - ``net8008``
    * - SRAM enables
-     - 62
-     - 50 / 45
-     - 0.94 / 1.01
-     - ``net2209``, ``net175``
+     - 60
+     - 57 / 56
+     - 0.76 / 0.78
+     - ``net3829``
 
-Four simulated victims are over their margin at fast: ``_00385_``, the last net of ``g_cap[4]``'s SRAM clock branch
-(0.666 V against 0.567 V at the clock pin of ``g_cap[4].u_mem.read_done``, 134 of 174 fF coupled at slow),
-``net13604`` (0.574 against 0.565 V) and ``net13285`` (0.570 against 0.567 V) of the ``scan_en`` tree, and
-``net175`` to the profile SRAM's A_BIST_EN (0.530 against the estimated 0.525 V). At slow the worst peak is 0.94 of
-the margin (``net2209``). On the first variant none of the four is over its margin. Release 2.2 had three victims
-over their margin at fast, worst 1.05. The second variant's glitch is a report, the victims left unsimulated are not
-judged, and the layout was not changed for it.
+No simulated victim is over its margin. The worst peak is 0.543 V against 0.568 V at fast, on ``net13077`` of the
+``scan_en`` tree at the SCE pin of ``u_prof.macro_gate.icg`` (54 of 95 fF coupled), and at slow 0.88 of the margin
+(``net16341``). Release 2.3 had four simulated victims over their margin at fast, worst 1.17 on the last net of
+``g_cap[4]``'s SRAM clock branch, and release 2.2 three, worst 1.05. The second variant's glitch is a report, the
+victims left unsimulated are not judged, and the layout was not changed for it.
 
-In the second variant the clock network's coupling moves a clock arrival by +400 / -393 ps at slow, +249 / -241 ps at
-typical and +160 / -148 ps at fast. With only the clock network's coupling factored, no func endpoint fails at slow,
-two fail at typical and one at fast, and the same in shift. Release 2.2 failed one that way, at fast, and release
-2.1 failed 73, 204 and 356 func hold endpoints. With only the other nets' coupling factored, 22 func setup endpoints
-fail (30 on release 2.2) and no hold endpoint. The remaining misses need both. The worst func setup path of the
-second variant loses 612 ps to skew (652 ps on release 2.2), and the worst hold path at slow 440 ps (488 ps).
+In the second variant the clock network's coupling moves a clock arrival by +436 / -427 ps at slow, +268 / -270 ps at
+typical and +179 / -167 ps at fast. With only the clock network's coupling factored, no func endpoint fails at slow
+or fast and two fail at typical, and the same in shift. Release 2.3 failed two that way at typical and one at fast,
+release 2.2 one at fast, and release 2.1 73, 204 and 356 func hold endpoints. With only the other nets' coupling
+factored, 23 func setup endpoints fail (22 on release 2.3) and no hold endpoint. The remaining misses need both. The
+worst func setup path of the second variant loses 599 ps to skew (612 ps on release 2.3), and the worst hold path at
+slow 437 ps (440 ps).
 
 These results are not signed off. Which of the extractions holds in silicon depends on coupling that the rules do not
 model and on timing windows that the bound does not use. The block passes the worst-case Miller bound on the first
@@ -1799,6 +1828,23 @@ still fails (subsection Coupling-kept re-extraction), and the layout tool's own 
 
 Release 2.3 (run r51) is laid out by the same flow. No endpoint of its first variant fails, ``make si-causes`` lists
 none, and fast hold keeps 28 ps, at the BIST mask input of ``g_cap[3]``.
+
+Release 2.4 is laid out by the same flow with two changes to the crosstalk stage. Its first layout (run r54) missed
+hold at factors 2 and 0 on the first variant at three BIST inputs of ``g_cap[0]`` and one data input of ``g_cap[3]``,
+worst -0.083 ns at slow and -0.034 ns at fast at A_BIST_ADDR[8] of ``g_cap[0]``. The stage had repaired on its
+extraction of the ECO database and routed 17,074 nets again, and those nets couple anew. The glitch check on the same
+extraction found ``net177`` at 1.012 of its margin at fast (0.531 against the estimated 0.525 V). Repair had put an
+``sg13g2_inv_8`` on that net, which drives the A_BIST_EN pins of ``g_cap[0]`` and ``g_cap[1]``, 420 um apart, and the
+stage did not hold it because it held only buffers. The stage now gives a long control net driven by an inverter
+``sg13g2_inv_16`` and the 0.84 um spacing too, and it repairs in a second round on an extraction of the first round's
+result, which the final stage reads.
+
+In run r55 the first round sizes 125 control net drivers, adds 3,262 cells and routes 17,092 nets again. The second
+round starts from hold -0.129 ns on 15 endpoints and setup -0.034 ns on 8 at the factors, adds 1,367 cells and routes
+8,880 nets again. No endpoint of the first variant fails, ``make si-causes`` lists none, and fast hold keeps 64 ps,
+at the BIST data input of ``g_cap[1]``. The worst glitch peak on the first variant is 0.78 of the margin
+(``net11156`` of the ``scan_en`` tree at fast). ``net177``, now driven by an ``sg13g2_inv_16``, stays below its
+margin by the bound, so it needs no simulation.
 
 Test
 ----
@@ -2114,6 +2160,21 @@ cells). That RTL differs from the frozen one mainly in the re-estimator, which t
      - 52,624
      -
      -
+   * - release 2.4, synthesized (run r55)
+     - 16
+     - 38,303
+     - 31,370
+     - 8,419
+   * - release 2.4, placed (run r55)
+     - 16
+     - 46,751
+     - 31,667
+     - 8,419
+   * - release 2.4, routed (run r55, without 113,470 fill cells)
+     - 16
+     - 54,195
+     -
+     -
 
 The RTL with its register-group gates synthesizes to 679,346 um2 of standard cells and 173 clock gates (run r11).
 Placement adds 6,083 cells (17%), nearly all of them buffers and inverters for the reset, the scan enable and timing
@@ -2151,6 +2212,11 @@ that is the planned size from release 2.2 on.
 Release 2.3 mends the RTL and keeps the flow of release 2.2. It synthesizes to 38,243 cells (696,370 um2, 191 clock
 gates) and places at 46,865 (run r51), 0.6% over the planned size and within the 1% that ``make check-cells`` allows,
 so the planned size stays.
+
+Release 2.4 mends the RTL again and adds a second round to the crosstalk stage after routing. It synthesizes to
+38,303 cells (697,332 um2, 191 clock gates) and places at 46,751 (run r55), 0.4% over the planned size, so the
+planned size stays. The routed block holds 54,195 cells against 52,624 in release 2.3, and the second crosstalk
+round added 1,367 of them.
 
 Buffers and inverters
 ~~~~~~~~~~~~~~~~~~~~~
