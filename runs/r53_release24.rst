@@ -38,7 +38,7 @@ Runs
     have no or partial parasitics``, and power and IR stopped on ``net scan_in\[7\]_buf12992 not found``). The own
     checks that read the power figure failed with them.
   * The crosstalk delay check failed on the coupling-kept re-extraction at factors 2 and 0: hold -0.083 ns at slow
-    and -0.034 ns at fast, at ``g_cap[0].u_mem.macro/A_BIST_ADDR[8]``, with two more ``g_cap[0]`` inputs at slow.
+    and -0.034 ns at fast, at ``g_cap[0].u_mem.macro/A_BIST_ADDR[8]``, with two more ``g_cap[0]`` inputs at slow and ``g_cap[3]`` A_DIN[16] at fast (-0.001 ns).
     The crosstalk stage repairs on its own extraction of the ECO database and then routes about 17,000 nets again,
     which couple anew.
   * The glitch check on the coupling-kept extraction found ``net177`` at 1.012 of its margin (0.531 V at
